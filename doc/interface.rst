@@ -1,0 +1,390 @@
+Seashore-ATS interface
+======================
+
+``ats_checker`` decides which PCIe translated requests from an endpoint may
+proceed to the root complex. It sits in an x16 root port between the
+transaction layer (west) and the fabric toward the IOMMU (east). This
+document gives what is seen at its ports and registers, with enough detail
+to verify the block from it.
+
+All ports are synchronous to ``clk`` and sampled on its rising edge. Every
+input is registered at the edge and every output leaves a flip-flop.
+
+Ports
+-----
+
+Transaction layer (west edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===== ======= ==================================================
+Port               Dir   Width   Meaning
+================== ===== ======= ==================================================
+tl_rx_valid        in    1       a TLP header is offered
+tl_rx_ready        out   1       the block takes the offered header this cycle
+tl_rx_hdr          in    128     TLP header, DW0 in bits 127:96, DW3 in bits 31:0
+tl_rx_prefix       in    32      PASID TLP prefix
+tl_rx_prefix_valid in    1       the prefix is present
+tl_rx_handle       in    12      payload handle, carried unchanged to egress
+tl_tx_valid        out   1       an Invalidate Request is offered
+tl_tx_ready        in    1       the transaction layer takes it this cycle
+tl_tx_hdr          out   128     Invalidate Request header
+tl_tx_prefix       out   32      PASID prefix of the Invalidate Request
+tl_tx_prefix_valid out   1       the prefix is present
+tl_tx_data         out   64      the 8-byte Invalidate Request payload
+================== ===== ======= ==================================================
+
+IOMMU side (east edge)
+~~~~~~~~~~~~~~~~~~~~~~
+
+======================== ===== ======= ============================================
+Port                     Dir   Width   Meaning
+======================== ===== ======= ============================================
+mmu_eg_valid             out   1       a TLP leaves toward the root complex
+mmu_eg_ready             in    1       the fabric takes it this cycle
+mmu_eg_hdr               out   128     the TLP header as received
+mmu_eg_prefix            out   32      the prefix as received
+mmu_eg_prefix_valid      out   1       the prefix is present
+mmu_eg_handle            out   12      the payload handle as received
+mmu_eg_ur                out   1       the request is denied (Unsupported Request)
+mmu_desc_valid           in    1       an invalidation descriptor is offered
+mmu_desc_ready           out   1       the block takes it this cycle
+mmu_desc                 in    128     invalidation descriptor
+mmu_done_valid           out   1       an invalidation has retired
+mmu_done_ready           in    1       the IOMMU takes the report this cycle
+mmu_done_id              out   8       the descriptor's done ID
+mmu_done_status          out   1       0 completed, 1 timed out
+mmu_fill_req_valid       out   1       a permission fill is requested
+mmu_fill_req_ready       in    1       the IOMMU takes the request this cycle
+mmu_fill_req_tag         out   3       fill tag (MSHR number)
+mmu_fill_req_rid         out   16      key: requester ID
+mmu_fill_req_pasid_valid out   1       key: the request had a PASID
+mmu_fill_req_pasid       out   20      key: PASID (0 when pasid_valid is 0)
+mmu_fill_req_region      out   31      key: physical address bits 47:17
+mmu_fill_rsp_valid       in    1       a fill response is offered
+mmu_fill_rsp_ready       out   1       the block takes it this cycle
+mmu_fill_rsp_tag         in    3       the request's tag
+mmu_fill_rsp_rid         in    16      the request's key, echoed
+mmu_fill_rsp_pasid_valid in    1       the request's key, echoed
+mmu_fill_rsp_pasid       in    20      the request's key, echoed
+mmu_fill_rsp_region      in    31      the request's key, echoed
+mmu_fill_rsp_perm        in    64      read and write bits of the region's 32 pages
+mmu_fill_rsp_poison      in    1       the response data is poisoned
+======================== ===== ======= ============================================
+
+Register port, clock, reset and scan (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============ ===== ===== ====================================================
+Port         Dir   Width Meaning
+============ ===== ===== ====================================================
+reg_req      in    1     request, held high until reg_ack is seen
+reg_ack      out   1     acknowledge, held high until reg_req falls
+reg_write    in    1     1 for a write
+reg_addr     in    6     register number (word address)
+reg_wdata    in    32    write data
+reg_rdata    out   32    read data, valid while reg_ack is high after a read
+clk          in    1     core clock, 1.111 ns
+rst_n        in    1     reset, active low, synchronous to clk
+scan_en      in    1     scan shift enable
+scan_in      in    8     scan chain inputs
+scan_out     out   8     scan chain outputs
+============ ===== ===== ====================================================
+
+Handshakes
+~~~~~~~~~~
+
+Every valid/ready pair transfers in a cycle in which both are high. A valid,
+once raised, stays high with its data unchanged until the transfer. The
+block never makes a valid depend on a ready in the same cycle, and takes no
+transfer on a port while it is in reset. The block's own readies may rise and
+fall at any time and are registered.
+
+The register port is a four-phase handshake. The master raises ``reg_req``
+with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the block answers
+with ``reg_ack`` (and ``reg_rdata`` for a read), the master lowers
+``reg_req`` and the block lowers ``reg_ack``. A request is served once. It
+takes effect in the cycle before ``reg_ack`` rises, and at most 4 cycles
+after ``reg_req`` rises.
+
+TLP encoding
+------------
+
+The header carries the PCIe DWs in transmission order. DW0 is
+``tl_rx_hdr[127:96]``, DW1 is ``[95:64]``, DW2 is ``[63:32]`` and DW3 is
+``[31:0]``. Within a DW the PCIe bit numbering holds. The fields the block
+reads are these.
+
+========================= ============ =====================================
+Field                     Bits of hdr  Use
+========================= ============ =====================================
+Fmt                       127:125      header size and data
+Type                      124:120      request kind
+AT                        107:106      address type, 2'b10 is translated
+Ordering ID               95:80        Requester ID of a request or message,
+                                       Completer ID of a completion
+Message code              71:64        for messages
+Address, 4 DW header      63:2         bits 63:2 of the address
+Address, 3 DW header      63:34        bits 31:2 of the address
+========================= ============ =====================================
+
+A TLP is classified as follows.
+
+=========================== ================================================
+Class                       Header
+=========================== ================================================
+translated write            Fmt 010 or 011, Type 00000, AT 10
+translated read             Fmt 000 or 001, Type 00000, AT 10
+Invalidate Completion       Fmt 001, Type 10010, message code 8'h02
+completion                  Type 01010 or 01011 (any Fmt)
+other posted                other memory writes (Fmt 010 or 011, Type 00000)
+                            and all other messages (Type 10xxx)
+other non-posted            every other TLP
+=========================== ================================================
+
+A translated request carries its physical address in the address field.
+Only addresses below 2^48 are valid. The region is address bits 47:17 and the
+page is bits 16:12. The cache key is the ordering ID (the Requester ID), the
+PASID if the prefix is present, and the region.
+
+``tl_rx_prefix`` is a PASID prefix when ``tl_rx_prefix_valid`` is high. Its
+bits 19:0 are the PASID. Its other bits are carried to egress but not read.
+
+Verdicts
+--------
+
+Every TLP other than an Invalidate Completion leaves on ``mmu_eg`` exactly
+once, with its header, prefix, prefix valid and handle unchanged. Invalidate
+Completions are consumed and never leave.
+
+``mmu_eg_ur`` is 0 for every TLP that is not a translated request. For a
+translated request it is 1 when any of these holds.
+
+* CONTROL.ATS_ENABLE is 0.
+* The address is 2^48 or above.
+* The permission bit of the page is 0. A write uses the write bit and a read
+  uses the read bit.
+
+The permission bits of page ``p`` are ``perm[2p]`` (read) and
+``perm[2p+1]`` (write) of the 64-bit line that the IOMMU gave for the key.
+Only the page of the first byte is checked. The block does not split a
+request that crosses a page.
+
+Which line is used. A translated request is checked against the line of the
+most recent fill of its key, among those requested after every invalidation
+that overlaps the request and was sent before the request left egress. An
+invalidation overlaps a request when the Requester ID matches and the
+request's page lies in the invalidation's physical range. The IOMMU must
+change its table for a range only before it sends the descriptor for that
+range, so that every fill requested after the Invalidate Request is sent
+returns the new permission.
+
+A translated write that overlaps an outstanding invalidation is held until a
+fill requested after that invalidation was sent returns. A translated read is
+not held for an overlap. It may pass on the old permission while the
+invalidation is outstanding, but the invalidation does not retire until the
+read has left (see Invalidations).
+
+Poisoned fills. A fill response with ``mmu_fill_rsp_poison`` high is counted
+in POISON_COUNT, and otherwise used like any other response.
+
+Order
+-----
+
+The block keeps PCIe's ordering rules for each ordering ID.
+
+* A posted request (any memory write or message) is never passed by a later
+  TLP of its ordering ID, except an Invalidate Completion.
+* A completion is never passed by a later completion of its ordering ID.
+* Posted requests may pass a held read or a held completion. Reads and
+  completions may pass a held read. The order of TLPs with different ordering
+  IDs is free.
+
+A translated request that misses, and a translated write that overlaps an
+outstanding invalidation, is held. Any later TLP that must stay behind a held
+request is held too. Held TLPs leave in the order above as soon as their
+verdicts are known. A held request waits only on the fill port and never on
+later ingress traffic.
+
+``tl_rx_ready`` falls while the free hold entries do not cover every TLP
+that the block may already have accepted. A TLP that has been accepted is
+never dropped.
+
+Hit latency. A translated request that hits and overlaps no outstanding
+invalidation, with no held TLP of its ordering ID, is first offered on
+``mmu_eg`` at most 7 cycles after it is first in the ingress register, when
+``mmu_eg_ready`` has been high throughout. The ingress register holds it from
+the cycle after its transfer on ``tl_rx``, so the bound is 8 cycles from the
+transfer cycle to the first cycle of ``mmu_eg_valid`` with it. In the designed
+pipeline the figure is 5. One such request is checked each cycle.
+
+Fills
+-----
+
+A miss requests a fill on ``mmu_fill_req`` with one of eight tags. At most
+one fill per key is outstanding, and later misses on the key wait for the
+same fill. A fill response is taken only when its tag names an outstanding
+fill and its echoed key equals that fill's key. Any other response is taken,
+dropped and counted in FILL_DROP_COUNT. The IOMMU answers every fill request
+once, in any order, and never waits on ``mmu_eg`` to do so.
+
+A fill that was requested before an overlapping invalidation was sent is
+stale. Its response is not installed and does not release held requests, and
+the block asks for the key again with the same tag.
+
+Invalidations
+-------------
+
+The descriptor on ``mmu_desc`` has these fields.
+
+=========== ============ ======================================================
+Bits        Field        Meaning
+=========== ============ ======================================================
+127:120     done ID      returned on mmu_done_id
+119:104     RID          target Requester ID, Device ID of the request
+103         PV           a PASID prefix goes with the Invalidate Request
+102:83      PASID        PASID of the prefix
+82:38       UADDR        untranslated address bits 56:12
+37          US           size bit of the untranslated address
+36:1        PADDR        physical address bits 47:12 of the range
+0           PS           size bit of the physical range
+=========== ============ ======================================================
+
+The physical range uses the PCIe size-bit encoding. With PS 0 the range is
+the one 4 KB page PADDR. With PS 1 the range is 2^(n+13) bytes, where n is
+the number of ones in PADDR below its lowest zero, and its base is PADDR with
+those n+1 low bits cleared. All ones in PADDR means all of memory.
+
+The block accepts a descriptor when an ITag is free and the sweep after reset
+has ended. In the cycle after acceptance the Invalidate Request is offered
+on ``tl_tx`` and its range already holds any translated write that reaches
+the overlap check. The Invalidate Request is a message with data.
+
+============================ =========================================
+tl_tx field                  Value
+============================ =========================================
+DW0                          Fmt 011, Type 10010, Length 2, other bits 0
+DW1 bits 31:16               RC_ID.ID (the root port's Requester ID)
+DW1 bits 15:13               0
+DW1 bits 12:8                ITag
+DW1 bits 7:0                 message code 8'h01
+DW2 bits 31:16               RID (the target device)
+DW2 bits 15:0, DW3           0
+prefix                       8'h91, 2'b00, PMR 0, ER 0, PASID; valid = PV
+data bits 63:12              UADDR sign-extended from bit 56
+data bit 11                  US
+data bits 10:0               0
+============================ =========================================
+
+An Invalidate Completion carries the ITag vector in DW3 and the completion
+count CC in DW2 bits 2:0 (0 means 8). It counts one completion for each ITag
+whose vector bit is set, when that ITag is outstanding, its Invalidate Request
+has been sent, and the completion's ordering ID equals the ITag's RID. Other
+vector bits are stray and counted in STRAY_COMPLETION_COUNT. An ITag's
+completions are complete when CC completions have been counted, where CC is
+taken from the first completion that counts.
+
+An ITag times out when its completions are not complete after
+TIMEOUT.TICKS ticks of TIMEOUT.PERIOD + 1 cycles each, counted from the cycle
+in which ``tl_tx`` transfers its Invalidate Request (the first tick may be
+short by up to one tick).
+
+An ITag retires when all of these hold, and then sends ``mmu_done`` with its
+done ID and status (1 if it timed out):
+
+* its completions are complete, or it has timed out;
+* the sweep of its range in the cache has finished;
+* every TLP accepted on ``tl_rx`` before the cycle in which both conditions
+  above held has left on ``mmu_eg`` (or was consumed), held ones included.
+
+A timed-out ITag is not reused until a further full timeout has passed. After
+reset every ITag waits one full timeout before its first use, because an
+endpoint may still answer an invalidation from before reset.
+
+Writing TIMEOUT restarts the tick counter. A completion that counts in the
+cycle in which the ITag would time out completes it with status 0. Completions
+for an ITag that has timed out are stray.
+
+ITags are given out lowest free number first. The block has NUM_ITAGS ITags.
+
+Registers
+---------
+
+All registers are 32 bits. Unlisted addresses read as 0 and ignore writes.
+Counters count up, stay at all ones, and clear when written (any data).
+
+======= =================== ====== ============ ================================
+Address Name                Access Reset        Fields
+======= =================== ====== ============ ================================
+0x00    ID                  RO     see fields   31:16 16'h5A75, 15:8 NUM_ITAGS,
+                                                7:0 revision 8'h01
+0x01    CONTROL             RW     0x0000_0001  0 ATS_ENABLE
+0x02    RC_ID               RW     0            15:0 ID
+0x03    TIMEOUT             RW     0x0810_0000  27:24 TICKS, 23:0 PERIOD
+0x04    STATUS              RO     0            0 SWEEP_BUSY, 13:8 ITAGS_BUSY,
+                                                19:16 MSHRS_BUSY,
+                                                29:24 HOLD_BUSY
+0x08    HIT_COUNT           RC     0            translated requests that hit
+0x09    MISS_COUNT          RC     0            translated requests that missed
+0x0A    DENY_COUNT          RC     0            TLPs sent with mmu_eg_ur
+0x0B    FILL_COUNT          RC     0            fill responses installed
+0x0C    POISON_COUNT        RC     0            responses with poison high
+0x0D    FILL_DROP_COUNT     RC     0            responses dropped by tag or key
+0x0E    STRAY_COMPLETION... RC     0            completion vector bits dropped
+0x0F    TIMEOUT_COUNT       RC     0            ITags that timed out
+0x10    POISON_LOG_RID      RO     0            reserved, reads 0
+0x11    POISON_LOG_PASID    RO     0            reserved, reads 0
+0x12    POISON_LOG_REGION   RO     0            reserved, reads 0
+======= =================== ====== ============ ================================
+
+A register write takes effect for TLPs checked from the cycle after the write
+on. A counter that is written in the cycle of an event clears and does not
+count that event.
+
+Requests that meet
+------------------
+
+============================== ============================================
+Case                           Outcome
+============================== ============================================
+two TLPs on one cache set      each gets the verdict of its own key; the
+                               order between ordering IDs is free
+two misses on one key          one fill; both verdicts come from it, and
+                               they leave in the order of Order above
+a ninth missing key            its request is held until a fill tag is free,
+                               then gets a fill; nothing else waits on it
+                               except TLPs that Order puts behind it
+lookup, install and sweep on   a lookup sees the line before or after the
+one set                        install or the sweep step; either verdict
+                               meets "which line is used", because a sweep
+                               only follows an invalidation that holds
+                               overlapping writes and waits for reads
+two descriptors on one range   two ITags, each retired by its own rules;
+                               the order of their mmu_done is free
+a completion and a timeout     the completion counts if it arrives no later
+in one cycle                   than the cycle of the timeout
+a register write during        TLPs taken on tl_rx after reg_ack rises see
+traffic                        the new value, TLPs that left mmu_eg before
+                               reg_req rose saw the old one, and those in
+                               between may see either
+a response for a dropped fill  dropped and counted in FILL_DROP_COUNT
+reset in mid-traffic           see Reset
+============================== ============================================
+
+Reset
+-----
+
+``rst_n`` must be held low for at least 16 cycles. Reset clears every
+register and drops all held TLPs, outstanding fills and ITags. After reset
+the block clears all 256 cache sets, one a cycle, and keeps ``tl_rx_ready``
+and ``mmu_desc_ready`` low until then; ``mmu_desc_ready`` also stays low for
+the first timeout. ``mmu_fill_req_valid``, ``mmu_done_valid``,
+``tl_tx_valid`` and ``mmu_eg_valid`` are low in the first cycle after reset.
+``mmu_fill_rsp_ready`` is high from the first cycle after reset, and every
+response then is dropped and counted because no fill is outstanding.
+
+The register port serves a ``reg_req`` that is high in the first cycle after
+reset as a new request.
+
+The IOMMU sees this block's reset. After it, the IOMMU must reissue every
+descriptor that has had no ``mmu_done``, and must discard every fill request
+and response from before reset, before it takes a new fill request.

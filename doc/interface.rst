@@ -195,9 +195,9 @@ The block keeps PCIe's ordering rules for each ordering ID.
 * A posted request (any memory write or message) is never passed by a later
   TLP of its ordering ID, except an Invalidate Completion.
 * A completion is never passed by a later completion of its ordering ID.
-* Posted requests may pass a held read or a held completion. Reads and
-  completions may pass a held read. The order of TLPs with different ordering
-  IDs is free.
+* Posted requests may pass a held read or a held completion. Reads may pass
+  a held read or a held completion, and completions may pass a held read. The
+  order of TLPs with different ordering IDs is free.
 
 A translated request that misses, and a translated write that overlaps an
 outstanding invalidation, is held. Any later TLP that must stay behind a held
@@ -312,29 +312,29 @@ Registers
 All registers are 32 bits. Unlisted addresses read as 0 and ignore writes.
 Counters count up, stay at all ones, and clear when written (any data).
 
-======= =================== ====== ============ ================================
-Address Name                Access Reset        Fields
-======= =================== ====== ============ ================================
-0x00    ID                  RO     see fields   31:16 16'h5A75, 15:8 NUM_ITAGS,
-                                                7:0 revision 8'h01
-0x01    CONTROL             RW     0x0000_0001  0 ATS_ENABLE
-0x02    RC_ID               RW     0            15:0 ID
-0x03    TIMEOUT             RW     0x0810_0000  27:24 TICKS, 23:0 PERIOD
-0x04    STATUS              RO     0            0 SWEEP_BUSY, 13:8 ITAGS_BUSY,
-                                                19:16 MSHRS_BUSY,
-                                                29:24 HOLD_BUSY
-0x08    HIT_COUNT           RC     0            translated requests that hit
-0x09    MISS_COUNT          RC     0            translated requests that missed
-0x0A    DENY_COUNT          RC     0            TLPs sent with mmu_eg_ur
-0x0B    FILL_COUNT          RC     0            fill responses installed
-0x0C    POISON_COUNT        RC     0            responses with poison high
-0x0D    FILL_DROP_COUNT     RC     0            responses dropped by tag or key
-0x0E    STRAY_COMPLETION... RC     0            completion vector bits dropped
-0x0F    TIMEOUT_COUNT       RC     0            ITags that timed out
-0x10    POISON_LOG_RID      RO     0            reserved, reads 0
-0x11    POISON_LOG_PASID    RO     0            reserved, reads 0
-0x12    POISON_LOG_REGION   RO     0            reserved, reads 0
-======= =================== ====== ============ ================================
+======= ====================== ====== ============ ================================
+Address Name                   Access Reset        Fields
+======= ====================== ====== ============ ================================
+0x00    ID                     RO     see fields   31:16 16'h5A75, 15:8 NUM_ITAGS,
+                                                   7:0 revision 8'h01
+0x01    CONTROL                RW     0x0000_0001  0 ATS_ENABLE
+0x02    RC_ID                  RW     0            15:0 ID
+0x03    TIMEOUT                RW     0x0810_0000  27:24 TICKS, 23:0 PERIOD
+0x04    STATUS                 RO     0            0 SWEEP_BUSY, 13:8 ITAGS_BUSY,
+                                                   19:16 MSHRS_BUSY,
+                                                   29:24 HOLD_BUSY
+0x08    HIT_COUNT              RC     0            translated requests that hit
+0x09    MISS_COUNT             RC     0            translated requests that missed
+0x0A    DENY_COUNT             RC     0            TLPs sent with mmu_eg_ur
+0x0B    FILL_COUNT             RC     0            fill responses installed
+0x0C    POISON_COUNT           RC     0            responses with poison high
+0x0D    FILL_DROP_COUNT        RC     0            responses dropped by tag or key
+0x0E    STRAY_COMPLETION_COUNT RC     0            completion vector bits dropped
+0x0F    TIMEOUT_COUNT          RC     0            ITags that timed out
+0x10    POISON_LOG_RID         RO     0            reserved, reads 0
+0x11    POISON_LOG_PASID       RO     0            reserved, reads 0
+0x12    POISON_LOG_REGION      RO     0            reserved, reads 0
+======= ====================== ====== ============ ================================
 
 A register write takes effect for TLPs checked from the cycle after the write
 on. A counter that is written in the cycle of an event clears and does not
@@ -343,32 +343,40 @@ count that event.
 Requests that meet
 ------------------
 
-============================== ============================================
-Case                           Outcome
-============================== ============================================
-two TLPs on one cache set      each gets the verdict of its own key; the
-                               order between ordering IDs is free
-two misses on one key          one fill; both verdicts come from it, and
-                               they leave in the order of Order above
-a ninth missing key            its request is held until a fill tag is free,
-                               then gets a fill; nothing else waits on it
-                               except TLPs that Order puts behind it
-lookup, install and sweep on   a lookup sees the line before or after the
-one set                        install or the sweep step; either verdict
-                               meets "which line is used", because a sweep
-                               only follows an invalidation that holds
-                               overlapping writes and waits for reads
-two descriptors on one range   two ITags, each retired by its own rules;
-                               the order of their mmu_done is free
-a completion and a timeout     the completion counts if it arrives no later
-in one cycle                   than the cycle of the timeout
-a register write during        TLPs taken on tl_rx after reg_ack rises see
-traffic                        the new value, TLPs that left mmu_eg before
-                               reg_req rose saw the old one, and those in
-                               between may see either
-a response for a dropped fill  dropped and counted in FILL_DROP_COUNT
-reset in mid-traffic           see Reset
-============================== ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - two TLPs on one cache set
+     - Each gets the verdict of its own key. The order between ordering IDs
+       is free.
+   * - two misses on one key
+     - One fill. Both verdicts come from it, and they leave in the order of
+       Order above.
+   * - a ninth missing key
+     - Its request is held until a fill tag is free, then gets a fill.
+       Nothing else waits on it except TLPs that Order puts behind it.
+   * - lookup, install and sweep on one set
+     - A lookup sees the line before or after the install or the sweep step.
+       Either verdict meets "which line is used", because a sweep only
+       follows an invalidation that holds overlapping writes and waits for
+       reads.
+   * - two descriptors on one range
+     - Two ITags, each retired by its own rules. The order of their mmu_done
+       is free.
+   * - a completion and a timeout in one cycle
+     - The completion counts if it arrives no later than the cycle of the
+       timeout.
+   * - a register write during traffic
+     - TLPs taken on tl_rx after reg_ack rises see the new value, TLPs that
+       left mmu_eg before reg_req rose saw the old one, and those in between
+       may see either.
+   * - a response for a dropped fill
+     - Dropped and counted in FILL_DROP_COUNT.
+   * - reset in mid-traffic
+     - See Reset.
 
 Reset
 -----
@@ -376,7 +384,7 @@ Reset
 ``rst_n`` must be held low for at least 16 cycles. Reset clears every
 register and drops all held TLPs, outstanding fills and ITags. After reset
 the block clears all 256 cache sets, one a cycle, and keeps ``tl_rx_ready``
-and ``mmu_desc_ready`` low until then; ``mmu_desc_ready`` also stays low for
+and ``mmu_desc_ready`` low until then. ``mmu_desc_ready`` also stays low for
 the first timeout. ``mmu_fill_req_valid``, ``mmu_done_valid``,
 ``tl_tx_valid`` and ``mmu_eg_valid`` are low in the first cycle after reset.
 ``mmu_fill_rsp_ready`` is high from the first cycle after reset, and every

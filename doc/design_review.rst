@@ -1,0 +1,267 @@
+Seashore-ATS design review
+==========================
+
+Before design work the architecture was reviewed against the requirements by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's hazards. Each finding was shown with a failing case,
+and the specification was corrected. A second reading of the corrected
+architecture found six more cases, listed in the second table.
+
+The entries under "Covered by" name the tests and runs written for each
+finding. Their results are kept in the run records, not here. The bench
+cases ``case_r1`` to ``case_r9`` belong to the run ``+test=review``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 33 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A posted write of one requester misses and is in S3, not yet in the
+       hold queue, while the requester's next posted write hits in S2. The
+       S2 compare does not see the first, and the second leaves first.
+     - serious
+     - S2 compares the ordering ID with the request in S3 as well as with
+       the held entries.
+     - ``case_r1``, cycle model
+   * - R2
+     - The ingress register holds TLP X when a fill install takes the slot.
+       The registered ``tl_rx_ready`` is still high, so TLP Y is accepted
+       and X or Y is lost.
+     - serious
+     - A two-entry skid buffer at ingress, with the ready taken from its
+       occupancy flop.
+     - ``case_r2``
+   * - R3
+     - ``tl_rx_ready`` falls only when the hold queue is full. When entry 32
+       is written in S3, four or five TLPs of the same requester are already
+       in S2, S1, I0 or under the registered ready, and find no entry.
+     - serious
+     - Admission credits. The ready falls while the free entries do not
+       cover all TLPs in flight before S3 plus the ready latency.
+     - ``case_r3``
+   * - R4
+     - After reset one requester writes to nine regions. The ninth write
+       finds no free MSHR and is held with no fill asked. Later writes merge
+       into the eight MSHRs, which wait for their waiters, which wait behind
+       the ninth, and the port hangs.
+     - serious
+     - An MSHR lives from request to install, and its waiters' permission
+       bits are copied into their hold entries at the install. A held
+       request without an MSHR is marked, and a freed MSHR goes to the
+       oldest such entry.
+     - ``case_r4`` (nine regions, and the 17-write sequence), message model
+       with two MSHRs
+   * - R5
+     - Waiters replay one per slot from an installed line, and an
+       overlapping invalidation is accepted in mid-drain. The MSHR has
+       already returned its data, so the stale mark does nothing, and the
+       remaining replays pass on the old permission, also after
+       ``mmu_done``.
+     - serious
+     - A held request is released only on a verdict from a fill requested
+       after every outstanding overlapping invalidation was sent. Replays
+       pass the overlap check again, and the stale mark applies whether or
+       not the response has returned.
+     - ``case_r5``, message model
+   * - R6
+     - A write passes S2 before an Invalidate Request is sent and waits in
+       the egress skid with ``mmu_eg_ready`` low. The completion arrives,
+       ``mmu_done`` goes out, and software reuses the page before the write
+       is delivered.
+     - serious
+     - An ITag retires only after egress has delivered every TLP that
+       passed S2 before its request was sent. The second reading widened
+       this to all TLPs accepted before retirement (done before drain).
+     - ``case_r6``
+   * - R7
+     - An install reads a tag word holding way K, a sweep step then clears
+       K, and the install writes back its old copy with K valid. After
+       retirement a write hits the withdrawn permission. A sweep's write can
+       also undo an install.
+     - serious
+     - A set in a read-modify-write is locked against another until its
+       write, and the stale bit is checked again at the install's write.
+     - ``case_r7``, cycle model with the set lock
+   * - R8
+     - A hit waits in I0 while an install (two slots) and three replays go
+       first, and leaves after 10 cycles. A 256-set sweep ahead of ingress
+       delays it by 256. A workload without fills would hide this.
+     - serious
+     - Ingress has the slot first, and others take it from a waiting TLP
+       only while none has lost two slots. The workload reports the worst
+       hit latency over a mixed phase.
+     - ``case_r8``, ``hit_latency_cycles`` of the run ``+test=workload``
+       (at most 7), and the per-hit assertion in each run
+   * - R9
+     - The block is reset alone while the IOMMU keeps running. A fill
+       response from before the reset with tag 0 arrives after tag 0 was
+       given to a new key, and its permissions are installed under the new
+       key. Descriptors accepted before the reset get no done report.
+     - serious
+     - The fill response echoes its key, and a mismatch is dropped and
+       counted. The IOMMU reissues descriptors to a port whose reset it has
+       seen, as the integration notes require.
+     - ``case_r9`` (reset in mid-traffic with a late fill response, then an
+       access in the first cycle after reset)
+   * - R10
+     - With 14 um bank channels the rows inside the 2 um macro halos are
+       10 um long, get no taps, and about 60% of them fail the tap rule.
+     - serious
+     - Way pairs abut at their backs, channels are 19 um, and the bank spans
+       x 22 to 232. The channel between the register files is sized the same
+       way.
+     - CI floorplan check of taps in channel rows, and the tap rule of the
+       early sign-off run
+   * - m1
+     - The kit's models of the four macros OR each write into the old word,
+       drive X without a chip enable, or do not compile.
+     - minor
+     - A model of our own for each macro, named in the sign-off
+       configuration. S2 uses read data only when S1 started a read.
+     - each bench run, which uses these models
+   * - m2
+     - The poisoned-fill log needs 68 bits, more than one register holds.
+     - minor
+     - Three reserved addresses, which read as zero before the ECO.
+     - the poisoned-fill test on the ECO netlist
+   * - m3
+     - A late completion for a timed-out ITag retires the ITag's next owner,
+       and so does a completion from another requester with the same ITag
+       number.
+     - minor
+     - Completions count only from the target requester ID. A timed-out
+       ITag waits another timeout before reuse, and a timeout still waits
+       for the sweep.
+     - no dedicated case yet
+   * - m4
+     - Synchronous reset does not reach registers behind a clock gate whose
+       enable ignores reset.
+     - minor
+     - Each clock gate's enable includes reset.
+     - the four-state simulation after reset
+   * - m5
+     - Each overlapping invalidation marks a fill stale, so a steady stream
+       of them can starve a held write.
+     - minor
+     - None. A fresh fill after each invalidation is what keeps a write off
+       a withdrawn permission, so progress is stated as an assumption.
+     - none, as it is an assumption
+   * - m6
+     - A four-phase register request still high after reset runs twice.
+     - minor
+     - None. Waiting for ``reg_req`` to fall first hangs a master that
+       raised it during reset (second reading), so a request high after
+       reset is served and may run twice.
+     - ``case_reg_req_across_reset``
+   * - m7
+     - A timeout counted from descriptor acceptance can expire while
+       ``tl_tx`` is held off or ``tl_rx`` is stalled.
+     - minor
+     - The timeout counts from the send on ``tl_tx``.
+     - no dedicated case yet
+   * - m8
+     - The descriptor fields as first listed take 132 bits.
+     - minor
+     - Untranslated addresses of up to 57 bits and a physical range in the
+       size-bit encoding fit 128 bits.
+     - each bench run that sends descriptors
+   * - m9
+     - Macro M5 straps reach the grid only at the bank's edge, for about 15
+       to 40% drop on a data column.
+     - minor
+     - M7 landing straps, with stacked vias through M6, onto each macro's
+       M5 straps at the M8 pitch.
+     - the grid and IR drop checks of sign-off
+   * - m10
+     - An insertion aim of 250 ps is below what this kit gave at this size.
+     - minor
+     - Aim at 320 ps. Insertion is recorded, and no budget depends on it.
+     - our skew and insertion script
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 27 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Done before drain
+     - A translated read that overlaps a range is not held, passes S2 after
+       the Invalidate Request was sent, and waits in the egress skid.
+       Retirement waits only for TLPs that passed S2 before the send, so
+       ``mmu_done`` goes out before the read leaves with the old
+       permission.
+     - serious
+     - Retirement waits for the drain of all TLPs accepted on ``tl_rx``
+       before the cycle in which the count (or the timeout) and the sweep
+       were both done.
+     - ``case_done_drain``
+   * - Completions overtaking held writes
+     - An endpoint's posted write is held, and the endpoint then returns a
+       completion. The hold matches on the Requester ID field, which in a
+       completion names the original requester rather than the endpoint, so
+       the completion passes the held write.
+     - serious
+     - Order is kept per ordering ID, which is header DW1 bits 31:16 of
+       each TLP (the Requester ID of a request, the Completer ID of a
+       completion).
+     - ``case_completion_order_oid``
+   * - Completion overtaking an older held completion
+     - A completion held behind a posted write is still waiting for its
+       replay after the write has left. A later completion of the same
+       ordering ID finds no held posted request and passes it.
+     - serious
+     - A held completion blocks later completions of the same ordering ID.
+     - ``case_completion_completion``
+   * - Pre-reset fill with the same tag and key
+     - After a reset of this block alone, a new fill for a key gets the tag
+       that a fill for the same key had before the reset. The old response
+       matches tag and echoed key and installs the old permission.
+     - serious
+     - The IOMMU discards all fills and responses from before the reset
+       before it takes a new fill request.
+     - ``case_reset_fill_same_key``
+   * - Late completion after reset on a reused ITag
+     - Right after reset ITag 0 goes to a new descriptor. The endpoint's
+       completion for the ITag 0 of before the reset counts for the new
+       invalidation and retires it early.
+     - serious
+     - After reset each ITag waits one full timeout before its first use,
+       and ``mmu_desc_ready`` stays low until then.
+     - ``case_reset_itag_quarantine``
+   * - Register request pending across reset
+     - A master raises ``reg_req`` during reset and holds it until
+       ``reg_ack``. The block takes a request only after it has seen
+       ``reg_req`` low, so neither side moves.
+     - serious
+     - A ``reg_req`` that is high in the first cycle after reset is served
+       as a new request.
+     - ``case_reg_req_across_reset``
+
+The rules behind these fixes are those of the Seashore-ATS interface,
+sections Order, Fills, Invalidations and Reset, and of the Seashore-ATS
+integration notes, section IOMMU.
+
+Budgets rechecked
+-----------------
+
+The review recomputed these budgets and found them to hold: the macro area of
+11,712.5 um2, about 6,400 um2 of cells at 52% in a 264 x 132 um core, the pin
+counts per edge on M4 and M6, the S2 read cycle, the install
+read-modify-write, the overlap compare, the registered port paths, and a
+static drop near 1.5% at about 1.3 W/mm2 with 50 um bumps. The Seashore-ATS
+specification derives them.

@@ -190,6 +190,7 @@ module ats_checker #(
     wire         s3_hold;
     wire         s3_need_fill;
     wire         s3_fill_wanted;
+    wire         s3_looked_up;
     wire         s3_ur;
     wire [4:0]   s3_page;
     wire         s3_write;
@@ -324,6 +325,7 @@ module ats_checker #(
         .s3_hold               (s3_hold),
         .s3_need_fill          (s3_need_fill),
         .s3_fill_wanted        (s3_fill_wanted),
+        .s3_looked_up          (s3_looked_up),
         .s3_ur                 (s3_ur),
         .hit_event             (hit_event),
         .miss_event            (miss_event),
@@ -395,6 +397,7 @@ module ats_checker #(
         .s3_seq            (s3_seq),
         .s3_kind           (s3_kind),
         .s3_need_fill      (s3_need_fill),
+        .s3_looked_up      (s3_looked_up),
         .fill_attach       (fill_attach),
         .fill_mshr         (fill_mshr),
         .install_done      (install_done),

@@ -1,10 +1,9 @@
 // Fill unit: eight MSHRs, the fill request register and the fill response buffer. An MSHR
-// lives from its request to its install. A response is checked against its MSHR's key,
-// then installed by a read-modify-write of the set (read the tags, pick the way, write),
-// and the install wakes the hold entries that wait on it. An invalidation that overlaps an
-// MSHR whose request went out before it marks the MSHR stale, so its response is dropped and
-// the key is asked for again. A response already checked when the invalidation starts is
-// still installed: the sweep waits for that install, and its waiters get no fresh verdict.
+// lives from its request to its install, which is a read-modify-write of the set (read the
+// tags, pick the way, write) and wakes the hold entries that wait on it. An invalidation that
+// overlaps an MSHR whose request went out before it makes the response stale, so the key is
+// asked for again. A response checked before the invalidation started is still installed, but
+// the sweep waits for it and its waiters do not count it as fresh.
 
 module ats_fill (
     input  wire         clk,
@@ -198,6 +197,7 @@ module ats_fill (
 
     assign matched = |mshr_match;
     assign mshr_free = ~&mshr_valid;
+    // An MSHR written this cycle is freed, so a request of its key waits for a free one instead
     assign matched_now_installed = install_done & (match_entry == buffer_tag);
     assign may_allocate = (s3_replay | ~mshr_reserved) & mshr_free;
     assign allocate = s3_need_fill & ~line_match & ~matched & may_allocate;
@@ -272,7 +272,7 @@ module ats_fill (
                         valid_q <= 1'b0;
                     end
 
-                    // Asked again after a stale response or a cancelled install
+                    // Asked again after a stale response
                     if (allocate_here) begin
                         pending_q <= 1'b1;
                     end else if (response_retry && (buffer_tag == index)) begin

@@ -25,6 +25,7 @@ module ats_hold_queue (
     input  wire [6:0]   s3_seq,
     input  wire [4:0]   s3_kind,
     input  wire         s3_need_fill,
+    input  wire         s3_looked_up,
     input  wire         fill_attach,
     input  wire [2:0]   fill_mshr,
 
@@ -184,7 +185,7 @@ module ats_hold_queue (
 
     // A request whose MSHR is written this cycle finds none to attach to and waits for a free one
     assign hold_state = ~s3_need_fill ? STATE_READY : (fill_attach ? STATE_ATTACHED : STATE_WAIT);
-    assign hold_flag = s3_need_fill | inv_recent;
+    assign hold_flag = s3_need_fill | ~s3_looked_up | inv_recent;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -287,8 +288,8 @@ module ats_hold_queue (
                         state_q <= STATE_READY;
                     end
 
-                    // An invalidation may have started since the line in the cache was fresh. A request held
-                    // for a fill keeps the flag set until its install, because the line it found was not fresh.
+                    // An invalidation may have started since the line in the cache was fresh. The flag clears
+                    // only on a pass that looked the line up and found it fresh, or on the install of its fill.
                     if (allocate_here | requeue_here) begin
                         flag_q <= hold_flag;
                     end else if (wake_here) begin

@@ -91,6 +91,7 @@ module ats_lookup #(
     output wire         s3_hold,
     output wire         s3_need_fill,
     output wire         s3_fill_wanted,
+    output wire         s3_looked_up,
     output wire         s3_ur,
     output wire         hit_event,
     output wire         miss_event,
@@ -462,6 +463,7 @@ module ats_lookup #(
     // A request that missed only because its fill is being installed takes the verdict from the
     // line in the fill buffer, so it leaves as a hit would
     assign s3_fill_wanted = s3_fill;
+    assign s3_looked_up = s3_lookup;
     assign s3_need_fill = s3_fill & ~line_match;
     assign s3_hold = s3_held & ~(line_match & ~s3_order_hold);
     assign s3_ur = line_match ? ~line_perm : s3_denied;

@@ -1,0 +1,157 @@
+# Tool rules, included by the top Makefile: synthesis (gatesyn), layout
+# through placement (laypnr under OpenROAD-flow-scripts) and the equivalence
+# check of the placed netlist (eqcheck).
+#
+# A stage is redone when the content of one of its inputs changes. Each stage
+# keeps a hash of its inputs, and the hash file is rewritten only when it
+# differs, so touching a file without changing it redoes nothing.
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOOLS_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+THREADS ?= 6
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+
+SYNTH_DIR := $(PROJECT_DIR)/build/synth
+FLOW_DIR := $(PROJECT_DIR)/build/flow
+EQCHECK_DIR := $(FLOW_DIR)/eqcheck
+RESULTS_DIR := $(FLOW_DIR)/results
+DESIGN_JSON := $(PROJECT_DIR)/design.json
+FUNC_SDC := $(PROJECT_DIR)/constraints/func.sdc
+
+RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(patsubst $(PROJECT_DIR)/%,%,$(wildcard $(PROJECT_DIR)/rtl/*.v)))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
+	RESULTS_DIR=$(RESULTS_DIR) LOG_DIR=$(FLOW_DIR)/logs REPORTS_DIR=$(FLOW_DIR)/reports \
+	OBJECTS_DIR=$(FLOW_DIR)/objects OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+# $(call content_hash,HASH_FILE,FILES,WORDS) keeps the hash of the files' names and content and of the words
+define content_hash
+	@mkdir -p $(dir $(1))
+	@cd $(PROJECT_DIR) && sha256sum $(2) > $(1).files
+	@{ cat $(1).files; echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+comma := ,
+
+.PHONY: synth floorplan place eqcheck content_hash_check
+
+# Synthesis
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+
+$(SYNTH_DIR)/inputs.sha256: content_hash_check
+	$(call content_hash,$@,$(SYNTH_INPUTS),$(shell $(GATESYN) --version) $(RTL_FILES))
+
+# Synthesis reads a copy of the RTL, and so does the equivalence check, so
+# that an edit made while the flow runs never pairs a netlist with other RTL.
+$(SYNTH_DIR)/ats_checker.v: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/rtl
+	mkdir -p $(SYNTH_DIR)/rtl
+	cd $(PROJECT_DIR) && cp --parents $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	start=$$(date +%s); cd $(SYNTH_DIR)/rtl && NUM_CORES=$(THREADS) $(GATESYN) $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) \
+		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+		echo "synth $$(( $$(date +%s) - start )) s" > $(SYNTH_DIR)/elapsed.txt
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_DIR)/ats_checker.v
+
+# Floorplan: macros, keep-out, scan swap, taps and power grid
+FLOORPLAN_INPUTS = build/synth/ats_checker.v constraints/func.sdc flow/config.mk flow/macros.tcl \
+	flow/dont_use.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/check_floorplan.tcl
+
+$(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/ats_checker.v content_hash_check
+	$(call content_hash,$@,$(FLOORPLAN_INPUTS),$(shell $(LAYPNR) -version))
+
+$(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/floorplan.sha256
+	rm -f $@ $(RESULTS_DIR)/2_* $(RESULTS_DIR)/3_*
+	mkdir -p $(RESULTS_DIR)
+	cp $(SYNTH_DIR)/ats_checker.v $(RESULTS_DIR)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS_DIR)/1_2_yosys.sdc
+	start=$$(date +%s); $(ORFS) do-1_synth do-floorplan && \
+		echo "floorplan $$(( $$(date +%s) - start )) s" > $(FLOW_DIR)/floorplan_elapsed.txt
+	ODB_FILE=$(RESULTS_DIR)/2_floorplan.odb DEF_FILE=$@ $(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/write_def.tcl
+
+floorplan: $(FLOW_DIR)/2_floorplan.def
+
+# Placement: first global placement, scan stitch, pins, timing-driven global
+# placement, then repair and detailed placement for a legal placed layout
+PLACE_INPUTS = build/flow/2_floorplan.def constraints/func.sdc flow/config.mk flow/scan_chains.tcl \
+	flow/pins.tcl flow/check_place.tcl
+
+$(FLOW_DIR)/place.sha256: $(FLOW_DIR)/2_floorplan.def content_hash_check
+	$(call content_hash,$@,$(PLACE_INPUTS),$(shell $(LAYPNR) -version))
+
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/place.sha256
+	rm -f $@ $(RESULTS_DIR)/3_*
+	start=$$(date +%s); $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp && \
+		echo "place $$(( $$(date +%s) - start )) s" > $(FLOW_DIR)/place_elapsed.txt
+	ODB_FILE=$(RESULTS_DIR)/3_5_place_dp.odb DEF_FILE=$@ NETLIST_FILE=$(FLOW_DIR)/3_place.v \
+		$(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/write_def.tcl
+	{ echo "ats_checker: synthesis and placement"; echo; \
+	  cat $(SYNTH_DIR)/elapsed.txt $(FLOW_DIR)/floorplan_elapsed.txt $(FLOW_DIR)/place_elapsed.txt; echo; \
+	  echo "Synthesis (SS, RVT and LVT)"; grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log; echo; \
+	  cat $(SYNTH_DIR)/cells_by_unit.txt; echo; \
+	  echo "Placed timing at SS: func SDC, scan flops, clock gates, 5% derates (10% on the SRAMs),"; \
+	  echo "35 ps setup uncertainty, ideal clocks, placement parasitics"; \
+	  head -2 $(FLOW_DIR)/reports/3_place_timing.rpt; echo; \
+	  cat $(FLOW_DIR)/reports/3_worst_paths.rpt; } > $(FLOW_DIR)/summary.txt
+	cat $(FLOW_DIR)/summary.txt
+
+place: $(FLOW_DIR)/3_place.def
+
+content_hash_check:
+
+# Equivalence of the placed netlist with the RTL
+# eqcheck refuses paths through links and inputs in its working folder, so it
+# runs in the real folder with its inputs one folder below. scan_en is held
+# low and the scan outputs are taken off both sides. The reference holds x
+# where the RTL leaves a value open (ref.findings, kind x), so golden_x is
+# dont_care.
+SLOW_LIBS = $(foreach vt,RVT LVT,$(foreach group,SEQ AO INVBUF OA SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(foreach m,fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeregfile_32x46,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+EQCHECK_INPUTS = build/flow/3_place.def build/synth/ats_checker.v $(addprefix build/synth/rtl/,$(RTL_FILES)) tools/eqcheck_netlist.tcl
+
+$(EQCHECK_DIR)/inputs.sha256: $(FLOW_DIR)/3_place.def content_hash_check
+	$(call content_hash,$@,$(EQCHECK_INPUTS),$(shell $(EQCHECK) --version))
+
+$(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sha256
+	rm -rf $@ $(EQCHECK_DIR)/in
+	mkdir -p $(EQCHECK_DIR)/in
+	cd $(SYNTH_DIR)/rtl && $(GATESYN) ref --top ats_checker $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+		--findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) \
+		> $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/hints
+	ODB_FILE=$(RESULTS_DIR)/3_5_place_dp.odb NETLIST_FILE=$(EQCHECK_DIR)/in/net.v \
+		$(LAYPNR) -exit -no_init $(TOOLS_DIR)/eqcheck_netlist.tcl > $(EQCHECK_DIR)/netlist.log 2>&1 \
+		|| { tail -20 $(EQCHECK_DIR)/netlist.log; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'ats_checker'"; \
+	  echo "verilog_design2_top: 'ats_checker'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(SLOW_LIBS))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/hints']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; \
+	} > $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+		status=$$?; tail -5 eqcheck.log; test $$status -eq 0
+	touch $@
+
+eqcheck: $(EQCHECK_DIR)/pass
+
+# The tool-neutral name that the top Makefile uses
+.PHONY: equivalence
+equivalence: eqcheck

@@ -6,7 +6,9 @@ working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's hazards. Each finding was shown with a failing case,
 and the specification was corrected. A second reading of the corrected
-architecture found six more cases, listed in the second table.
+architecture found six more cases, listed in the second table. The protocol
+models then gave five counterexamples, listed in the third table with the
+fixes that the specification took.
 
 The entries under "Covered by" name the tests and runs written for each
 finding. Their results are kept in the run records, not here. The bench
@@ -255,6 +257,76 @@ Second reading
 The rules behind these fixes are those of the Seashore-ATS interface,
 sections Order, Fills, Invalidations and Reset, and of the Seashore-ATS
 integration notes, section IOMMU.
+
+Protocol model counterexamples
+------------------------------
+
+The runs behind these cases are described in the document Protocol model,
+sections Findings and Broken copies. None of the five cases is in the
+testbench yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 31 8 27 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ``case_r9_reset_orphan_fill``
+     - After a reset of this block alone, a fill response from before the
+       reset matches the tag and key of a new request and is installed. It
+       frees the MSHR, whose own response is then orphaned, and after a
+       second reset that response installs a permission whose done report
+       has already been sent (message model).
+     - serious
+     - The IOMMU discards every fill request and response from before the
+       reset before it takes a new fill request (Seashore-ATS interface,
+       section Reset). The model was not run with this rule.
+     - bench case to be written
+   * - ``case_r5_install_with_descriptor``
+     - An install copies its permission into a waiting hold entry in the
+       cycle in which a descriptor over the same range is taken. The entry
+       keeps a verdict from a fill requested before the descriptor (cycle
+       model with a check of the refill rule).
+     - minor
+     - Ownership rests on the retirement rule with the drain, which waits for
+       the held request, and the message model passes without the refill
+       rule. The RTL keeps the refill rule, and every descriptor sets the
+       invalidation flag of every held entry, so a woken write that overlaps
+       asks for a new fill.
+     - bench case to be written
+   * - ``case_r7_sweep_then_install``
+     - With neither the set lock nor the empty slot after a
+       read-modify-write, a sweep step clears a line in S3 while an install
+       of the other key reads the same tag word in S2. The install writes
+       the withdrawn line back after the ITag has retired (cycle model).
+     - serious
+     - One read-modify-write runs at a time and holds the lock from its read
+       slot to its write slot, so no set is read while another is about to
+       be written. Sweep reads also wait while an install is under way.
+     - bench case to be written, cycle model with the lock
+   * - ``case_r5_descriptor_during_fill``
+     - A descriptor that does not mark the MSHRs of its range stale lets a
+       response requested before it install the withdrawn permission after
+       the completion and the sweep, and the held write passes on it
+       (broken copy of the message model).
+     - serious
+     - A fill whose request went out before the cycle in which the
+       descriptor is taken, and whose key overlaps the range, is stale
+       whether or not its response has come back. Its response is not
+       installed, and the MSHR asks again with the same tag.
+     - bench case to be written, message model and its broken copy
+   * - ``case_r1_held_write_then_hit``
+     - Without the S3 bypass, a write held for an overlap is in S3 while the
+       next write of the same requester hits in S2 after the ITag has
+       retired, and the second write leaves first (broken copy of the cycle
+       model).
+     - serious
+     - S2 compares the ordering ID with the request in S3 as well as with
+       the held entries, as for R1.
+     - bench case to be written, cycle model and its broken copy
 
 Budgets rechecked
 -----------------

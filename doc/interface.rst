@@ -169,19 +169,29 @@ The permission bits of page ``p`` are ``perm[2p]`` (read) and
 Only the page of the first byte is checked. The block does not split a
 request that crosses a page.
 
-Which line is used. A translated request is checked against the line of the
+A translated request with ATS_ENABLE 0 or an address of 2^48 or above is
+denied without a cache lookup. It asks for no fill and is never held for a
+miss or an overlap, but it can wait behind a held TLP as Order requires. A
+held request is checked again before it leaves, and its verdict follows
+ATS_ENABLE as it is at that check.
+
+Which line is used. A translated write is checked against the line of the
 most recent fill of its key, among those requested after every invalidation
-that overlaps the request and was sent before the request left egress. An
-invalidation overlaps a request when the Requester ID matches and the
+that overlaps the request and was started before the request left egress. An
+invalidation is started in the cycle its descriptor is accepted on
+``mmu_desc``, which is no later than the transfer of its Invalidate Request on
+``tl_tx``, and the freshness rules here and under Fills count from that cycle.
+An invalidation overlaps a request when the Requester ID matches and the
 request's page lies in the invalidation's physical range. The IOMMU must
 change its table for a range only before it sends the descriptor for that
 range, so that every fill requested after the Invalidate Request is sent
 returns the new permission.
 
 A translated write that overlaps an outstanding invalidation is held until a
-fill requested after that invalidation was sent returns. A translated read is
-not held for an overlap. It may pass on the old permission while the
-invalidation is outstanding, but the invalidation does not retire until the
+fill requested after that invalidation was started returns. A translated read
+is not held for an overlap. It may pass on the old permission while the
+invalidation is outstanding, including the line of a fill requested before
+the invalidation started, but the invalidation does not retire until the
 read has left (see Invalidations).
 
 Poisoned fills. A fill response with ``mmu_fill_rsp_poison`` high is counted
@@ -209,6 +219,12 @@ later ingress traffic.
 that the block may already have accepted. A TLP that has been accepted is
 never dropped.
 
+``tl_rx_ready`` also falls while the oldest TLP still inside the block was
+accepted 96 or more acceptances before the next one. A held read or a slow
+fill can keep one TLP inside while many others pass, and the limit keeps the
+block's count of acceptance order from wrapping. The block may see the oldest
+TLP's departure a few cycles late.
+
 Hit latency. A translated request that hits and overlaps no outstanding
 invalidation, with no held TLP of its ordering ID, is first offered on
 ``mmu_eg`` at most 7 cycles after it is first in the ingress register, when
@@ -227,9 +243,14 @@ fill and its echoed key equals that fill's key. Any other response is taken,
 dropped and counted in FILL_DROP_COUNT. The IOMMU answers every fill request
 once, in any order, and never waits on ``mmu_eg`` to do so.
 
-A fill that was requested before an overlapping invalidation was sent is
+A fill that was requested before an overlapping invalidation was started is
 stale. Its response is not installed and does not release held requests, and
-the block asks for the key again with the same tag.
+the block asks for the key again with the same tag. A stale response is
+counted in neither FILL_COUNT nor FILL_DROP_COUNT.
+
+The block holds one fill response at a time. ``mmu_fill_rsp_ready`` is low
+from the cycle after each transfer until that response has been dropped,
+found stale or installed.
 
 Invalidations
 -------------
@@ -257,7 +278,10 @@ those n+1 low bits cleared. All ones in PADDR means all of memory.
 The block accepts a descriptor when an ITag is free and the sweep after reset
 has ended. In the cycle after acceptance the Invalidate Request is offered
 on ``tl_tx`` and its range already holds any translated write that reaches
-the overlap check. The Invalidate Request is a message with data.
+the overlap check. ``mmu_desc_ready`` is low in the cycle after every
+acceptance and stays low until that Invalidate Request has been taken on
+``tl_tx``, so at most one descriptor is accepted every two cycles. The
+Invalidate Request is a message with data.
 
 ============================ =========================================
 tl_tx field                  Value
@@ -275,18 +299,23 @@ data bit 11                  US
 data bits 10:0               0
 ============================ =========================================
 
+RC_ID.ID is taken as it is in the cycle of acceptance.
+
 An Invalidate Completion carries the ITag vector in DW3 and the completion
 count CC in DW2 bits 2:0 (0 means 8). It counts one completion for each ITag
 whose vector bit is set, when that ITag is outstanding, its Invalidate Request
 has been sent, and the completion's ordering ID equals the ITag's RID. Other
 vector bits are stray and counted in STRAY_COMPLETION_COUNT. An ITag's
 completions are complete when CC completions have been counted, where CC is
-taken from the first completion that counts.
+taken from the first completion that counts. An ITag stops counting once its
+completions are complete or it has timed out, so later completions for it are
+stray even before it retires.
 
 An ITag times out when its completions are not complete after
 TIMEOUT.TICKS ticks of TIMEOUT.PERIOD + 1 cycles each, counted from the cycle
 in which ``tl_tx`` transfers its Invalidate Request (the first tick may be
-short by up to one tick).
+short by up to one tick). With TICKS 0 an ITag times out in the cycle after
+that transfer.
 
 An ITag retires when all of these hold, and then sends ``mmu_done`` with its
 done ID and status (1 if it timed out):
@@ -296,15 +325,28 @@ done ID and status (1 if it timed out):
 * every TLP accepted on ``tl_rx`` before the cycle in which both conditions
   above held has left on ``mmu_eg`` (or was consumed), held ones included.
 
-A timed-out ITag is not reused until a further full timeout has passed. After
-reset every ITag waits one full timeout before its first use, because an
-endpoint may still answer an invalidation from before reset.
+Retirements happen one at a time, and each waits until the ``mmu_done`` of
+the one before has been taken. With ``mmu_done_ready`` high, ``mmu_done_valid``
+is therefore high in at most one cycle of three. An ITag that did not time
+out is free again from the cycle after it retires, so a new descriptor can get
+its number before its ``mmu_done`` has been taken.
+
+A timed-out ITag is not reused until a further full timeout has passed. It is
+free again once it has retired and more than TIMEOUT.TICKS ticks have passed
+since its timeout. After reset every ITag waits one full timeout before its
+first use, because an endpoint may still answer an invalidation from before
+reset (see Reset).
 
 Writing TIMEOUT restarts the tick counter. A completion that counts in the
 cycle in which the ITag would time out completes it with status 0. Completions
 for an ITag that has timed out are stray.
 
 ITags are given out lowest free number first. The block has NUM_ITAGS ITags.
+
+An invalidation can clear more of the cache than its range. The sweep clears
+whole 128 KB regions of the target requester ID, whatever their PASID, and when
+four sweeps are already waiting the block clears the whole cache instead.
+Later requests to the cleared keys miss and ask for new fills.
 
 Registers
 ---------
@@ -337,8 +379,50 @@ Address Name                   Access Reset        Fields
 ======= ====================== ====== ============ ================================
 
 A register write takes effect for TLPs checked from the cycle after the write
-on. A counter that is written in the cycle of an event clears and does not
-count that event.
+on. An event is counted one to three cycles after it is seen at a port, and
+an event that reaches its counter in the cycle in which the counter is
+cleared is not counted, so an event within three cycles of a clear may or may
+not be counted. Bits outside the listed fields read as 0 and ignore writes.
+
+The counters and status fields count as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - What is counted
+   * - HIT_COUNT, MISS_COUNT
+     - A TLP's first pass through the block, and only when a lookup is made
+       (a translated request with ATS_ENABLE 1 and an address below 2^48).
+       Replays of held requests are not counted again. A write that hits but
+       is held for an overlap counts as a hit, and so does a request that
+       misses only because the fill of its key is being installed, since it
+       takes its verdict from that fill.
+   * - DENY_COUNT
+     - the ``mmu_eg`` transfer of a TLP with ``mmu_eg_ur`` high
+   * - FILL_COUNT
+     - installed responses. A stale response is not counted.
+   * - POISON_COUNT
+     - every taken response with ``mmu_fill_rsp_poison`` high, dropped and
+       stale ones included
+   * - FILL_DROP_COUNT
+     - taken responses whose tag names no outstanding fill or whose key
+       differs from that fill's
+   * - STRAY_COMPLETION_COUNT
+     - one for each stray vector bit, bits at or above NUM_ITAGS included
+   * - TIMEOUT_COUNT
+     - a timed-out ITag when it retires, with its ``mmu_done`` of status 1
+   * - ITAGS_BUSY
+     - ITags from acceptance to retirement. An ITag that waits out a timeout
+       after retiring is not counted.
+   * - MSHRS_BUSY
+     - fills that have been allocated and not yet installed
+   * - HOLD_BUSY
+     - held TLPs
+   * - SWEEP_BUSY
+     - high while a sweep or a clear of the cache is pending, the one after
+       reset included
 
 Requests that meet
 ------------------
@@ -357,7 +441,9 @@ Requests that meet
        Order above.
    * - a ninth missing key
      - Its request is held until a fill tag is free, then gets a fill.
-       Nothing else waits on it except TLPs that Order puts behind it.
+       Misses of other keys that find no free tag wait with it, and waiting
+       requests get tags in turn. Other traffic waits on it only as Order
+       requires.
    * - lookup, install and sweep on one set
      - A lookup sees the line before or after the install or the sweep step.
        Either verdict meets "which line is used", because a sweep only
@@ -367,8 +453,10 @@ Requests that meet
      - Two ITags, each retired by its own rules. The order of their mmu_done
        is free.
    * - a completion and a timeout in one cycle
-     - The completion counts if it arrives no later than the cycle of the
-       timeout.
+     - A completion reaches the tracker at least 5 cycles after its
+       transfer on tl_rx. It counts if it reaches the tracker no later than
+       the cycle of the timeout, so for one taken on tl_rx within about 5
+       cycles of the timeout the status of the mmu_done report is free.
    * - a register write during traffic
      - TLPs taken on tl_rx after reg_ack rises see the new value, TLPs that
        left mmu_eg before reg_req rose saw the old one, and those in between
@@ -389,6 +477,30 @@ the first timeout. ``mmu_fill_req_valid``, ``mmu_done_valid``,
 ``tl_tx_valid`` and ``mmu_eg_valid`` are low in the first cycle after reset.
 ``mmu_fill_rsp_ready`` is high from the first cycle after reset, and every
 response then is dropped and counted because no fill is outstanding.
+
+A cycle is in reset when the rising edge that starts it samples ``rst_n``
+low. The first cycle after reset starts at the first edge that samples
+``rst_n`` high. Counting that cycle as 0, these are the first cycles in which
+the two readies are high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Ready
+     - First high
+   * - ``tl_rx_ready``
+     - cycle 256
+   * - ``mmu_desc_ready``
+     - cycle 8,388,619 (8 x 1,048,577 + 3) when TIMEOUT keeps its reset
+       value
+
+The first timeout after reset lasts TIMEOUT.TICKS + 1 ticks, and the first of
+them comes in cycle 0. Writing TIMEOUT during that time restarts the tick
+counter but keeps the ticks already counted, and the wait then ends once more
+than the new TICKS ticks have been counted, but not before cycle 256. For
+example, TICKS 2 and PERIOD 499 written in the first request after reset
+(served in cycle 1) give ``mmu_desc_ready`` in cycle 1,006.
 
 The register port serves a ``reg_req`` that is high in the first cycle after
 reset as a new request.

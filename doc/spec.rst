@@ -17,8 +17,8 @@ our estimate and 17 SRAM macros. What is seen at its ports and registers is
 specified in the Seashore-ATS interface. This document describes how the block
 is built to meet it.
 
-The RTL is not frozen yet. The sizes below are planning figures, and the
-outline is fixed from the scan netlist at RTL freeze.
+The RTL is written but not frozen. The sizes below are planning figures, and
+the outline is fixed from the scan netlist at RTL freeze.
 
 Targets
 -------
@@ -70,78 +70,122 @@ Units
      - Job
      - Storage
    * - ``ats_ingress``
-     - two-entry skid buffer on ``tl_rx``, and classifies each header as a
-       translated request, an Invalidate Completion or other traffic
+     - two-entry skid buffer on ``tl_rx``, classifies each header as a
+       translated request, an Invalidate Completion or other traffic, and
+       drives ``tl_rx_ready``
      - flops
    * - ``ats_lookup``
-     - gives one lookup slot a cycle to ingress, a fill install, a replay or
-       a sweep step, and forms the set index
+     - gives one lookup slot a cycle to ingress, a replay, a fill install or
+       a sweep step, forms the set index, and runs S1 to S3 up to the
+       verdict
      - flops
    * - ``ats_way_pair`` (four)
-     - holds ways 2k and 2k+1 with their tag compare, page select and tag
-       merge
+     - holds ways 2k and 2k+1 with their tag compare, page select and
+       merge, and keeps the tag word of a read-modify-write until its write
      - one 256x128 and two 256x64 macros
    * - ``ats_fill``
-     - eight MSHRs, fill requests and responses, install, poison count
+     - eight MSHRs, the fill request register, a one-entry response buffer,
+       the install, poison count
      - flops
    * - ``ats_sweep``
-     - clears the cache entries of an invalidation's range, and all sets
-       after reset
+     - decodes each invalidation's range, queues up to four sweeps, and
+       clears the whole cache after reset and when the queue is full
      - flops
    * - ``ats_inv_tracker``
-     - turns descriptors into Invalidate Requests on ITags, counts
-       completions, times out and reports done
+     - takes descriptors, sends Invalidate Requests on ITags, counts
+       completions, times out, waits for the drain and reports done
      - one 32x46 single-port macro, flops
    * - ``ats_overlap``
-     - one range entry per ITag, compared with the request in one cycle
-     - about 2,000 flop bits
+     - sits inside the tracker, holds one range entry per ITag and compares
+       the S2 address with all of them in one cycle
+     - about 1,950 flop bits
    * - ``ats_hold_queue``
-     - holds requests, keeps their order per ordering ID, releases replays
+     - holds up to 32 TLPs with their order pointers and picks replays
      - four 32x46 1R1W macros, flops
    * - ``ats_egress``
-     - merges the pipeline output, marks denials for Unsupported Request,
-       skid buffer
+     - six-entry skid buffer and the ``mmu_eg`` register, reports each
+       departure
+     - flops
+   * - ``ats_drain``
+     - numbers each accepted TLP and tracks which numbers are still inside
      - flops
    * - ``ats_regs``
-     - control, status, counters and the error log on the register port
+     - register port, configuration, status and counters
      - flops
-
-Kit cells and macros are named only in the wrappers ``ats_sram_256x128``,
-``ats_sram_256x64``, ``ats_sram_32x46``, ``ats_rf_32x46`` and
-``ats_clock_gate``. The kit's simulation models of these macros OR each write
-into the old word, drive X without a chip enable, or do not compile. We write
-a model for each, named in the sign-off configuration, and S2 uses read data
-only when S1 started a read.
 
 The number of ITags (``NUM_ITAGS``, 16 to 32, planned 32) moves the size most,
 because each ITag adds an overlap entry that each translated address is
 compared with.
 
+Macro wrappers and models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Kit cells and macros are named only in the wrappers ``ats_sram_256x128``,
+``ats_sram_256x64``, ``ats_sram_32x46``, ``ats_rf_32x46`` and
+``ats_clock_gate``. The wrappers connect the macro pins by name. A
+single-port wrapper drives the chip enable as the request's chip enable
+gated by ``scan_en`` low, and passes the write enable unchanged. The register
+file wrapper blocks both its read and its write enable with ``scan_en``,
+ties the write mask to all ones and clocks both ports from ``clk``. Shift
+patterns pass through the address and data flops, and this keeps them out of
+the macros.
+
+The kit's simulation models of these macros OR each write into the old word,
+drive X without a chip enable, or do not compile. We keep a model of each
+macro of our own, named in the sign-off configuration. They behave as
+follows.
+
+=========================== ==================================================
+Cycle                       Model behaviour
+=========================== ==================================================
+write (chip and write       the word is replaced, read data keep their value
+enable high)
+read (chip enable high,     read data take the addressed word at that edge
+write enable low)
+disabled                    read data keep their value
+register file, read and     the read returns the old word
+write of one address at
+one edge
+=========================== ==================================================
+
+The models drive no X of their own, have no reset or initial contents, use no
+system tasks or timing checks, and can be synthesized. S2 uses read data only
+when S1 started a read, so a macro's held data are never mistaken for a new
+read.
+
 Cache organization
 ~~~~~~~~~~~~~~~~~~
 
 The permission cache has 8 ways and 256 sets. It is keyed by requester ID,
-PASID and the 128 KB region of a 48-bit physical address. A line holds read
-and write bits for the 32 pages of its region (64 bits). Each tag macro word
-holds the tags of two ways, and each data macro holds one way's lines. A tag
-way has these fields.
+PASID and the 128 KB region of a 48-bit physical address. Each tag macro word
+holds the tags of two ways, way 2k in bits 63:0 and way 2k+1 in bits 127:64,
+and each data macro holds one way's lines. A tag has these fields.
 
-============================== ====
-Field                          Bits
-============================== ====
-valid                          1
-requester ID                   16
-PASID valid                    1
-PASID                          20
-region, address bits 47:25     23
-spare                          3
-============================== ====
+============================== ====== ====
+Field                          Bits   Size
+============================== ====== ====
+valid                          63     1
+requester ID                   62:47  16
+PASID valid                    46     1
+PASID (0 without a prefix)     45:26  20
+region, address bits 47:25     25:3   23
+spare, written 0               2:0    3
+============================== ====== ====
 
-The set index is region bits 24:17 XOR a fold of the requester ID to 8 bits.
-PASID stays out of the index, so the sets that an invalidation must sweep
-depend only on its requester ID and range. For example, an invalidation of
-1 MB covers eight 128 KB regions, and the sweep visits eight sets. A range of
-more than 256 regions sweeps all 256 sets.
+A line holds read and write bits for the 32 pages of its region, the read bit
+of page p in bit 2p and the write bit in bit 2p+1.
+
+The set index is address bits 24:17 XOR the requester ID's high byte XOR its
+low byte. For example, requester 0x0310 at address 0x0_1234_5000 has region
+bits 24:17 of 0x1A and a requester fold of 0x03 XOR 0x10 = 0x13, so it uses
+set 0x09. PASID stays out of the index, so the sets that an invalidation must
+sweep depend only on its requester ID and range. An invalidation of 1 MB
+covers eight regions and its sweep visits eight sets. A range of 256 regions
+(32 MB) or more sweeps all 256 sets.
+
+An install writes the way that already holds the key, else the lowest-numbered
+invalid way, else the way under the victim pointer. There is one victim
+pointer for the whole cache, and it advances on every install that evicts.
 
 Pipeline
 --------
@@ -155,140 +199,589 @@ Pipeline
      - Work
    * - I0
      - 0
-     - ``tl_rx`` registered at the west edge, in the two-entry skid buffer
+     - The TLP is in the two-entry ingress skid buffer. It is classified,
+       its set index is formed, and it competes for the lookup slot.
    * - S1
      - 1
-     - classify, form the key and set index, arbitrate the slot, drive
-       address and chip enable to all twelve cache macros
+     - Set address and chip enables are registered at all twelve cache
+       macros, which read at the end of the cycle. The address page and
+       the check of the address against 2^48 are resolved for S2.
    * - S2
      - 2
-     - The macros are read. In each pair's channel the tags compare while
-       two permission bits are selected from each line. The eight ways are
-       merged, the overlap table compares the address with all ranges, and
-       the ordering ID is compared with the held entries and the request in
-       S3. The hold decision is registered.
+     - In each pair's channel the tags compare while two permission bits
+       are selected from each line. The eight ways are merged, the overlap
+       table compares the address with all ranges, and the ordering ID is
+       compared with the held entries and the request in S3. The hold
+       decision is registered.
    * - S3
      - 3
-     - permission verdict, UR mark, hold queue write, MSHR allocate or merge
+     - Verdict and UR mark, hold queue write, MSHR allocate or merge, and
+       the push into the egress buffer
    * - E
-     - 4 and 5
-     - egress skid buffer and the ``mmu_eg`` register
+     - 4
+     - egress buffer, and the load of the ``mmu_eg`` register
+   * -
+     - 5
+     - ``mmu_eg_valid`` is high
 
-A hit leaves after 5 cycles. The page bits are selected from each line while
-the tags compare, so only one hit bit and two permission bits per way meet at
-the merge. Traffic that is not a translated request runs the same pipeline
-without a cache read, which keeps each requester's TLPs in order.
+A hit leaves after 5 cycles, counted from the cycle in which it is first in
+the ingress register. The page bits are selected from each line while the
+tags compare, so only one hit bit and two permission bits per way meet at the
+merge. Traffic that is not a translated request runs the same pipeline
+without a cache read, which keeps each requester's TLPs in order. Invalidate
+Completions also take a slot and are consumed in S3.
 
-Every port is registered at the edge. An input reaches a flop within a few
-gates and an output leaves a flop. No ready fans into the pipeline in the
-cycle it arrives. The ingress skid buffer and the egress skid buffer with
-credits let a ready be registered before it stops anything, and no accepted
-TLP is dropped.
+Every port is registered at the edge, and every output leaves a flop or is a
+constant. Most inputs reach a flop within a few gates. The descriptor port
+reaches furthest, because its valid and fields go through the tracker's
+acceptance to the ITag state, the overlap table's staging register and the
+sweep unit's range register in the cycle they arrive.
 
 Slot priority
 ~~~~~~~~~~~~~
 
-Ingress has the lookup slot first. A fill install, a replay or a sweep step
-may take the slot from a waiting TLP only while no TLP in the ingress register
-has lost two slots. Otherwise they use idle slots. A fill install is a
-read-modify-write of a tag word and takes two slots. A TLP therefore waits at
-most two extra cycles in I0, and a hit leaves within 5 + 2 = 7 cycles.
-``mmu_fill_rsp_ready`` falls while an install has no slot. With no fill,
-replay or sweep pending, hits go at one a cycle.
+Each cycle one user gets the lookup slot, in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Order
+     - User
+     - Condition
+   * - 1
+     - write of the read-modify-write under way (install or sweep step)
+     - no urgent ingress TLP asks for the slot
+   * - 2
+     - read of a fill install
+     - no read-modify-write is under way, and no urgent ingress TLP asks
+   * - 3
+     - replay from the hold queue
+     - an egress credit is free, and no urgent ingress TLP asks
+   * - 4
+     - ingress TLP
+     - an egress credit is free
+   * - 5
+     - sweep read or full-clear step
+     - the slot is otherwise idle, no read-modify-write is under way, and no
+       install is under way
+
+An ingress TLP is urgent when either entry of the skid buffer has waited two
+cycles. The wait counts from the cycle the TLP entered the buffer, so a TLP
+loses at most two slots, and a hit leaves within 5 + 2 = 7 cycles. With no
+fill, replay or sweep pending, hits go at one a cycle.
+
+A fill install and a sweep step are read-modify-writes of a tag word, because
+a word holds two ways and the macro has no write mask. The read slot takes
+the lock, and the write slot, or the release of a sweep step that found
+nothing to clear, gives it back. Only one read-modify-write runs at a time, so
+no set is read while another read-modify-write is about to write it.
+
+Egress and credits
+~~~~~~~~~~~~~~~~~~
+
+The egress skid buffer holds six TLPs. A TLP gets the slot only while the
+buffer's count plus the TLPs in S1 to S3 is below six, so a low
+``mmu_eg_ready`` never has to stop the pipeline. ``mmu_eg_ready`` is used in
+the cycle it arrives only to load the ``mmu_eg`` register and pop the buffer,
+and the arbiter sees a registered count. Each ``mmu_eg`` transfer is reported
+in the next cycle with the TLP's sequence number, for the drain tracking and
+the deny counter.
+
+Admission
+~~~~~~~~~
+
+``tl_rx_ready`` is a flop. For the next cycle it is set only when all of
+these hold:
+
+* the sweep after reset has ended,
+* the skid buffer will not be full,
+* the free hold entries number at least the ingress TLPs in the skid buffer,
+  in S1 to S3 and accepted in this cycle, plus one for a TLP that the ready
+  may admit next cycle,
+* the oldest TLP inside and the next sequence number are fewer than 96 apart.
+
+For example, with one TLP in the skid buffer, one accepted in this cycle and
+ingress TLPs in S1 and S3, the ready stays high only while at least five hold
+entries are free. Replays do not count, because they already own their
+entries. The last condition keeps the drain check from wrapping, because a
+held read or a slow fill can keep one TLP inside while many others pass (see
+Drain tracking).
 
 Invalidations
 -------------
 
-The tracker accepts a descriptor when an ITag is free. In that cycle it loads
-the Invalidate Request into the ``tl_tx`` register and writes the range into
-the overlap table, so a translated write in S2 in the next cycle already
-compares against it. At the same time it marks stale the MSHRs whose keys
-overlap the range, whether or not their responses have come back, and queues a
-sweep of the sets that the range covers.
+Intake
+~~~~~~
 
-Completions are counted per ITag up to the completion count (0 means 8), and
-only from the ITag's target requester ID. The timeout counts from the cycle in
-which ``tl_tx`` sends the request, not from acceptance, because ``tl_tx`` may
-be held off. An ITag retires when all of these hold:
+A descriptor is taken in the cycle T in which ``mmu_desc_valid`` and
+``mmu_desc_ready`` are high. ``mmu_desc_ready`` is a flop, set for the next
+cycle when the sweep after reset has ended, an ITag is free, no descriptor is
+taken in this cycle, and the ``tl_tx`` register will be free. It is therefore
+low in T+1 and stays low until the ``tl_tx`` register has been taken, so the
+block takes at most one descriptor every two cycles. A descriptor gets the
+lowest free ITag.
 
-* its count is complete or it has timed out,
-* the sweep of its range has finished,
-* every TLP accepted on ``tl_rx`` before the cycle in which the two
-  conditions above held has left on ``mmu_eg``, held ones included.
+The ``tl_tx`` register sits behind one clock gate that is open while
+``mmu_desc_ready`` is high. It follows the ``mmu_desc`` port while the ready
+is high and holds from T until its transfer, so ``tl_tx_valid`` rises in T+1
+and the data before that are meaningless. The RC_ID in the Invalidate Request
+is the value at T. The constant fields of the Invalidate Request are tied in
+the RTL and are not flops.
 
-Retiring clears the overlap entry and sends ``mmu_done`` with its status.
+The ITag's target requester ID is copied from the ``tl_tx`` register into the
+ITag in T+1, and its done ID is written into the side-state SRAM in T+1 (bits
+7:0, the other bits written 0 and never read). Of each ITag's own state the
+port's valid therefore reaches only the busy and quarantine flags, because the
+other flags are cleared at retirement. The descriptor layout and the
+Invalidate Request encoding are given in the Seashore-ATS interface, section
+Invalidations.
+
+Overlap table
+~~~~~~~~~~~~~
+
+At T the descriptor's requester ID, physical page and size bit are loaded
+into an ungated staging register. In T+1 the staging register is compared
+with the S2 address like an entry, and the entry of its ITag is written from
+it through the entry's clock gate. From T+2 the entry itself matches. A
+translated write in S2 at T+1 is therefore already held.
+
+An entry holds a valid bit, the requester ID (16 bits), the page number of
+the range's base (36 bits) and a span (6 bits), 59 flops in all. The span is
+the number of low page bits that the size bit frees: 0 when PS is 0,
+otherwise the position of the lowest zero in PADDR plus one, up to 36 (all
+ones in PADDR is all of memory). An entry matches when it is valid, the
+requester IDs are equal, and every page bit at or above the span is equal.
+Keeping the span lets the query decode only six bits per entry, so the hold
+decision fits in S2.
+
+A clear at retirement stops the entry matching from the next cycle. The
+tracker loads only free ITags, so a load never lands on a valid entry. When a
+load and a clear of one ITag fall in the same cycle the load wins, and a
+clear in T+1 of an ITag loaded at T still lets the staging register match in
+T+1 but nothing after.
+
+Start of an invalidation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An invalidation counts from the cycle T in which its descriptor is taken.
+Every rule that depends on the order of a fill and an invalidation uses that
+cycle.
+
+* A translated write whose S2 is in T+1 or later is held when it overlaps the
+  range. A write that passed S2 by T keeps its verdict and is covered by the
+  drain rule alone.
+* A fill is stale when its key overlaps the range and its ``mmu_fill_req``
+  transfer was before T. A transfer in T or later is fresh.
+* The range is decoded for the fill unit in T+1 and used from T+2. No fill
+  response is checked in T+1, so a response taken just then waits one cycle
+  and sees the new range.
+* A response that was checked and found fresh before T+2 is still installed.
+  The sweep waits for that install, and the requests that it wakes count as
+  not fresh, so a write among them that overlaps an outstanding invalidation
+  asks for a new fill.
+
+Fills and sweeps compare ranges at 128 KB region granularity, so a range
+smaller than a region refetches the whole region.
+
+Completions
+~~~~~~~~~~~
+
+An Invalidate Completion is counted in the tracker in the cycle after its S3
+cycle, because the completion's ordering ID, ITag vector and count are
+registered on entry before they fan out to the ITags. A vector bit counts for
+an ITag that is outstanding, which means allocated, with its request sent on
+``tl_tx``, and neither complete nor timed out, when the completion's ordering
+ID equals the ITag's target requester ID. Every other bit is stray, including
+bits for a completed ITag that waits for its sweep or drain, for an ITag whose
+request is still in the ``tl_tx`` register, and all bits at or above
+``NUM_ITAGS``.
+
+Each ITag counts up to the completion count CC of the first completion that
+counts, where CC 0 means 8. The stray bits of one completion reach
+STRAY_COMPLETION_COUNT two cycles after it is counted, up to 32 at once.
+
+Timeouts and quarantine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A 24-bit prescaler counts down from TIMEOUT.PERIOD and gives a tick every
+PERIOD + 1 cycles. A write of TIMEOUT reloads it in the first cycle that sees
+the new value. Each ITag has a 5-bit tick count, cleared in the cycle of its
+``tl_tx`` transfer. The ITag times out in the first cycle in which the count
+is at least TIMEOUT.TICKS and its completions are not complete. With TICKS 0
+that is the cycle after the transfer. A completion that reaches CC in the
+timeout cycle wins and the ITag completes with status 0. One that counts in
+that cycle without reaching CC does not save it.
+
+At the timeout the tick count restarts and keeps counting. A timed-out ITag
+becomes free only when it has retired and more than TICKS ticks have passed
+since its timeout, which is at least TICKS full periods. A late completion
+for it is then stray.
+
+Reset puts every ITag in quarantine with a tick count of 0. The prescaler
+starts at zero, so the first tick comes in the first cycle after reset, and
+the ITags are free after TICKS + 1 ticks. The quarantine compares with the
+current TICKS, and a TIMEOUT write restarts the prescaler but keeps the ticks
+counted, so software that writes TIMEOUT early after reset also sets the
+length of the quarantine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - TIMEOUT after reset
+     - ``mmu_desc_ready`` first high
+   * - the reset value, 0x0810_0000 (TICKS 8, PERIOD 1,048,576)
+     - cycle 8 x 1,048,577 + 3 = 8,388,619, about 9.3 ms
+   * - written in cycle 1 with TICKS 2, PERIOD 499
+     - cycle 1,006, which is the restart in cycle 2 plus two periods of 500
+       cycles and four cycles
+
+Cycles count from the first cycle after reset as 0, and the ready never
+rises before cycle 256, when the sweep after reset ends. We checked these two
+figures in a short directed simulation of the RTL.
+
+Drain tracking
+~~~~~~~~~~~~~~
+
+``ats_drain`` gives each TLP accepted on ``tl_rx`` a 7-bit sequence number
+and sets its bit in a 128-bit presence vector. The bit clears when the TLP's
+``mmu_eg`` transfer is reported, or when it is consumed in S3 as an
+Invalidate Completion. The oldest pointer steps over cleared numbers, up to
+two a cycle, so it may trail the true oldest TLP by a few cycles, which only
+delays a retirement. Egress order differs from acceptance order, because
+replays leave after later hits, and the sequence number travels with each TLP
+through the hold queue and the egress buffer for that reason.
+
+In the first cycle in which an ITag is both resolved (complete or timed out)
+and swept, it records the next sequence number as its snapshot. From the
+next cycle it is drained when the block is empty, or when the distance from
+the snapshot to the next sequence number, modulo 128, is at least the number
+of TLPs inside (next minus oldest). The tracker uses registered copies of the
+next number, the count inside and the empty flag. The test equals "the
+oldest TLP is at or past the snapshot" while at most 100 TLPs are inside,
+also when the oldest pointer jumps. For example, with a snapshot of 40, next
+50 and oldest 45, the distance 10 covers the 5 inside, and the ITag is
+drained. With oldest 38 it waits. A TLP accepted in the snapshot cycle is not
+waited for. The admission limit of 96 keeps the count inside below 100.
+
+Retirement
+~~~~~~~~~~
+
+An ITag retires when it is drained. Retirements are taken lowest ITag first
+and one at a time. In the retirement cycle R the overlap entry is cleared, the
+ITag is freed or put in quarantine, and the side-state SRAM is read for the
+done ID. ``mmu_done_valid`` rises in R+2, and the next retirement waits until
+that report has been taken, so with ``mmu_done_ready`` high there is at most
+one retirement every three cycles. A retirement read also waits out a cycle
+in which the SRAM writes a new done ID. The ITag can be given out again from
+R+1, before its done report has been taken.
+
+A timed-out ITag is counted in TIMEOUT_COUNT at its retirement, together with
+its done report of status 1, not at the moment of the timeout. This gives at
+most one such event per cycle. The ITag's flags, completion count and drain
+state are cleared at retirement, not at acceptance. ITAGS_BUSY counts ITags
+from acceptance to retirement and leaves out those in quarantine.
+
 The drain is needed because software reuses the pages once it sees
 ``mmu_done``. A translated read that overlaps the range is not held and may
-still sit in the pipeline or the egress skid with the old permission, and a
-write that passed S2 before the request was sent may be waiting on
+still sit in the pipeline or the egress buffer with the old permission, and a
+write that passed S2 before the descriptor was taken may still be waiting on
 ``mmu_eg_ready``.
 
-A timed-out ITag is not reused until the timeout has run once more, so that a
-late completion finds no owner. A completion for an ITag that is not
-outstanding is dropped and counted. Invalidate Completions never enter the
-hold queue. The descriptor layout and the Invalidate Request encoding are
-given in the Seashore-ATS interface, section Invalidations.
+Sweeps and full clears
+----------------------
+
+In T+1 the sweep unit holds the started invalidation and decodes its range to
+regions, and in T+2 it queues a sweep. The queue holds four. A sweep
+visits every set that the range's regions map to, which is 2^k sets when k of
+the region bits 24:17 are free, and all 256 when the range spans 256 regions
+or more. In each set it reads the tag word in an idle slot, clears every way
+whose requester ID equals the descriptor's and whose region lies in the range,
+whatever its PASID, and writes back only the words that changed. A set with
+nothing to clear releases the lock without a write.
+
+An invalidation that finds four sweeps queued, or a full clear waiting, is
+covered by a full clear instead. A full clear writes zero to both tag words of
+every set, which clears every way of every requester, one set a slot. It
+starts when no sweep is active, absorbs the ITags of the sweeps still queued,
+and reports all of them when it ends. The sweep after reset is the same full
+clear.
+
+No sweep read and no full-clear step is issued while a fill install is under
+way, because an install whose response was checked before the invalidation
+could otherwise write its line back after the sweep had passed that set. Done
+reports go to the tracker one a cycle, lowest ITag first, and the tracker
+ignores one for an ITag that is not allocated. SWEEP_BUSY is high
+while any of this is pending, the sweep after reset included.
 
 Holds and fills
 ---------------
 
-A translated request that misses is held, and so is a translated write that
-overlaps an outstanding invalidation. A held request is released only on a
-verdict from a fill that was requested after every outstanding invalidation
-that overlaps it was sent. A replay therefore passes S2 again, and is held
-again when that rule fails. A held request depends only on the fill port and
-never on later ingress traffic.
+Hold decision
+~~~~~~~~~~~~~
 
-Later TLPs of the same ordering ID (header DW1 bits 31:16) wait behind a held
-TLP as PCIe ordering requires, by the rules of the Seashore-ATS interface,
-section Order. S2 compares the ordering ID with the held entries and also
-with the request in S3, which is not yet written into the hold queue. Without
-that bypass a hit directly behind a miss of the same requester would overtake
-it.
+A lookup is made for a translated request when CONTROL.ATS_ENABLE is 1 and its
+address is below 2^48. Any other translated request gets UR in S2 without a
+lookup or a fill and is never held for a miss or an overlap, though it can
+wait behind a held TLP of its ordering ID. ATS_ENABLE and the address are
+judged on the pass on which the TLP leaves.
 
-``tl_rx_ready`` falls while the free hold entries do not cover all TLPs that
-are accepted or in flight before S3, plus the ready latency. For example, with
-two TLPs in the ingress skid, one each in S1 and S2, and one more accepted
-under the registered ready, five free entries are needed to keep the ready
-high.
+A request that was looked up is held for its own sake unless it hits and its
+line is fresh. A read's line is always fresh. A write's line is fresh when it
+overlaps no outstanding invalidation, or when it is a replay whose
+invalidation flag is clear and no descriptor was taken in the cycles of its
+replay. A request held for its own sake needs a fill. A TLP is also held for
+order when S2 finds an older held TLP that PCIe ordering puts ahead of it (see
+Order pointers). A held request depends only on the fill port and never on
+later ingress traffic.
 
-An MSHR lives from its request to its install. At the install each waiter's
-two permission bits are copied into its hold entry and the MSHR is freed, so
-no MSHR waits on the order of its waiters. A held request that found no free
-MSHR is marked as needing one, and a freed MSHR goes to the oldest such
-entry. A fill response is taken only when its tag names an outstanding fill
-and its echoed key equals that fill's key. Any other response is dropped and
-counted. A stale response is not installed, and its MSHR asks again with the
-same tag.
+In S3 a request that missed only because the fill of its own key is being
+installed takes its verdict from the response buffer instead. This holds from
+the cycle after the response is checked until one cycle after the install's
+macro write, provided no descriptor was taken in the two cycles before and
+none over its key since the check. Such a request leaves as a hit would,
+unless ordering holds it.
 
-The sweep step and the fill install are read-modify-writes of a tag word,
-because a word holds two ways and the macro has no write mask. A set whose
-read-modify-write is between its read and its write is locked against the
-other, and the stale bit is checked again at the install's write. An install
-writes the way that already holds the key, else an invalid way, else the way
-under the victim pointer. A hold entry is freed when its replay leaves for
-egress.
+Hold queue
+~~~~~~~~~~
 
-Progress of a held write assumes that overlapping invalidations stop arriving
-at some point, because each one forces a fresh fill.
+The hold queue has 32 entries. The TLP (header, prefix, prefix valid and
+handle, 173 bits), its sequence number and four class bits are written in S3
+into the four 32x46 register files, 184 bits across four words. The state of
+each entry is kept in flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Entry state
+     - Meaning
+   * - ready
+     - has a verdict source, or needs none (held for order only)
+   * - attached
+     - waits for the install of the MSHR it is attached to
+   * - waiting
+     - needs a fill and found no MSHR
+   * - invalidation flag
+     - an invalidation may have started since its line was fresh
+   * - order pointers
+     - the youngest older held posted request and, for a completion, the
+       youngest older held completion of its ordering ID
+   * - tail bits
+     - the entry is the youngest held posted request, or completion, of its
+       ordering ID
+
+A new entry goes into the lowest free entry, found a cycle ahead. The
+invalidation flag is set when the entry needs a fill, when its TLP was not
+looked up, or when a descriptor was taken in its S2 cycle. While the entry is
+held, every descriptor taken sets it, whatever its range. An install copies
+its own flag into the entries it wakes, and that flag is set when a descriptor
+was taken in the two cycles before or one over its key since the response was
+checked. Every replay reads the cache again, and for a write that overlaps an
+outstanding invalidation the hit counts only while the flag is clear. A hold
+entry is freed when its replay leaves S3 for egress.
+
+Order pointers
+~~~~~~~~~~~~~~
+
+S2 compares the ordering ID (header DW1 bits 31:16) of an ingress TLP with the
+held entries whose posted tail bit is set and, for a completion, with those
+whose completion tail bit is set. Each ordering ID has at most one of each,
+so at most one entry matches. S2 also compares with the request in S3, which
+is held in this cycle but not written yet. Without that bypass a hit directly
+behind a miss of the same requester would overtake it.
+
+When the TLP is held, its pointers are set to the matching entry, or to the
+entry just written for the S3 match. A posted TLP takes over the posted tail
+bit, and a completion the completion tail bit. A pointer clears when the
+entry it names is freed, and an entry is blocked while either pointer is set.
+A held read is nobody's tail, so it blocks nothing. The rules of Seashore-ATS
+interface, section Order, follow from this chain: a TLP behind a held posted
+request of its ordering ID waits for the youngest one, which waits for the
+one before.
+
+Replays
+~~~~~~~
+
+An entry can replay when it is not in flight and is either ready and not
+blocked, or waiting while an MSHR is free or ATS_ENABLE is 0. One candidate is
+picked a cycle ahead, round robin, and its words are read from the register
+files into the replay head, which competes for the slot. A replay passes S2
+again. It is held again in the same entry when its verdict is still missing,
+and otherwise leaves for egress.
+
+A held request whose verdict comes from an install re-reads the cache line at
+its replay. That is the line of its own key written by that fill or a later
+one. If an invalidation has started since the install and the request is a
+write that now overlaps an outstanding invalidation, it is held again and asks
+for a new fill. If the line was evicted meanwhile, it asks for a new fill.
+Progress of a held write therefore assumes that overlapping invalidations stop
+arriving at some point, because each one forces a fresh fill.
+
+MSHRs and fill requests
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An MSHR holds a key (requester ID, PASID valid, PASID and region, 68 bits)
+and lives from its request to its install. A request that needs a fill in S3
+attaches to the MSHR of its key, or allocates a free one. An MSHR whose
+install writes in this very cycle is being freed, so a request of its key
+finds none and waits for a free MSHR. The fill request register takes the
+lowest MSHR that still has to ask, one request at a time.
+
+A held request that finds no free MSHR is marked as waiting. While any entry
+waits, new ingress misses do not allocate a freed MSHR. They merge into an
+existing MSHR of their key or wait too. Waiting entries are retried round
+robin, not strictly oldest first, and with ATS_ENABLE 0 a waiting entry is
+retried at once and leaves with UR.
+
+Fill responses
+~~~~~~~~~~~~~~
+
+The response buffer holds one response. ``mmu_fill_rsp_ready`` is a flop, low
+from the cycle after a transfer until the response is dropped, found stale or
+installed, and high again one cycle later. The response is checked in the
+first cycle of a full buffer, or one cycle later when a descriptor was taken
+just before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Response
+     - Action
+     - Counted in
+   * - fresh, and its tag names an MSHR that is valid and has sent its
+       request but had no answer yet, with a key equal to the echoed key
+     - installed
+     - FILL_COUNT, at the install
+   * - stale, but otherwise as above
+     - dropped, and the MSHR asks again with the same tag
+     - none
+   * - any other
+     - dropped
+     - FILL_DROP_COUNT
+
+Every checked response with ``mmu_fill_rsp_poison`` high is counted in
+POISON_COUNT, dropped and stale ones included. An MSHR is marked stale when a
+descriptor's range, decoded in T+2, overlaps its key and its request went out
+before T. A stale mark is not applied to the MSHR whose install is under way,
+because its response is past its check. An MSHR whose request has not gone
+out yet asks after the descriptor anyway.
+
+Installs
+~~~~~~~~
+
+An install takes a read slot for the set's tag words, chooses its way when the
+tags come back in S3, and takes a write slot, which writes the tag word with
+the new tag in its half and the line into the chosen way's data macro. In the
+cycle after the write slot, when the macros write, the MSHR is freed, each
+attached hold entry becomes ready with the install's invalidation flag, and
+FILL_COUNT counts. With free slots, the macro write comes about seven cycles
+after the response transfer, and the ready returns two cycles after it.
+
+Registers
+---------
+
+The register inputs are sampled at the edge. A request is served in the first
+cycle in which the sampled ``reg_req`` is high and ``reg_ack`` is low, so a
+request that rises in cycle 0 is served in cycle 1 and ``reg_ack`` is high
+from cycle 2. ``reg_ack`` falls one cycle after the sampled ``reg_req`` is
+low. ``reg_rdata`` is loaded only on a read and holds otherwise. TIMEOUT
+keeps bits 27:0, CONTROL bit 0 and RC_ID bits 15:0, so ``reg_wdata[31:28]``
+is never used.
+
+Events are registered once in ``ats_regs`` before they reach their counters,
+and a clear wins over an event that reaches its counter in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Counter
+     - Event
+   * - HIT_COUNT
+     - S3 of a TLP's first pass, when a lookup was made and it hit or took
+       the verdict of its key's install. A write held for an overlap counts
+       as a hit.
+   * - MISS_COUNT
+     - S3 of a TLP's first pass, when a lookup was made and it missed
+   * - DENY_COUNT
+     - the ``mmu_eg`` transfer of a TLP with ``mmu_eg_ur`` high, reported
+       one cycle later
+   * - FILL_COUNT
+     - the cycle in which an install writes the macros
+   * - POISON_COUNT
+     - the check of a response with poison high
+   * - FILL_DROP_COUNT
+     - the check of a response that is dropped by tag or key
+   * - STRAY_COMPLETION_COUNT
+     - the stray bits of a completion, two cycles after it is counted
+   * - TIMEOUT_COUNT
+     - the retirement of a timed-out ITag
+
+A TIMEOUT write restarts the prescaler with a pulse in the first cycle that
+sees the new value. CONTROL, RC_ID and TIMEOUT, each counter and the read
+data register have a clock gate each.
 
 Reset
 -----
 
 ``rst_n`` is synchronous to ``clk``, because no ASAP7 scan flop has an
-asynchronous reset. Reset clears all registers and drops all outstanding
-fills, ITags and held TLPs. Every clock gate's enable includes reset, so gated
-registers clear too. The sweep then clears all 256 sets, one a cycle, while
-``tl_rx_ready`` and ``mmu_desc_ready`` stay low.
+asynchronous reset. A cycle is in reset when the edge that starts it sampled
+``rst_n`` low. Every ready is then low. Every flop holds its reset value from
+the first cycle in reset, and the gated registers of three units from the
+second (see Clock gates in reset). The first cycle after reset, cycle 0,
+starts at the first edge that samples ``rst_n`` high. Reset drops all
+outstanding fills, ITags and held TLPs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Cycle
+     - Event
+   * - last cycle in reset
+     - ``rst_n`` is already high at the input, and the first full-clear step
+       (set 0) gets the slot
+   * - 0
+     - ``mmu_fill_rsp_ready`` is high, every valid is low, and the first
+       timeout tick comes
+   * - 0 to 254
+     - sets 1 to 255 are cleared, one a cycle
+   * - 256
+     - ``tl_rx_ready`` is high, and so is ``mmu_desc_ready`` when the ITags'
+       quarantine has ended
+   * - 8,388,619
+     - ``mmu_desc_ready`` is high when TIMEOUT keeps its reset value (see
+       Timeouts and quarantine)
 
 ``mmu_desc_ready`` stays low for one full timeout after reset, because an
 endpoint may still answer an invalidation from before the reset and its
 completion must find no owner. A fill response that arrives after reset is
 dropped and counted, since no fill is outstanding until the block asks for
-one. The register port serves a ``reg_req`` that is high in the first cycle
-after reset as a new request, because a master that raised it during reset
-would otherwise wait forever. What the IOMMU must do after this block's reset
-is given in the Seashore-ATS integration notes.
+one. The IOMMU discards every fill request and response from before the reset
+before it takes a new fill request, so no old response can match a new
+request's tag and key. The register port serves a ``reg_req`` that is high in
+the first cycle after reset as a new request, because a master that raised it
+during reset would otherwise wait forever. What the IOMMU must do after this
+block's reset is given in the Seashore-ATS integration notes.
+
+Clock gates in reset
+~~~~~~~~~~~~~~~~~~~~
+
+Every clock gate's enable includes reset, so gated registers clear too. In
+``ats_inv_tracker``, ``ats_overlap`` and ``ats_regs`` every gate enable and
+every gated register's data come from flops only, reset included. Each of
+these modules keeps a registered copy of reset (``in_reset``) for that. A
+cycle-based simulator such as Verilator can let an enable that follows an
+input port take its new value at the same edge, and a gate's latch then keeps
+the old enable while its registers take the new data. The gated registers of
+these three modules therefore clear one cycle after ``rst_n`` falls and are
+still clear in the first cycle after reset. ``rst_n`` is held low for at
+least 16 cycles, so none of this is visible. The other units put ``rst_n`` and
+port handshakes into their gate enables directly, and the testbench drives
+every input at the falling edge of ``clk``.
 
 Late change
 -----------
@@ -478,10 +971,48 @@ the registers that capture it are balanced. We aim at 320 ps insertion and
 the insertion, because the port budgets count from the mean clock arrival at
 the registers.
 
-Clock gates (``ats_clock_gate`` on ICGx1) gate the overlap entries, the MSHRs,
-the hold entries' state, the pipeline data registers and the configuration
-registers. Their test enable is ``scan_en``. In ``shift`` mode ``scan_en``
-turns all gates on, and the wrappers block the SRAM chip enables.
+Clock gates (``ats_clock_gate`` on ICGx1) sit in front of the wide
+registers that load seldom. Their test enable is ``scan_en``. In ``shift``
+mode ``scan_en`` turns all gates on, and the wrappers block the SRAM chip
+enables. With 32 ITags there are 138 gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Unit
+     - Gated registers
+     - Gates
+   * - ``ats_ingress``
+     - the two skid entries
+     - 2
+   * - ``ats_lookup``
+     - TLP data of S1, S2 and S3
+     - 3
+   * - ``ats_way_pair``
+     - the tag word of a read-modify-write, one a pair
+     - 4
+   * - ``ats_egress``
+     - six buffer slots and the ``mmu_eg`` data register
+     - 7
+   * - ``ats_fill``
+     - the response buffer and the eight MSHR keys
+     - 9
+   * - ``ats_hold_queue``
+     - the ordering ID of each entry
+     - 32
+   * - ``ats_sweep``
+     - four queue slots
+     - 4
+   * - ``ats_inv_tracker``
+     - the ``tl_tx`` register and each ITag's target requester ID
+     - 33
+   * - ``ats_overlap``
+     - one entry each
+     - 32
+   * - ``ats_regs``
+     - CONTROL, RC_ID, TIMEOUT, eight counters and the read data
+     - 12
 
 Scan
 ----
@@ -645,23 +1176,77 @@ buffer into the 5 fF load (about 50 ps). An input path is a buffer, a short
 wire and the register's setup. The tightest edge, the south, keeps about
 300 ps of margin on that count.
 
+The descriptor port is the exception among the inputs, because its valid and
+fields reach the ITag state, the overlap staging register and the sweep
+unit's range register through the tracker's acceptance logic. A first
+synthesis of the tracker, the overlap table and the registers alone, at the
+slow corner with RVT and LVT cells and no layout, used guessed budgets at the
+internal ports (100 ps in, 300 ps for the overlap hit, 400 ps for other
+outputs). The overlap table met by 15 ps, with its hit about 506 ps after the
+edge, and the registers met by 1 ps. The tracker missed by 4 ps on the path
+from the descriptor port through its acceptance logic to the sweep unit, and
+met elsewhere. These figures are estimates until the flow times
+the whole block.
+
+Protocol model findings
+-----------------------
+
+The fill, tracker, hold and replay protocol was model-checked before its RTL
+was written, as a message model and a cycle model of the lookup pipeline. The
+runs, their sizes and what they leave out are given in the document Protocol
+model, sections Results and What the models leave out. The specification
+takes the findings of its section Findings as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Finding
+     - Rule as taken
+   * - what guarantees ownership
+     - The retirement rule with the drain. An ITag retires only after every
+       TLP accepted before its completions (or timeout) and its sweep were
+       done has left, held ones included, so no copy of a withdrawn
+       permission is used after its ``mmu_done``. The RTL also keeps the
+       refill rule, by which a held write is released only on a fill
+       requested after every overlapping invalidation started. An install
+       that copies a verdict in the cycle a descriptor is taken would slip
+       past that rule, and the invalidation flag, which every descriptor sets
+       in every held entry, closes the gap.
+   * - a fill response from before a reset
+     - Closed by the IOMMU's discard rule in Seashore-ATS interface, section
+       Reset. The block does not hold back fill requests after reset. The
+       model was not run with this rule.
+   * - the set lock and the two-slot read-modify-write
+     - A read-modify-write takes a read slot and a later write slot and holds
+       the lock in between, and only one runs at a time. No set is therefore
+       read while another read-modify-write is about to write it.
+   * - the start of an invalidation
+     - The cycle in which the descriptor is taken (see Start of an
+       invalidation).
+   * - acceptance order
+     - Each TLP carries a sequence number to egress (see Drain tracking).
+   * - completions in the S2 compare
+     - A completion in S2 waits behind a held completion of its ordering ID
+       and behind one in S3 about to be held (see Order pointers).
+   * - Invalidate Completions at admission
+     - They are admitted by the same ``tl_rx_ready`` as other TLPs, and held
+       requests depend only on the fill port, so nothing waits in a loop.
+
+Each counterexample of the models becomes a testbench case. The cases are
+listed in the Seashore-ATS design review, section Protocol model
+counterexamples.
+
 Verification
 ------------
-
-The fill, tracker, hold and replay protocol is model-checked before its RTL
-is written, as a message model and a cycle model of the lookup pipeline with
-all its tables, the S3 bypass and the set lock. The other units go ahead in
-parallel, hardest first (the way pair and the overlap check). At this
-revision the models have not been run, and this document records none of
-their findings.
 
 A SystemVerilog reference model and a self-checking testbench are written from
 this specification and the Seashore-ATS interface by someone other than the
 RTL's author. The run ``+test=workload`` sustains hits with egress always
 ready and reports ``FIGURE hit_mps`` over at least 1,000 steady cycles. It
-then mixes in misses, fills, replays and sweeps, reports the worst
-``FIGURE hit_latency_cycles`` over all its hits, and gives the activity for
-power. Each run asserts the 7-cycle bound on every hit. Our scripts cover
-a scan shift through each chain, a four-state simulation in which no control
-output is unknown after reset, the SLVT share, utilization, the keep-out, pin
-sides, macro orientation, skew and insertion.
+then mixes in misses, fills, replays and sweeps, reports the worst ``FIGURE
+hit_latency_cycles`` over all its hits, and gives the activity for power. Each
+run asserts the 7-cycle bound on every hit. Our scripts cover a scan shift
+through each chain, a four-state simulation in which no control output is
+unknown after reset, the SLVT share, utilization, the keep-out, pin sides,
+macro orientation, skew and insertion.

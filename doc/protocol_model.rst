@@ -244,7 +244,9 @@ Decisions taken in the models
 - A request held only for order asks for no fill. It looks up the cache when
   it replays, and is held again for a fill if it misses or overlaps.
 - A freed MSHR serves the oldest held request that found none, and every
-  other waiting request of that key merges into it.
+  other waiting request of that key merges into it. The RTL gives freed MSHRs
+  to waiting requests in turn rather than oldest first, which neither model
+  covers.
 - There is at most one MSHR a key, which the message model checks.
 - The IOMMU has at most one descriptor a key outstanding, and the cycle model
   has at most one waiting to be taken.

@@ -284,7 +284,7 @@ testbench yet.
      - The IOMMU discards every fill request and response from before the
        reset before it takes a new fill request (Seashore-ATS interface,
        section Reset). The model was not run with this rule.
-     - bench case to be written
+     - case in +test=review
    * - ``case_r5_install_with_descriptor``
      - An install copies its permission into a waiting hold entry in the
        cycle in which a descriptor over the same range is taken. The entry
@@ -296,7 +296,7 @@ testbench yet.
        rule. The RTL keeps the refill rule, and every descriptor sets the
        invalidation flag of every held entry, so a woken write that overlaps
        asks for a new fill.
-     - bench case to be written
+     - case in +test=review
    * - ``case_r7_sweep_then_install``
      - With neither the set lock nor the empty slot after a
        read-modify-write, a sweep step clears a line in S3 while an install
@@ -306,7 +306,7 @@ testbench yet.
      - One read-modify-write runs at a time and holds the lock from its read
        slot to its write slot, so no set is read while another is about to
        be written. Sweep reads also wait while an install is under way.
-     - bench case to be written, cycle model with the lock
+     - case in +test=review; cycle model with the lock
    * - ``case_r5_descriptor_during_fill``
      - A descriptor that does not mark the MSHRs of its range stale lets a
        response requested before it install the withdrawn permission after
@@ -317,7 +317,7 @@ testbench yet.
        descriptor is taken, and whose key overlaps the range, is stale
        whether or not its response has come back. Its response is not
        installed, and the MSHR asks again with the same tag.
-     - bench case to be written, message model and its broken copy
+     - case in +test=review; message model and its broken copy
    * - ``case_r1_held_write_then_hit``
      - Without the S3 bypass, a write held for an overlap is in S3 while the
        next write of the same requester hits in S2 after the ITag has
@@ -326,7 +326,7 @@ testbench yet.
      - serious
      - S2 compares the ordering ID with the request in S3 as well as with
        the held entries, as for R1.
-     - bench case to be written, cycle model and its broken copy
+     - case in +test=review; cycle model and its broken copy
 
 Budgets rechecked
 -----------------

@@ -251,8 +251,8 @@ Decisions taken in the models
 - The IOMMU has at most one descriptor a key outstanding, and the cycle model
   has at most one waiting to be taken.
 
-Bench cases to be written
--------------------------
+Bench cases
+-----------
 
 Each counterexample becomes a testbench case. The sequences below are the
 model traces, written for the RTL.

@@ -1,6 +1,6 @@
 # Tool rules, included by the top Makefile: synthesis (gatesyn), layout
-# through placement (laypnr under OpenROAD-flow-scripts) and the equivalence
-# check of the placed netlist (eqcheck).
+# from the floorplan to GDS (laypnr under OpenROAD-flow-scripts) and the
+# equivalence check of the placed netlist (eqcheck).
 #
 # A stage is redone when the content of one of its inputs changes. Each stage
 # keeps a hash of its inputs, and the hash file is rewritten only when it
@@ -40,7 +40,7 @@ endef
 
 comma := ,
 
-.PHONY: synth floorplan place eqcheck content_hash_check
+.PHONY: synth floorplan place cts route finish layout eqcheck content_hash_check
 
 # Synthesis
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
@@ -63,13 +63,14 @@ synth: $(SYNTH_DIR)/ats_checker.v
 
 # Floorplan: macros, keep-out, scan swap, taps and power grid
 FLOORPLAN_INPUTS = build/synth/ats_checker.v constraints/func.sdc flow/config.mk flow/macros.tcl \
-	flow/dont_use.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/check_floorplan.tcl
+	flow/dont_use.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/check_floorplan.tcl \
+	flow/routing_layers.tcl
 
 $(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/ats_checker.v content_hash_check
 	$(call content_hash,$@,$(FLOORPLAN_INPUTS),$(shell $(LAYPNR) -version))
 
 $(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/floorplan.sha256
-	rm -f $@ $(RESULTS_DIR)/2_* $(RESULTS_DIR)/3_*
+	rm -f $@ $(RESULTS_DIR)/2_*
 	mkdir -p $(RESULTS_DIR)
 	cp $(SYNTH_DIR)/ats_checker.v $(RESULTS_DIR)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS_DIR)/1_2_yosys.sdc
@@ -104,6 +105,52 @@ $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/place.sha256
 	cat $(FLOW_DIR)/summary.txt
 
 place: $(FLOW_DIR)/3_place.def
+
+# Clock tree: SRAM clock pins off, tree, pins back on the register tree,
+# constraints read again against the tree, then repair and legal placement
+CTS_INPUTS = build/flow/3_place.def constraints/func.sdc flow/config.mk flow/cts.mk flow/clock_tree.tcl flow/clock_repair.tcl
+
+$(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/3_place.def content_hash_check
+	$(call content_hash,$@,$(CTS_INPUTS),$(shell $(LAYPNR) -version))
+
+$(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/cts.sha256
+	rm -f $@ $(RESULTS_DIR)/4_* $(RESULTS_DIR)/3_place.*
+	start=$$(date +%s); $(ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts && \
+		echo "cts $$(( $$(date +%s) - start )) s" > $(FLOW_DIR)/cts_elapsed.txt
+	ODB_FILE=$(RESULTS_DIR)/4_cts.odb DEF_FILE=$@ $(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/write_def.tcl
+
+cts: $(FLOW_DIR)/4_cts.def
+
+# Routing: global route with repair and antenna repair, detailed route, filler cells
+ROUTE_INPUTS = build/flow/4_cts.def flow/config.mk flow/route.mk flow/global_route_constraints.tcl
+
+$(FLOW_DIR)/route.sha256: $(FLOW_DIR)/4_cts.def content_hash_check
+	$(call content_hash,$@,$(ROUTE_INPUTS),$(shell $(LAYPNR) -version))
+
+$(FLOW_DIR)/5_route.def: $(FLOW_DIR)/route.sha256
+	rm -f $@ $(RESULTS_DIR)/5_* $(RESULTS_DIR)/route.guide
+	start=$$(date +%s); $(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+		echo "route $$(( $$(date +%s) - start )) s" > $(FLOW_DIR)/route_elapsed.txt
+	ODB_FILE=$(RESULTS_DIR)/5_route.odb DEF_FILE=$@ $(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/write_def.tcl
+
+route: $(FLOW_DIR)/5_route.def
+
+# Finishing: final database, netlist, report and GDS
+FINISH_INPUTS = build/flow/5_route.def flow/config.mk flow/finish.mk flow/final_report.tcl
+
+$(FLOW_DIR)/finish.sha256: $(FLOW_DIR)/5_route.def content_hash_check
+	$(call content_hash,$@,$(FINISH_INPUTS),$(shell $(LAYPNR) -version))
+
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/finish.sha256
+	rm -f $@ $(RESULTS_DIR)/6_*
+	start=$$(date +%s); $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+		echo "finish $$(( $$(date +%s) - start )) s" > $(FLOW_DIR)/finish_elapsed.txt
+	cp $(RESULTS_DIR)/6_final.def $@
+
+finish: $(FLOW_DIR)/6_final.def
+
+# The tool-neutral name of the whole layout flow
+layout: finish
 
 content_hash_check:
 
@@ -155,3 +202,6 @@ eqcheck: $(EQCHECK_DIR)/pass
 # The tool-neutral name that the top Makefile uses
 .PHONY: equivalence
 equivalence: eqcheck
+
+# Simulation checks
+include $(TOOLS_DIR)/sim.mk

@@ -12,9 +12,9 @@ include checks/checks.mk
 
 .PHONY: ci function early floorplan-check floorplan-check-bad
 
-# Function: lock, design, bench and mutants on the RTL
+# Function: lock, design, bench, coverage and mutants on the RTL
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(OUT)/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/function
 
 # Constraints and taps on the placed design
 early: place
@@ -25,9 +25,32 @@ floorplan-check: place
 	PLACED_DEF=$(abspath build/flow/3_place.def) FLOW_CONFIG=$(abspath flow/config.mk) \
 		openroad -exit -no_init checks/floorplan_check.tcl
 
-CI_STEPS := function place equivalence early floorplan-check floorplan-check-bad
+CI_STEPS := function place equivalence early floorplan-check floorplan-check-bad \
+	scan-check scan-check-bad xcheck xcheck-bad
 
 ci:
 	@fail=0; for step in $(CI_STEPS); do \
 		if $(MAKE) --no-print-directory $$step; then echo "CI PASS $$step"; else echo "CI FAIL $$step"; fail=1; fi; \
+	done; exit $$fail
+
+# Sign-off: the layout from a clean checkout to GDS, the whole sign-off run,
+# then the project's own checks. Every step runs, and any failure fails the target.
+OWN_CHECKS ?= routed-check routed-check-bad clock-tree-check clock-tree-check-bad slvt-check slvt-check-bad \
+	final-scan-check xcheck-bad
+
+# Scan shift and four-state reset runs on the routed netlist
+.PHONY: final-scan-check
+final-scan-check: layout
+	$(MAKE) --no-print-directory scan-check scan-check-bad xcheck FINAL_NETLIST=$(abspath $(RESULTS_DIR)/6_final.v)
+SIGNOFF_JOBS ?= 8
+
+signoff/ats_checker_bumps.toml: $(FLOW_DIR)/6_final.def signoff/bump_sources.tcl
+	tclsh signoff/bump_sources.tcl $< $@
+
+.PHONY: signoff
+signoff: layout signoff/ats_checker_bumps.toml
+	@fail=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/full || fail=1; \
+	for step in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$step; then echo "OWN PASS $$step"; else echo "OWN FAIL $$step"; fail=1; fi; \
 	done; exit $$fail

@@ -25,3 +25,60 @@ floorplan-check-bad:
 		grep -q "FAULT: .*$$fault" $(CHECKS_PROJECT_DIR)/build/flow/checks/floorplan_bad.log || { echo "not reported: $$fault"; missing=1; }; \
 	done; test $$missing -eq 0; }
 	@echo "floorplan check fails on the bad layout, as it should"
+
+# Routed layout: keep-out, pins, macros, chains and routing layers
+.PHONY: routed-check routed-check-bad clock-tree-check clock-tree-check-bad slvt-check slvt-check-bad
+ROUTED_DEF := $(CHECKS_PROJECT_DIR)/build/flow/6_final.def
+CHECKS_BUILD := $(CHECKS_PROJECT_DIR)/build/checks
+
+routed-check: layout
+	@mkdir -p $(CHECKS_BUILD)
+	PLACED_DEF=$(ROUTED_DEF) ROUTED=1 FLOW_CONFIG=$(CHECKS_PROJECT_DIR)/flow/config.mk \
+		$(OPENROAD) -exit -no_init $(CHECKS_DIR)/floorplan_check.tcl > $(CHECKS_BUILD)/routed.log 2>&1; \
+		status=$$?; grep -E 'FAULT|utilization|scan chain|floorplan check' $(CHECKS_BUILD)/routed.log; exit $$status
+
+ROUTED_FAULTS = lies in the keep-out,crosses the keep-out on M3,crosses the keep-out on M4,is routed on M8
+
+routed-check-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	PLACED_DEF=$(CHECKS_PROJECT_DIR)/tests/cases/routed_bad.def ROUTED=1 FLOW_CONFIG=$(CHECKS_PROJECT_DIR)/flow/config.mk \
+		$(OPENROAD) -exit -no_init $(CHECKS_DIR)/floorplan_check.tcl > $(CHECKS_BUILD)/routed_bad.log 2>&1; \
+		status=$$?; grep FAULT $(CHECKS_BUILD)/routed_bad.log; \
+		if [ $$status -eq 0 ]; then echo "routed check passed a bad layout"; exit 1; fi
+	@if grep -q 'patch_beside_keepout' $(CHECKS_BUILD)/routed_bad.log; then echo "a patch beside the keep-out was taken for a wire in it"; exit 1; fi
+	@echo '$(ROUTED_FAULTS)' | tr ',' '\n' | { missing=0; while read -r fault; do \
+		grep -q "FAULT: .*$$fault" $(CHECKS_BUILD)/routed_bad.log || { echo "not reported: $$fault"; missing=1; }; \
+	done; test $$missing -eq 0; }
+	@echo "routed check fails on the bad layout, as it should"
+
+# Clock insertion and skew at SS, SRAM clock pins included
+clock-tree-check: layout
+	@mkdir -p $(CHECKS_BUILD)
+	LAYOUT_DEF=$(ROUTED_DEF) REPORT=$(CHECKS_BUILD)/clock_tree.rpt \
+		$(OPENROAD) -exit -no_init $(CHECKS_DIR)/clock_tree_check.tcl > $(CHECKS_BUILD)/clock_tree.log 2>&1; \
+		status=$$?; grep -E 'FIGURE|FAULT|insertion|clock tree check' $(CHECKS_BUILD)/clock_tree.log; exit $$status
+
+CLOCK_TREE_FAULTS = unclocked_ram/clk gets no rising edge,none of the 1 SRAM macros is clocked,skew 126.2 ps is above 40 ps
+
+clock-tree-check-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	LAYOUT_DEF=$(CHECKS_PROJECT_DIR)/tests/cases/clock_tree_bad.def REPORT=$(CHECKS_BUILD)/clock_tree_bad.rpt \
+		$(OPENROAD) -exit -no_init $(CHECKS_DIR)/clock_tree_check.tcl > $(CHECKS_BUILD)/clock_tree_bad.log 2>&1; \
+		status=$$?; grep FAULT $(CHECKS_BUILD)/clock_tree_bad.log; \
+		if [ $$status -eq 0 ]; then echo "clock tree check passed a bad layout"; exit 1; fi
+	@echo '$(CLOCK_TREE_FAULTS)' | tr ',' '\n' | { missing=0; while read -r fault; do \
+		grep -q "FAULT: .*$$fault" $(CHECKS_BUILD)/clock_tree_bad.log || { echo "not reported: $$fault"; missing=1; }; \
+	done; test $$missing -eq 0; }
+	@echo "clock tree check fails on the bad layout, as it should"
+
+# SLVT share of the cells, at most 25%
+slvt-check: layout
+	tclsh $(CHECKS_DIR)/slvt_share.tcl $(ROUTED_DEF)
+
+slvt-check-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	@tclsh $(CHECKS_DIR)/slvt_share.tcl $(CHECKS_PROJECT_DIR)/tests/cases/slvt_bad.def > $(CHECKS_BUILD)/slvt_bad.log 2>&1; \
+		status=$$?; cat $(CHECKS_BUILD)/slvt_bad.log; \
+		if [ $$status -eq 0 ]; then echo "SLVT check passed a bad layout"; exit 1; fi
+	@grep -q "FAULT: SLVT share 75.00% is above 25%" $(CHECKS_BUILD)/slvt_bad.log
+	@echo "SLVT check fails on the bad layout, as it should"

@@ -1,6 +1,9 @@
 # Floorplan and scan targets, held against the placed DEF (PLACED_DEF) and the flow settings (FLOW_CONFIG)
+# With ROUTED=1 the DEF is the routed layout, which no longer carries the
+# router's obstructions, so its wires are held to the keep-out instead.
 
 set def_file $::env(PLACED_DEF)
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
 set config_file $::env(FLOW_CONFIG)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -95,7 +98,7 @@ foreach inst [$block getInsts] {
         fault "[$inst getName] lies in the keep-out"
     }
 }
-foreach layer {M1 M2 M3 M4 M5} {
+foreach layer [expr {$routed ? {} : {M1 M2 M3 M4 M5}}] {
     set covered 0
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
@@ -119,7 +122,14 @@ foreach blockage [$block getBlockages] {
 if {!$blocked} {
     fault "no placement blockage covers the keep-out"
 }
-# Signal wires are read from the DEF text, segment by segment.
+# Signal wires are read from the DEF text, segment by segment. A patch
+# (RECT) counts from the point before it, and mask numbers are passed by.
+set levels {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        dict set levels [$layer getName] [$layer getRoutingLevel]
+    }
+}
 set text [read [set file [open $def_file]]]
 close $file
 set first [string first "\nNETS " $text]
@@ -132,10 +142,36 @@ foreach statement [split [string range $text $first $last] ";"] {
     set y ""
     set points {}
     set coordinate {}
+    set patch {}
+    set in_patch 0
+    set masked 0
     foreach word [concat [regsub -all {[()]} $statement " "] NEW] {
+        if {$masked} {
+            set masked 0
+            continue
+        }
+        if {$in_patch} {
+            lappend patch $word
+            if {[llength $patch] == 4} {
+                lassign $patch left bottom right top
+                lappend points [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]
+                set in_patch 0
+            }
+            continue
+        }
+        if {$word eq "RECT"} {
+            set patch {}
+            set in_patch 1
+            set coordinate {}
+            continue
+        }
+        if {$word eq "MASK"} {
+            set masked 1
+            continue
+        }
         if {$word in {ROUTED FIXED COVER NEW}} {
             if {$layer ne "" && [llength $points] >= 2} {
-                set level [[$tech findLayer $layer] getRoutingLevel]
+                set level [dict get $levels $layer]
                 set xs [lmap {px py} $points {set px}]
                 set ys [lmap {px py} $points {set py}]
                 if {$level > $top_level} {

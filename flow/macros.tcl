@@ -48,9 +48,13 @@ foreach tag $tags pair {0 1 2 3} {
     if {[llength $pair_lines] != 2} {
         error "way pair $prefix has [llength $pair_lines] data macros"
     }
+    # The lower data macro stands 10 M4 tracks below the upper one. Abutted,
+    # its M4 obstruction left the upper macro's lowest pin (48 nm above the
+    # edge) no legal way out, and the router shorted it.
     set x [expr {$x + $tag_width + $channel}]
-    foreach line $pair_lines row {0 1} {
-        place_macro -macro_name $line -location [list $x [expr {$bank_bottom + $row * $line_height}]] -orientation R0 -exact
+    set seam 0.48
+    foreach line $pair_lines y [list [expr {$bank_bottom - $seam}] [expr {$bank_bottom + $line_height}]] {
+        place_macro -macro_name $line -location [list $x $y] -orientation R0 -exact
     }
 }
 

@@ -8,7 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # Rails on M1 and M2, straps on M5 and M6 over the rows, M7 landing straps,
 # and a mesh of M8 and M9 over the whole block. M8 and M9 pairs repeat every
-# 12.5 um, so any 16 um bump pad of either rail covers straps of its net both ways.
+# 6.25 um, so any 16 um bump pad of either rail covers two straps of its net
+# both ways. The first mesh, at 12.5 um, left 11% of static drop at the
+# register files.
 # The M7 pairs repeat every 5.4 um, so that both nets cross even the 6 um
 # wide register files and the tracker macro.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
@@ -17,8 +19,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -34,9 +36,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # inside the 2 um halo of the rows, so the rails beside a macro still meet
 # the core's M5 straps.
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} \
-    -cells {fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeregfile_32x46}
+    -cells {fakeram_256x128 fakeram_256x64}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 1.0 -pitch 12.5 -offset 4.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Register file and tracker grid
+# These narrow macros draw a cache macro's power from a sixth of its area,
+# nearly all at their clock pins (a register file about 5.6 mW in the
+# analysis). With the bank's grid each fed the core's M7 through one via, so
+# they get M5 straps every 1.08 um and M6 straps every 1.536 um, which meet
+# the M7 strap of each net over the macro at every M6 strap.
+define_pdn_grid -name sram_narrow -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} \
+    -cells {fakeram_32x46 fakeregfile_32x46}
+add_pdn_stripe -grid sram_narrow -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid sram_narrow -layer M6 -width 0.288 -spacing 0.48 -pitch 1.536 -offset 0.4
+add_pdn_connect -grid sram_narrow -layers {M4 M5}
+add_pdn_connect -grid sram_narrow -layers {M5 M6}
+add_pdn_connect -grid sram_narrow -layers {M6 M7} -cut_pitch {0.34 0.08}

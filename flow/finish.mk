@@ -1,0 +1,3 @@
+# Finishing settings
+
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_report.tcl

@@ -1,0 +1,8 @@
+# Routing settings
+
+# Antenna repair after global and after detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The port delays follow the tree as it stands at global route
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_constraints.tcl

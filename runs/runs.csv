@@ -1,4 +1,5 @@
 run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
+000-placement,place,0.0225,0,,,,,synthesis 37739 cells (9694 registers); placed at SS with ideal clocks; utilization 53.6%
 001-sram-clocks,cts,0.0241,0,0.0096,,,,flow estimates at SS and FF; SRAM clocks on tried buffer chains; 2091 hold buffers (4937 on nearest leaves)
 002-first-route,route,0.0272,0,,0,8,19130,router markers at the stacked data macros; 0 after the 0.48 um seam; design area from the flow
 003-first-timing,signoff,0.0587,0,0.0045,,,,signoff --only structure slack electrical clocks (first_timing); structure and port buffer fail

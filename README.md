@@ -56,6 +56,28 @@ survive, each argued equivalent but not proved: the reset term of the fill
 response buffer's clock gate, the reset of one overlap entry's requester ID,
 and one span bit of an overlap compare.
 
+Known weaknesses
+----------------
+
+* Several units put `rst_n` and port handshakes straight into clock-gate
+  enables. In the simulator a bench that drives inputs on the rising edge
+  can then load gated registers with the wrong value, so our benches drive
+  inputs at the falling edge. The tracker, overlap table and registers use a
+  registered copy of reset instead.
+* `rst_n` reaches the sweep registers through 12 to 16 cells, and
+  `mmu_desc_valid` the tracker's busy count through 9 to 11, against the
+  plan's rule of a few gates from an input to its first flop. Both meet
+  their port budgets at sign-off.
+* Retirement is in order of sweeps, so ITags can wait behind one slow
+  256-set sweep (about 3,500 cycles in one random run), and writes held by
+  one overlapping invalidation each ask for their own fill in turn (20 writes
+  of one key took about 800 cycles to drain).
+* The reference model restarts the whole first timeout after reset when
+  TIMEOUT is written, where the specification and the RTL keep the ticks
+  already counted. The bench avoids writing TIMEOUT in that window, so that
+  rule is not checked by the bench.
+* Hold slack at FF is +6.8 ps, so every layout change needs a new slack run.
+
 Building and testing
 --------------------
 

@@ -1,11 +1,11 @@
 run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 000-placement,place,0.0225,0,,,,,synthesis 37739 cells (9694 registers); placed at SS with ideal clocks; utilization 53.6%
 001-sram-clocks,cts,0.0241,0,0.0096,,,,flow estimates at SS and FF; SRAM clocks on tried buffer chains; 2091 hold buffers (4937 on nearest leaves)
-002-first-route,route,0.0272,0,,0,8,19130,router markers at the stacked data macros; 0 after the 0.48 um seam; design area from the flow
+002-first-route,route,0.0272,0,,,8,19130,router markers at the stacked data macros; 0 after the 0.48 um seam; design area from the flow
 003-first-timing,signoff,0.0587,0,0.0045,,,,signoff --only structure slack electrical clocks (first_timing); structure and port buffer fail
-004-first-signoff,signoff,0.0590,0,0.0048,0,0,7265,whole run (full); FAIL on ir 11.5% and electrical; record missing; mutants open
+004-first-signoff,signoff,0.0590,0,0.0048,,0,7265,whole run (full); FAIL on ir 11.5% and electrical; record missing; mutants open
 005-grid,signoff,0.0243,0,0.0011,,,,signoff --only slack electrical clocks ir (grid2); drop 2.02%; scan_en slew and port skew fail
 006-clock-buffers,signoff,0.0429,0,-0.0002,,,,signoff --only slack electrical clocks ir (fix3); one port hold path misses
 007-hold-margin,signoff,0.0307,0,0.0040,,,,signoff --only slack (hold4); constraints read again at global route
-008-signoff-pass,signoff,0.0307,0,0.0040,0,0,7352,whole run (full2); SIGNOFF PASS; own clock script 70.1 ps skew against 40
-009-trunk-rule,signoff,0.0336,0,0.0068,0,0,7365,whole run (full3) after the trunk rule fix; SIGNOFF PASS; own clock script 72.5 ps skew against 40
+008-signoff-pass,signoff,0.0307,0,0.0040,,0,7352,whole run (full2); SIGNOFF PASS; own clock script 70.1 ps skew against 40
+009-trunk-rule,signoff,0.0336,0,0.0068,1091,0,7365,"whole run (full3) after the trunk rule fix; SIGNOFF PASS; own clock script 72.5 ps skew against 40; global route ended 1091 tracks over the adjusted capacity on 1050 gcell edges, none short of real tracks"

@@ -32,9 +32,9 @@ record of each run.
 | Layers | signal M1 to M7, power M8 and M9 | no signal wire above M7 | full3, routing |
 | SLVT share | at most 25% of cells | 0% (39,018 RVT, 10,204 LVT) | `make slvt-check` |
 | Static IR drop | at most 3% per rail | 2.01% (14.1 mV), estimate | full3, ir |
-| Size | about 50,000 cells, ceiling 100,000 | 37,722 synthesized, 49,047 placed with taps and buffers | full3, size |
+| Size | about 50,000 cells, ceiling 100,000 | 37,722 synthesized, 49,222 placed with taps and buffers | full3, size |
 | Clock insertion and skew | aim 320 ps and 40 ps | 341 ps and 72.5 ps with the SRAM pins (57.4 ps among registers) | `make clock-tree-check`, open |
-| Router DRC, overflow | 0 | 0 and 0 | full3 |
+| Router DRC | 0 | 0 violations; global route ended 1,091 tracks over the adjusted capacity on 1,050 gcell edges, none short of real tracks | full3, routing log |
 | Power | recorded | 94.1 mW, 83.4 mW of it in the macros (estimate) | full3, power |
 | Coverage | 90% of lines and branches | 100% and 99.7% | full3, coverage |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | full3, mutants |

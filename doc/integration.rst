@@ -8,8 +8,9 @@ port, clock, reset and scan pins are on the south edge. The ports and their
 behaviour are specified in the Seashore-ATS interface, and the floorplan and
 budgets in the Seashore-ATS specification.
 
-The RTL is not frozen yet, so the outline below is a planning figure, and none
-of the hand-off views has been built.
+The RTL is frozen at commit 7838a80, and the outline with it. The layout
+gives the merged GDS and the final netlist. The LEF, Liberty and SPEF views
+are not built yet.
 
 Placement in the root port
 --------------------------
@@ -40,17 +41,18 @@ Placement in the root port
      - none
      -
 
-The die is about 268 x 136 um until the outline is frozen at RTL freeze.
-Outline, pin order and pin shapes then stay fixed through the ECO. Signals
-inside the block use M1 to M7, and M8 and M9 carry the power mesh.
+The die is 268.272 x 136.08 um, derived in the Seashore-ATS specification,
+section Area and outline. Outline, pin order and pin shapes stay fixed through
+the ECO. Signals inside the block use M1 to M7, and M8 and M9 carry the power
+mesh.
 
 The ports are timed with the driver, load and budgets given in the
 Seashore-ATS specification, section Timing budgets. A neighbour that drives
 more weakly or loads more heavily than that needs a buffer on its side of the
 edge. The budgets count from the mean clock arrival at this block's
 registers, not from the ``clk`` pin. The root port should time its side of
-each port against that arrival, which we aim to hold at about 320 ps after
-the ``clk`` pin.
+each port against that arrival. In the layout of run full3 it comes 340.5 ps
+after the ``clk`` pin at SS, 240.4 ps at TT and 183.9 ps at FF.
 
 Keep-out
 ~~~~~~~~
@@ -139,9 +141,9 @@ are blocked, so the macros are not tested by the chains.
 
 The scan flops have inverting outputs, so each chain inverts at each stage,
 and a chain of odd length delivers the complement of what was shifted in.
-Chain lengths and order are known only after stitching, which follows the
-first global placement. With about 7,000 flops a chain is about 875 flops
-long.
+Chains are stitched by location after the first global placement, so their
+order comes with the final netlist. Their lengths, and which of them invert,
+are given in the Seashore-ATS specification, section Scan.
 
 Power and IR drop
 -----------------
@@ -157,6 +159,10 @@ and in any root port grid between the bumps and this block, adds to it and
 must fit in the chip's allowance together with it. If the block is fed
 through a root port grid rather than straight from the bumps, the two levels
 share the limit and are analysed together.
+
+The block's analysis feeds each rail only at the pads that lie wholly over
+the block. The Seashore-ATS specification, section Power, gives how the
+arrays are placed and the drop that the analysis reads, which is an estimate.
 
 Hand-off views
 --------------

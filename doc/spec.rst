@@ -12,13 +12,16 @@ flight has withdrawn.
 One instance sits in each x16 Gen5 root port of our 128-lane server
 processor, eight to a chip. The transaction layer is on its west edge and the
 root complex fabric toward the IOMMU is on its east edge. The block is one
-flat ASAP7 design on one clock (``clk``), with about 50,000 standard cells by
-our estimate and 17 SRAM macros. What is seen at its ports and registers is
-specified in the Seashore-ATS interface. This document describes how the block
-is built to meet it.
+flat ASAP7 design on one clock (``clk``), with about 38,000 standard cells
+after synthesis and 17 SRAM macros. What is seen at its ports and registers
+is specified in the Seashore-ATS interface. This document describes how the
+block is built to meet it.
 
-The RTL is written but not frozen. The sizes below are planning figures, and
-the outline is fixed from the scan netlist at RTL freeze.
+The RTL is frozen at commit 7838a80, and its files have not changed since.
+From now on an RTL change needs a reason from a report, a review or a failing
+test. The outline was fixed from the floorplan after scan replacement (see
+Area and outline). The floorplan, clock and power sections describe the
+layout as built, and its figures are under Results.
 
 Targets
 -------
@@ -43,7 +46,8 @@ Targets
      - at most 7 cycles from the ingress register to the egress register, as
        the Seashore-ATS interface defines it in section Order
    * - Outline
-     - 2:1 rectangle at 52% starting utilization, fixed at RTL freeze
+     - 2:1 rectangle at 52% starting utilization, frozen with the RTL (see
+       Area and outline)
    * - Keep-out
      - 24 x 20 um in the northeast corner
    * - Layers
@@ -837,22 +841,26 @@ Area and outline
      -
      - 11,712.5
 
-Of the 50,000 cells we expect about 7,000 scan flops at 0.36 um2 (SDFHx1),
-which is about 2,550 um2. The other 43,000 are gates and buffers at about
-0.09 um2 on average in this library, which adds about 3,900 um2. We plan on
-about 6,400 um2 of cells.
+The outline was frozen from the floorplan after scan replacement, where the
+netlist holds 38,118 standard cells (taps aside) with 6,352 um2 of area. The
+core takes cells and macros at 52% starting utilization:
 
-At 52% starting utilization the core is (11,712.5 + 6,400) / 0.52, about
-34,830 um2. As a 2:1 rectangle that is about 264 x 132 um (34,848 um2). The
-die adds a small margin for the pins, about 2 um on each side, which gives
-about 268 x 136 um. These figures hold until the outline is frozen from the scan
-netlist at RTL freeze. Outside the macros the core has about 23,100 um2 for
-6,400 um2 of cells, which leaves room for sparse channels and the ECO region.
+* (6,352 + 11,712.5) / 0.52 = 18,065 / 0.52, about 34,740 um2,
+* as a 2:1 rectangle, 263.6 x 131.8 um,
+* rounded to the site and row grid, 4,888 sites of 0.054 um by 488 rows of
+  0.27 um, which is 263.952 x 131.76 um (34,778 um2, 51.9% starting
+  utilization).
+
+The die adds a margin of 2.16 um (eight rows) on each side for the pins, and
+measures 268.272 x 136.08 um (36,506 um2). Outside the macros the core has
+about 23,000 um2 for 6,352 um2 of cells, which leaves room for sparse
+channels and the ECO region.
 
 Placement
 ~~~~~~~~~
 
-Coordinates are in um from the lower left corner of the core.
+Coordinates are in um from the lower left corner of the die, as in the
+layout database. The core starts at 2.16 um on both axes.
 
 .. list-table::
    :header-rows: 1
@@ -862,31 +870,42 @@ Coordinates are in um from the lower left corner of the core.
      - Place
      - Contents
    * - cache bank
-     - x 22 to 232, y 48 to 132, flush with the north core edge
+     - x 22 to 231.76, y 49.44 to 133.92, flush with the north core edge
      - the four way pairs side by side, with compare, page select and tag
        merge in their channels
    * - west strip
-     - x 0 to 22
-     - ingress skid and classifier, Invalidate Request register, completion
-       intake
+     - x 2.16 to 22
+     - part of the overlap table and the lookup
    * - south band
-     - y 0 to 48
-     - lookup and slot arbiter under the middle of the bank, overlap table,
-       tracker with its macro west of the table, verdict logic, registers
-       near their pins
+     - y 2.16 to 49.44
+     - registers, tracker and overlap table in the west, next to the
+       register port, then the lookup, drain, fill and ingress logic
+   * - tracker macro
+     - x 40, y 12, mirrored
+     - side state, west of the tracker logic
    * - hold queue
-     - east part of the south band
+     - x 182 to 213.16, y 8.016 to 41.616
      - the four register files in two facing pairs
    * - east strip
-     - x 232 to the east edge, below the keep-out
-     - fill MSHRs, egress skid buffer, east port registers
+     - x 231.76 to the core's east edge, below the keep-out
+     - part of the egress and hold queue logic
    * - keep-out
-     - x 240 to 264, y 112 to 132
+     - x 242.112 to 266.112, y 113.92 to 133.92
      - no cells, no macros, no signal routing on M1 to M5
 
 The cache macros all read on each lookup, and their data meet the tag compare
 and way select within the read cycle. The check logic therefore sits among
 them, in the channels, and only the merged result travels to the south band.
+
+Only the macros, the pins and the keep-out are fixed. The logic has no
+region constraints, and the placer put it where timing and wire length drew it.
+The contents in the table and the cell counts here are read from the final
+layout of run full3. Each way pair's logic lies in the bank's channels, but
+pair 0 has 235 of its 622 cells in pair 1's channel, and pair 3 has 394 of
+623 in pair 2's, while about 1,500 cells of the hold queue fill pair 3's own
+channel. The ingress logic went to the south band (mostly x 174 to 222)
+rather than the west strip, so ``tl_rx`` crosses most of the die from the
+west pins to its first flop. Both still meet timing at sign-off.
 
 Cache bank
 ~~~~~~~~~~
@@ -895,8 +914,15 @@ Each way pair is laid out from west to east as its tag macro, a 19 um channel
 and its two data macros stacked. The tag macro is mirrored (MY) so that its
 pins face east into the channel, and the data macros are R0 with their pins
 facing west into the same channel. A pair is 16.72 + 19 + 16.72 = 52.44 um
-wide and 84 um tall. Four pairs take 209.76 um, from x 22 to about 232.
-Neighbouring pairs abut at their backs, where the macros have no pins.
+wide. Four pairs take 209.76 um, from x 22 to 231.76. Neighbouring pairs abut
+at their backs, where the macros have no pins.
+
+The tag macro and the upper data macro are flush with the north core edge.
+The lower data macro stands 0.48 um (ten M4 tracks) below the upper one, so
+the data column is 84.48 um tall and the bank's bottom edge is at y 49.44.
+When the two data macros abutted, the lower one's M4 obstruction reached its
+top edge, and the upper one's lowest pin (``rd_out[0]``, 48 nm above its
+bottom edge) had no legal way out, so the router left shorts there.
 
 Macros are placed R0 or MY only, because their signal pins lie on M4 along
 one side edge. Macro halos are 2 um, so a channel row is 15 um long. Rows
@@ -963,13 +989,68 @@ in the middle of the south edge and the register port near the registers.
 Clock
 -----
 
-``clk`` enters at the middle of the south edge. The tree runs on M5 and M6
-with a non-default rule. The SRAM clock pins hang on the register tree rather
-than on a separate macro tree, so that the macros that launch S2's data and
-the registers that capture it are balanced. We aim at 320 ps insertion and
-40 ps skew, and our script measures and records both. No budget depends on
-the insertion, because the port budgets count from the mean clock arrival at
-the registers.
+``clk`` enters at the middle of the south edge. The tree is built from
+BUFx12 and BUFx8 only (209 and 363 in the final layout). A branch on a weaker
+buffer came late on the routed layout, because the placement estimates
+underrate such a buffer's delay. The tree is routed on M5 and M6, and its
+trunk nets, which reach no register directly, get a non-default rule of
+double spacing at the default width. The kit's width tables have no double
+width on M5 or M6 (M5 goes from 0.024 to 0.12 um), and the router drops a
+rule whose width is off the table, spacing and all. With the spacing rule
+alone it kept the rule on all but 46 um of the trunk wire. Sign-off does not
+check this spacing.
+
+The 21 SRAM clock pins hang on the register tree rather than on a separate
+macro tree, so that the macros that launch S2's data and the registers that
+capture it are balanced. They are taken off ``clk`` before the tree is built
+and put back afterwards, each on a short chain of BUFx8 cells (one every
+30 um at most) from a net of the ungated register tree, with the last buffer
+just outside the macro's halo by its pin. The tap is picked by trial timing.
+A rough model ranks the points of the tree, the eight best are built in place
+and timed, and the chain that lands nearest the target is kept. The last
+buffer's size is then tuned the same way. In the final layout four chains
+end in a BUFx4, eight in a BUFx12 and nine in a BUFx8. The target is the mean
+register arrival less 10 ps, which eases both the read path out of the macros
+and the hold checks at their inputs.
+
+The constraints are read again after the tree is built, and again before the
+repairs at global routing. The port delays count from the register nearest
+the mean clock arrival, and that register moves as cells are placed and
+resized after the tree, so reading them again picks it as sign-off will. The
+``scan_en`` and test-enable trees are repaired at the clock tree stage too
+(see Scan).
+
+We aimed at 320 ps insertion and 40 ps skew. Our clock script measures both
+at SS on the routed layout, with the SRAM clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure (run full3)
+     - Aim
+     - Measured
+   * - insertion, mean
+     - 320 ps
+     - 341 ps (300 to 373 ps)
+   * - skew, our script, with the SRAM pins
+     - 40 ps
+     - 72.5 ps
+   * - skew, our script, registers only
+     - 40 ps
+     - 57.4 ps
+   * - skew, sign-off
+     -
+     - 61 ps
+
+The skew misses its aim and stands as an open item. The late end is the
+registers behind clock gates (the egress slots, at 373 ps), because the tree
+builder balances gated branches coarsely. The SRAM chains were tuned on
+placement estimates and land between 300 and 351 ps after routing. Sign-off
+times every path with its own clock arrivals, and setup and hold are met in
+both modes (see Results), so the miss costs no timing target. No budget
+depends on the insertion, because the port budgets count from the mean clock
+arrival at the registers.
 
 Clock gates (``ats_clock_gate`` on ICGx1) sit in front of the wide
 registers that load seldom. Their test enable is ``scan_en``. In ``shift``
@@ -1021,9 +1102,17 @@ Each flop is a scan flop (SDFH). Its output is QN, so a chain inverts at
 each stage, and a chain of odd length shifts out the complement of what went
 in. Flops are swapped for scan flops by a database script after the
 floorplan, and stitched by location after the first global placement into
-eight chains of equal length, from ``scan_in`` on the south edge to
-``scan_out``. ``scan_en`` gets a buffer tree. With about 7,000 flops a chain is
-about 875 flops long, which takes about 8.8 us to load at 100 MHz.
+eight chains from ``scan_in`` on the south edge to ``scan_out``. The final
+netlist has 9,694 scan flops, in six chains of 1,212 and two of 1,211, and
+the two odd chains invert. A load takes 1,212 cycles, about 12.1 us at
+100 MHz.
+
+``scan_en`` gets a buffer tree, and it and the clock gates' test enables are
+held constant by case analysis in both modes. No repair in the flow therefore
+sees their slew, which sign-off still holds to the limit, and placement
+estimates read these long nets about a third faster than the routed wires.
+At the clock tree stage the cone is routed globally on trial and repaired for
+slew with the case analysis lifted and the ``scan_en`` tree's buffers freed.
 
 Power
 -----
@@ -1031,19 +1120,34 @@ Power
 The grid has these layers:
 
 * M1 and M2 rails along the rows,
-* M5 and M6 straps over the rows,
-* an M8 horizontal and M9 vertical mesh over the whole block,
-* M7 landing straps joining the mesh to the straps below.
+* M5, M6 and M7 straps over the rows, a VDD and VSS pair every 5.4 um,
+* an M8 horizontal and M9 vertical mesh over the whole block, a pair every
+  6.25 um.
 
-Each macro's M4 supply pins are joined by M5 straps over the macro. M7
-landing straps, with stacked vias through M6, drop onto those M5 straps at
-the M8 pitch. Without them the macro straps would reach the grid only at the
-bank's edge, and a data column would see 15 to 40% drop.
+At that M7 pitch both nets cross even the 6 um wide register files and the
+tracker macro. The mesh pitch puts two straps of each net under every 16 um
+bump pad in both directions.
 
-The chip's bumps are taken as a 50 um array for each rail over the block,
-with 16 um pads, and the drop is analysed with each rail fed at those points.
-The drop limit (21 mV at the typical 0.7 V) applies at the workload's power,
-with these macro powers.
+Over each cache macro, M5 straps every 2.7 um join the macro's M4 supply
+rails, and M6 landing pieces every 12.5 um carry stacked vias up to the M7
+straps that cross the macro. Without them the macro straps would reach the
+grid only at the bank's edge, and a data column would see 15 to 40% drop.
+
+The four register files and the tracker macro get a denser grid, with M5
+straps every 1.08 um and M6 straps every 1.536 um, so that every M6 strap
+meets the M7 strap of its net over the macro. The analysis adds each register
+file's Liberty clock power, about 4.8 mW at 0.9 GHz, to the 0.8 mW of the
+table below, so each draws about 5.6 mW from about 6 x 17 um. With the cache
+macros' grid each reached M7 through a single via, and with that grid and a
+12.5 um mesh the first whole sign-off read 11.5% drop there.
+
+The chip's bumps are taken as a 50 um array for each rail, VDD centred on the
+block and VSS offset by half a pitch both ways, with 16 um pads. The pads
+that lie wholly over the block, 15 for VDD and 8 for VSS, feed their rail at
+three points along each M9 strap under them. These feed points are generated
+from the final DEF at each build, so they follow the mesh. The drop limit
+(21 mV at the typical 0.7 V) applies at the workload's power, with these
+macro powers added to what the macros' Liberty views state.
 
 .. list-table::
    :header-rows: 1
@@ -1074,9 +1178,10 @@ with these macro powers.
      -
      - 30.1
 
-At about 1.3 W/mm2 over the core, about 45 mW of which 30.1 mW is in the
-macros, our hand estimate puts the drop near 1.5%, half the limit. The figure
-that counts is the analysis at the workload's power.
+Run full3 reads a static drop of 2.01% (14.1 mV) on VSS and 1.81% on VDD,
+both at a register file of the hold queue. Because of the Liberty power, the
+macros draw far more than the table's 30.1 mW (see Results). The SRAM views
+are typical only, so the drop and the power are estimates.
 
 Logic maps to RVT and LVT. Timing repair may use SLVT up to the cap in the
 targets, which keeps the chip's leakage budget. The overlap check is the path
@@ -1185,8 +1290,8 @@ internal ports (100 ps in, 300 ps for the overlap hit, 400 ps for other
 outputs). The overlap table met by 15 ps, with its hit about 506 ps after the
 edge, and the registers met by 1 ps. The tracker missed by 4 ps on the path
 from the descriptor port through its acceptance logic to the sweep unit, and
-met elsewhere. These figures are estimates until the flow times
-the whole block.
+met elsewhere. These figures come from before the layout, and the routed
+block's slack is given in Results.
 
 Protocol model findings
 -----------------------
@@ -1250,3 +1355,62 @@ run asserts the 7-cycle bound on every hit. Our scripts cover a scan shift
 through each chain, a four-state simulation in which no control output is
 unknown after reset, the SLVT share, utilization, the keep-out, pin sides,
 macro orientation, skew and insertion.
+
+Results
+-------
+
+The figures below come from the whole sign-off run full3 on the routed
+layout with the RTL as frozen, and the SLVT share from our own script on the
+same layout. Figures through a macro, power and drop rest on the SRAMs'
+typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Figure
+     - Result
+     - Run and check
+   * - setup WNS, ``func``
+     - SS +33.6 ps, TT +163.1 ps, FF +230.2 ps
+     - full3, slack
+   * - setup WNS, ``shift``
+     - SS +8.92 ns, TT +9.05 ns, FF +9.12 ns
+     - full3, slack
+   * - hold WNS, both modes
+     - FF +6.8 ps, TT +16.0 ps, SS +29.5 ps
+     - full3, slack
+   * - TNS, setup and hold
+     - 0
+     - full3, slack
+   * - router violations
+     - 0
+     - full3, routing
+   * - global route overflow
+     - 1,091 tracks over the adjusted capacity on 1,050 gcell edges, none
+       short of real tracks
+     - full3 layout, router log
+   * - static IR drop
+     - 2.01% (estimate)
+     - full3, ir
+   * - power, workload at TT
+     - 94.1 mW, 83.4 mW of it in the macros (estimate)
+     - full3, power
+   * - SLVT share
+     - 0%
+     - full3 layout, our script
+   * - utilization, routed
+     - 55.3%
+     - full3, placement
+   * - standard cell area
+     - 7,365 um2
+     - full3, placement
+   * - ``hit_mps``
+     - 900
+     - full3, bench
+   * - ``hit_latency_cycles``
+     - 7, the worst in the mixed phase (5 in the steady window)
+     - full3, bench
+
+Hold at FF has little to spare, so every change to the layout needs a new
+slack run.

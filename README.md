@@ -77,6 +77,10 @@ Known weaknesses
   already counted. The bench avoids writing TIMEOUT in that window, so that
   rule is not checked by the bench.
 * Hold slack at FF is +6.8 ps, so every layout change needs a new slack run.
+* The logic has no placement regions, and the placer did not follow the
+  planned strips: the ingress logic lies in the south band at x 174 to
+  222 um rather than in the west strip, and parts of way pairs 0 and 3 sit
+  in their neighbours' channels. Timing is met as placed.
 
 Building and testing
 --------------------

@@ -26,12 +26,17 @@ floorplan-check: place
 		openroad -exit -no_init checks/floorplan_check.tcl
 
 CI_STEPS := function place equivalence early floorplan-check floorplan-check-bad \
-	scan-check scan-check-bad xcheck xcheck-bad
+	scan-check scan-check-bad xcheck xcheck-bad handoff-check-bad
 
 ci:
 	@fail=0; for step in $(CI_STEPS); do \
 		if $(MAKE) --no-print-directory $$step; then echo "CI PASS $$step"; else echo "CI FAIL $$step"; fail=1; fi; \
 	done; exit $$fail
+
+# Hand-off views of the routed layout, then their check
+.PHONY: handoff
+handoff: handoff-views
+	$(MAKE) --no-print-directory handoff-check
 
 # Sign-off: the layout from a clean checkout to GDS, the whole sign-off run,
 # then the project's own checks. Every step runs, and any failure fails the target.

@@ -82,3 +82,21 @@ slvt-check-bad:
 		if [ $$status -eq 0 ]; then echo "SLVT check passed a bad layout"; exit 1; fi
 	@grep -q "FAULT: SLVT share 75.00% is above 25%" $(CHECKS_BUILD)/slvt_bad.log
 	@echo "SLVT check fails on the bad layout, as it should"
+
+# Hand-off views: every view there and not empty, the LEF's pins equal to the netlist's ports
+.PHONY: handoff-check handoff-check-bad
+HANDOFF_FAULTS = ats_checker.gds is missing,ats_checker.spef is empty,ats_checker_ff.lib is missing,\
+	LEF pin reg_ready is no port,port reg_addr[1] has no LEF pin
+
+handoff-check:
+	tclsh $(CHECKS_DIR)/handoff_check.tcl $(CHECKS_PROJECT_DIR)/build/handoff
+
+handoff-check-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	@tclsh $(CHECKS_DIR)/handoff_check.tcl $(CHECKS_PROJECT_DIR)/tests/cases/handoff_bad > $(CHECKS_BUILD)/handoff_bad.log 2>&1; \
+		status=$$?; grep FAULT $(CHECKS_BUILD)/handoff_bad.log; \
+		if [ $$status -eq 0 ]; then echo "hand-off check passed bad views"; exit 1; fi
+	@echo '$(HANDOFF_FAULTS)' | tr ',' '\n' | sed 's/^ *//' | { missing=0; while read -r fault; do \
+		grep -qF "FAULT: $$fault" $(CHECKS_BUILD)/handoff_bad.log || { echo "not reported: $$fault"; missing=1; }; \
+	done; test $$missing -eq 0; }
+	@echo "hand-off check fails on the bad views, as it should"

@@ -8,9 +8,9 @@ port, clock, reset and scan pins are on the south edge. The ports and their
 behaviour are specified in the Seashore-ATS interface, and the floorplan and
 budgets in the Seashore-ATS specification.
 
-The RTL is frozen at commit 7838a80, and the outline with it. The layout
-gives the merged GDS and the final netlist. The LEF, Liberty and SPEF views
-are not built yet.
+The RTL is frozen at commit 7838a80, and the outline with it. The views
+that we hand over are built from the routed layout, as described in
+Hand-off views below.
 
 Placement in the root port
 --------------------------
@@ -172,24 +172,65 @@ ECO database. Both come from the routed database of their run, and the ECO
 keeps the outline, the pins and the targets, so its views replace the frozen
 ones without changes in the root port.
 
+``make handoff`` writes the views of the routed layout into
+``build/handoff``. It then checks that every view is there and not empty,
+and that the signal pins of the LEF are exactly the ports of the netlist.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 10 26 64
 
    * - View
-     - Contents
+     - File
+     - Made from
    * - GDS
-     - the merged layout. The kit's SRAMs are abstract views without layout,
-       so each appears as an empty cell of its name.
-   * - LEF
-     - the abstract, with the outline, the pins by edge and layer, and the
-       routing obstructions
-   * - Liberty
-     - timing views at the SS, TT and FF corners. Arcs through the SRAMs rest
-       on their typical-only model and are estimates.
+     - ``ats_checker.gds``
+     - a copy of the merged GDS of the finishing stage. The kit's SRAMs are
+       abstract views without layout, so each appears as an empty cell of
+       its name.
    * - netlist
-     - the final Verilog netlist, with scan stitched
+     - ``ats_checker.v``
+     - a copy of the final Verilog netlist, with scan stitched and without
+       filler, decap and tap cells
    * - SPEF
-     - the extracted parasitics of the routed database
+     - ``ats_checker.spef``
+     - a copy of the finishing stage's extraction with the platform's
+       OpenRCX rules
+   * - LEF
+     - ``ats_checker.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the routed database.
+       It has the outline, the 1,022 signal pins by edge and layer, VDD and
+       VSS on M9, and an obstruction over the whole outline on M1 to M9.
+   * - Liberty
+     - ``ats_checker_ss.lib``, ``ats_checker_tt.lib``,
+       ``ats_checker_ff.lib``
+     - ``write_timing_model`` at each corner, with the SPEF and the
+       ``func`` constraints
    * - SDC
-     - the constraints for the ``func`` and ``shift`` modes
+     - ``ats_checker_func.sdc``, ``ats_checker_shift.sdc``
+     - copies of the constraints of the two modes
+
+ASAP7 has a single set of RC rules, with no process corners for the wires,
+so one SPEF serves SS, TT and FF. Only the cell delays change with the
+corner, and they come from the Liberty of each corner.
+
+Each Liberty view is written in a session with only its own corner's
+libraries loaded (the RVT and LVT cells and the SRAMs). With several corners
+in one session, every view would take the slow corner's clock-to-output and
+hide hold misses at the root port. The sessions read a copy of the ``func``
+constraints without the ``set_driving_cell`` lines, because the model would
+count the clock port's driver into every arc (about 25 ps on ASAP7) and make
+hold at the root port look better than it is. The clock is propagated
+through the routed tree, so the arcs include this block's insertion delay.
+As an example, ``reg_ack`` follows the rising edge of ``clk`` by 453 ps at
+SS, 314 ps at TT and 235 ps at FF, at the smallest load of the table.
+
+Note that both SDC files source the sign-off command's ``sdc.tcl``, which
+sets the port budgets against the mean clock arrival, so it must be
+installed where they are read.
+
+Some things are not covered by the views. The Liberty views describe the
+``func`` mode only, and there is no timing view of scan shift. Arcs through
+the SRAMs rest on their typical-only model and are estimates. The views have
+not been compared with flat timing of the block in the root port. The ECO
+views follow once the ECO database exists.

@@ -1,0 +1,54 @@
+# Hand-off check case: reg_addr[1] has no pin, reg_ready is no port
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO ats_checker
+  CLASS BLOCK ;
+  SIZE 10 BY 10 ;
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  5 0 5.024 0.084 ;
+    END
+  END clk
+  PIN reg_ack
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  6 0 6.024 0.084 ;
+    END
+  END reg_ack
+  PIN reg_addr[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  7 0 7.024 0.084 ;
+    END
+  END reg_addr[0]
+  PIN reg_ready
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  8 0 8.024 0.084 ;
+    END
+  END reg_ready
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M9 ;
+        RECT  0 4 10 5 ;
+    END
+  END VDD
+END ats_checker
+
+END LIBRARY

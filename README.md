@@ -50,8 +50,10 @@ stands open in `signoff/pending`: clock skew is 72.5 ps against the plan's
 aim of 40 ps. The gated branches arrive late, because the tree builder
 balances them coarsely, and the SRAM clock chains land at 300 to 351 ps.
 
-Not done yet: the late change (the poisoned-fill ECO), the hand-off views
-(LEF, Liberty, SPEF and the abstracts) and their make target. Three mutants
+`make handoff` writes the hand-off views of the routed layout (GDS,
+netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, and the SDC files)
+to `build/handoff/`. Not done yet: the late change (the poisoned-fill ECO)
+and its views, and a Liberty view of the shift mode. Three mutants
 survive, each argued equivalent but not proved: the reset term of the fill
 response buffer's clock gate, the reset of one overlap entry's requester ID,
 and one span bit of an overlap compare.
@@ -96,7 +98,9 @@ of the placed design, the floorplan check (and its run on a bad layout),
 the scan shift through every chain and the four-state reset check.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the
-whole sign-off and the project's own checks. `make model` runs the protocol
+whole sign-off and the project's own checks. From a clean checkout it gave SIGNOFF PASS
+(29 checks passed, the record check among them), with every own check passing
+but the clock skew check. `make model` runs the protocol
 models (it needs the Debian package `rumur`, and does not run in CI).
 
 The project needs these installed tools:

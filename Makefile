@@ -7,6 +7,7 @@ CONFIG := signoff/ats_checker.toml
 OUT := build/signoff
 
 include tools/tools.mk
+include eco/eco.mk
 -include murphi/model.mk
 include checks/checks.mk
 

@@ -194,8 +194,10 @@ invalidation is outstanding, including the line of a fill requested before
 the invalidation started, but the invalidation does not retire until the
 read has left (see Invalidations).
 
-Poisoned fills. A fill response with ``mmu_fill_rsp_poison`` high is counted
-in POISON_COUNT, and otherwise used like any other response.
+Poisoned fills. In the frozen design a fill response with
+``mmu_fill_rsp_poison`` high is counted in POISON_COUNT, and otherwise used
+like any other response. The ECO level denies the requests that wait on it
+instead (see Poisoned-fill ECO).
 
 Order
 -----
@@ -378,6 +380,9 @@ Address Name                   Access Reset        Fields
 0x12    POISON_LOG_REGION      RO     0            reserved, reads 0
 ======= ====================== ====== ============ ================================
 
+At the ECO level the addresses 0x10 to 0x12 hold the poisoned-fill log and
+the ID revision is 8'h02 (see Poisoned-fill ECO).
+
 A register write takes effect for TLPs checked from the cycle after the write
 on. An event is counted one to three cycles after it is seen at a port, and
 an event that reaches its counter in the cycle in which the counter is
@@ -508,3 +513,155 @@ reset as a new request.
 The IOMMU sees this block's reset. After it, the IOMMU must reissue every
 descriptor that has had no ``mmu_done``, and must discard every fill request
 and response from before reset, before it takes a new fill request.
+
+Poisoned-fill ECO
+-----------------
+
+The ECO level of the block differs from the frozen design only in what a
+poisoned fill response does and in the registers 0x10 to 0x12. Everything
+else in this document holds at both levels. Software tells the levels apart by
+the revision field of ID, which reads 8'h01 in the frozen design and 8'h02 at
+the ECO level.
+
+Poisoned responses
+~~~~~~~~~~~~~~~~~~
+
+A response taken with ``mmu_fill_rsp_poison`` high is checked like any other,
+by its tag, its echoed key and its freshness (see Fills). A poisoned response
+that is dropped or found stale is handled as an unpoisoned one would be. A
+dropped one is counted in FILL_DROP_COUNT, and a stale one makes the block ask
+for the key again with the same tag, while the requests that wait on the fill
+go on waiting for the new response.
+
+A poisoned response that passes these checks is not installed. The cache
+keeps the lines it had, the fill's tag is free again, and every request that
+waits on the fill leaves with ``mmu_eg_ur`` high, whatever permission bits
+the response carries. Neither ATS_ENABLE nor an invalidation started since
+changes that verdict. The denied requests leave in the order of section
+Order and are counted in DENY_COUNT, and FILL_COUNT does not count the
+response. A later request of the key misses and asks for a new fill.
+
+A request that misses waits on the outstanding fill of its key, or asks for
+one (see Fills). A fill is outstanding from the miss that asks for it until
+its response has been checked. At the ports the outcome for one key with no
+line in the cache is as follows, where R is the cycle in which the poisoned
+response is taken on ``mmu_fill_rsp``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Request of the key
+     - Outcome
+   * - the miss that asked for the fill, and every request accepted on
+       ``tl_rx`` after it and no later than R - 16, while fewer than eight
+       fills are outstanding and with ``mmu_eg_ready`` high from its
+       acceptance to R
+     - denied
+   * - accepted after R
+     - never denied because of this response. It misses and takes the
+       verdict of a later fill of the key, which it asks for itself unless
+       an earlier request has.
+   * - any other request accepted no later than R
+     - free, denied or as if accepted after R
+
+Where the key still has a line in the cache, as a write held for an overlap
+can find, a read may take its verdict from that line as section Verdicts
+allows. The response does not remove the line.
+
+The response is checked in R + 1, or in R + 2 when a descriptor was taken in
+R. ``mmu_fill_rsp_ready`` stays low from R + 1 until the response has been
+dropped, found stale, installed or denied.
+
+Poisoned-fill log
+~~~~~~~~~~~~~~~~~
+
+The log holds the key of the last response counted in POISON_COUNT, so that
+the count and the log always describe the same responses. Dropped and stale
+responses are logged too, with their echoed key.
+
+======= ================= ====== ===== =====================================
+Address Name              Access Reset Fields
+======= ================= ====== ===== =====================================
+0x10    POISON_LOG_RID    RO     0     15:0 requester ID
+0x11    POISON_LOG_PASID  RO     0     20 PASID valid, 19:0 PASID
+0x12    POISON_LOG_REGION RO     0     30:0 region, address bits 47:17
+======= ================= ====== ===== =====================================
+
+Writes to the log are ignored, and bits outside the fields read as 0. Reset
+clears the log. The log is written in one cycle. A read that takes effect in
+R + 3 or later (R + 4 when a descriptor was taken in R) returns the new key,
+and one that takes effect earlier returns the key before it. POISON_COUNT
+counts the response in the same cycle as the log is written.
+
+The three registers are read one at a time, so a poisoned response taken
+between two of the reads leaves a log that mixes two keys. Software that must
+see one key reads POISON_COUNT before and after the three registers and reads
+again when the count has changed.
+
+Meeting cases at the ECO level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - several reads and writes of one requester wait on one poisoned fill
+     - Each is denied once. They leave in the order of section Order, so a
+       read behind a held write of its requester leaves after the write.
+   * - a held write and a held read on one key
+     - Both wait on the same fill and both are denied.
+   * - a request of the key after the poisoned response
+     - As in the table above. The new fill may get any free tag, the
+       poisoned fill's own tag included.
+   * - a poisoned response for a stale fill
+     - Stale wins. The response is not installed, nothing is denied, the
+       block asks for the key again with the same tag, and the waiting
+       requests take the verdict of the next response. The poisoned
+       response is counted in POISON_COUNT and logged.
+   * - a poisoned response while an invalidation overlaps the key
+     - A fill requested before the invalidation started is stale (row
+       above). A fill requested from that cycle on is fresh, and its waiting
+       requests are denied. An invalidation that starts after the response
+       was checked does not save them. The invalidation retires by its own
+       rules, and the denied requests count as having left for its drain.
+   * - two poisoned responses in a row
+     - Each is handled on its own and counted. The log holds the key of the
+       one taken later, from the cycle given under Poisoned-fill log, and a
+       read before that cycle may return the earlier key.
+   * - a log register read in the cycle in which the log is written
+     - The read returns the key before the write.
+   * - a poisoned response taken before a reset and not yet handled
+     - Reset drops it with the held requests, and the log and counters read
+       0 after reset. Nothing is denied because of it.
+   * - a poisoned response offered across a reset
+     - It is not taken while the block is in reset. If it is still offered
+       in the first cycle after reset, it is taken, dropped because no fill
+       is outstanding, counted in FILL_DROP_COUNT and POISON_COUNT, and
+       logged.
+   * - a read of a log register in the first cycle after reset
+     - It returns 0, also when ``reg_req`` was raised during reset.
+   * - ATS_ENABLE written to 0 while requests wait on a poisoned fill
+     - They are denied either way.
+
+The counters and status fields change as follows at the ECO level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - What is counted
+   * - FILL_COUNT
+     - installed responses. A stale or poisoned one is not installed.
+   * - DENY_COUNT
+     - every ``mmu_eg`` transfer with ``mmu_eg_ur`` high, the requests denied
+       for a poisoned fill included
+   * - HIT_COUNT
+     - as in the frozen design. A request that misses only because the fill
+       of its key is being handled takes its verdict from that response and
+       counts as a hit, and it is denied when that response is poisoned.
+   * - MSHRS_BUSY
+     - fills that have been allocated and not yet installed or denied

@@ -792,13 +792,117 @@ Late change
 
 The frozen design counts poisoned fills in POISON_COUNT and installs them
 like any other. The ECO, taken after sign-off, stops the install, denies the
-waiting requests with UR, and logs the requester ID, PASID and region of the
-last poisoned fill. The log needs 68 bits, so it takes the three registers
-POISON_LOG_RID, POISON_LOG_PASID and POISON_LOG_REGION, which the frozen map
-reserves and reads as zero. The install logic sits beside the data banks, and
-its placement region is kept below 50% density so that the ECO, at most 2% of
-instances, fits without moving neighbours. Outline, pins and targets stay as
-frozen.
+requests that wait on the fill, and logs the requester ID, PASID and region
+of the last poisoned response in POISON_LOG_RID, POISON_LOG_PASID and
+POISON_LOG_REGION, which the frozen map reserves and reads as zero. The key
+needs 68 bits, more than one register holds. What the ECO level does at its
+ports and registers, including every case in which a poisoned response meets
+another event, is given in the Seashore-ATS interface, section Poisoned-fill
+ECO. Outline, pins and targets stay as frozen, and the ECO may touch at most
+2% of the instances.
+
+The frozen RTL stays as it is, so that the build still makes the frozen
+database. The ECO's RTL is the frozen RTL with a patch applied to a copy
+(``make eco-src``), and the ECO itself is a script on the routed frozen
+database that adds the changed logic and leaves the rest in place. We kept
+the change to a few units and to registers whose inputs are already near
+each other, so that the script copies small cones.
+
+Design
+~~~~~~
+
+The check of a response is unchanged, so a poisoned response that is dropped
+or stale is handled as before. Only the install of a fresh response changes
+when its poison bit, kept in the response buffer, is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Change
+   * - ``ats_fill``
+     - A poisoned response that passes the check goes straight to the commit
+       cycle, without the read and write slots, so the cache macros are
+       never written. The commit frees the MSHR and wakes its hold entries
+       as an install does, and the buffer is released in the next cycle.
+       The victim pointer does not move, and FILL_COUNT does not count.
+       While the response is handled, its line reads as no permission, so a
+       request that meets it in S3 (see Hold decision) leaves denied.
+   * - ``ats_hold_queue``
+     - Each entry gets a poison flag, set by a wake from a poisoned commit
+       and cleared when the entry is allocated. The flag of the replay head
+       goes out with the replay.
+   * - ``ats_lookup``
+     - The flag travels with the replay through S1 and S2. In S2 it clears
+       the lookup enable, so that the replay is not held for a fill and asks
+       for none, and it sets UR. A woken entry is never blocked, so the
+       replay leaves.
+   * - ``ats_regs``
+     - A 68-bit log register behind its own clock gate is loaded from the
+       response buffer in the cycle in which POISON_COUNT's event register
+       is high. Its enable and data come from flops, as section Clock gates
+       in reset requires for this unit. The read data take the three new
+       addresses, and the ID revision becomes 8'h02.
+
+The poisoned commit comes in the cycle after the check, and the replays of
+the woken entries compete for the slot from the cycle after that. A request
+in S3 that misses in the two cycles of the commit and the release sees the
+response as "being installed" and leaves denied, as a request that meets an
+ordinary install takes its verdict from it.
+
+The flag enters S2 through the lookup enable, which is decoded from flops,
+and not through the tag compare or the permission bits, so it stays off the
+cache path of Timing budgets. The response buffer already holds the key for
+the log, and the log loads a cycle after the check, when the buffer cannot
+have been refilled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Registers
+     - Flops
+     - Change
+   * - hold entry poison flags
+     - 32
+     - new
+   * - S1 and S2 poison flags
+     - 2
+     - new
+   * - poisoned-fill log
+     - 68
+     - new, with one clock gate
+   * - fill phase, victim select
+     - 4
+     - next state
+   * - S3 fill, hold, lookup and UR
+     - 4
+     - input logic
+   * - fill event register
+     - 1
+     - input logic
+   * - register read data
+     - 32
+     - input logic
+   * - UR bit of the egress slots and register
+     - 7
+     - input logic
+
+Verification
+~~~~~~~~~~~~
+
+The reference model and the testbench take the change as patches too, and
+the ECO level has its own design description with the frozen bench runs
+and the run ``+test=poisoned_fill``. That run is written from the
+Seashore-ATS interface, section Poisoned-fill ECO. It checks one poisoned
+response with several waiting reads and writes of one requester, a later
+request to the key, which must ask for a new fill, a poisoned response to a
+stale fill, a poisoned fill while an invalidation overlaps the key, two
+poisoned fills in a row, and a read of each log register in the first cycle
+after reset. It must fail on the frozen RTL and the frozen netlist and pass
+on the ECO's. The ECO level has its own sign-off configuration with the same
+limits.
 
 Floorplan
 ---------

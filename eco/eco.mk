@@ -23,3 +23,6 @@ eco-src:
 	@rsync -r --checksum --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
 	@rm -rf $(ECO_DIR)/src.new
 	@echo "eco-src: $(ECO_SRC) holds the patched RTL, model and bench"
+
+# Poisoned-fill test on the RTL and netlists of both levels
+include $(PROJECT_DIR)/tools/eco_sim.mk

@@ -892,16 +892,27 @@ have been refilled.
 Verification
 ~~~~~~~~~~~~
 
-The reference model and the testbench take the change as patches too, and
-the ECO level has its own design description with the frozen bench runs
-and the run ``+test=poisoned_fill``. That run is written from the
-Seashore-ATS interface, section Poisoned-fill ECO. It checks one poisoned
-response with several waiting reads and writes of one requester, a later
-request to the key, which must ask for a new fill, a poisoned response to a
-stale fill, a poisoned fill while an invalidation overlaps the key, two
-poisoned fills in a row, and a read of each log register in the first cycle
-after reset. It must fail on the frozen RTL and the frozen netlist and pass
-on the ECO's. The ECO level has its own sign-off configuration with the same
+The reference model and the testbench take the change as patches too. The
+model denies the requests taken up to a poisoned response that passes its
+check, installs nothing for it, and holds every read of the log registers to
+the timing of the Seashore-ATS interface. The ECO level has its own design
+description with the frozen bench runs. Sign-off takes at most twelve runs, so
+the ECO level's ``+test=poison`` is the poisoned-fill test, in place of the
+frozen poison run. It is written from the interface, section Poisoned-fill
+ECO. It checks one poisoned response with several waiting reads and writes of
+one requester, a later request to the key, which must ask for a new fill, a
+poisoned response to a stale fill, a poisoned fill while an invalidation
+overlaps the key and one with an invalidation taken after the check, two
+poisoned fills in a row, a log read in each cycle around the write of the log,
+a reset while a poisoned response is handled, and a read of each log register
+in the first cycle after reset. It ends with random traffic in which 40% of
+the responses are poisoned.
+
+The test must fail on the frozen RTL and netlist and pass on the ECO's.
+``make eco-test-frozen`` and ``make eco-test-frozen-rtl`` pass only when it
+fails on the frozen design at the waiters of the first poisoned fill, and
+``make eco-test-eco`` and ``make eco-test-rtl`` when it passes on the ECO
+level. The ECO level has its own sign-off configuration with the same
 limits.
 
 Floorplan

@@ -154,53 +154,8 @@ layout: finish
 
 content_hash_check:
 
-# Hand-off views of the routed layout
-# Each Liberty view is written in a session of its own, because with several
-# corners loaded every view takes the slow corner's clock-to-output. They read
-# the func SDC without set_driving_cell, which the model would count into
-# every arc.
-HANDOFF_DIR := $(PROJECT_DIR)/build/handoff
-HANDOFF_CORNERS := ss tt ff
-HANDOFF_SRAM_LIBS = $(foreach m,fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeregfile_32x46,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
-handoff_libs = $(foreach vt,RVT LVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
-	SEQ_$(vt)_$(1)_nldm_220123.lib AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
-	OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(HANDOFF_SRAM_LIBS)
-HANDOFF_LIBS_ss = $(call handoff_libs,SS)
-HANDOFF_LIBS_tt = $(call handoff_libs,TT)
-HANDOFF_LIBS_ff = $(call handoff_libs,FF)
-HANDOFF_INPUTS = build/flow/6_final.def build/flow/results/6_final.odb build/flow/results/6_final.gds \
-	build/flow/results/6_final.v build/flow/results/6_final.spef flow/handoff.tcl constraints/func.sdc constraints/shift.sdc
-
-$(HANDOFF_DIR)/inputs.sha256: $(FLOW_DIR)/6_final.def content_hash_check
-	$(call content_hash,$@,$(HANDOFF_INPUTS),$(shell $(LAYPNR) -version) $(HANDOFF_LIBS_ss) $(HANDOFF_LIBS_tt) $(HANDOFF_LIBS_ff))
-
-$(HANDOFF_DIR)/copies.done: $(HANDOFF_DIR)/inputs.sha256
-	rm -f $@
-	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/ats_checker.gds
-	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/ats_checker.v
-	cp $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/ats_checker.spef
-	cp $(PROJECT_DIR)/constraints/func.sdc $(HANDOFF_DIR)/ats_checker_func.sdc
-	cp $(PROJECT_DIR)/constraints/shift.sdc $(HANDOFF_DIR)/ats_checker_shift.sdc
-	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/timing_views.sdc
-	touch $@
-
-$(HANDOFF_DIR)/ats_checker.lef: $(HANDOFF_DIR)/inputs.sha256
-	rm -f $@
-	mkdir -p $(HANDOFF_DIR)/logs
-	ODB_FILE=$(RESULTS_DIR)/6_final.odb LEF_FILE=$@ \
-		$(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/handoff.tcl > $(HANDOFF_DIR)/logs/lef.log 2>&1 \
-		|| { rm -f $@; tail -20 $(HANDOFF_DIR)/logs/lef.log; exit 1; }
-
-$(HANDOFF_DIR)/ats_checker_%.lib: $(HANDOFF_DIR)/copies.done
-	rm -f $@
-	mkdir -p $(HANDOFF_DIR)/logs
-	ODB_FILE=$(RESULTS_DIR)/6_final.odb SPEF_FILE=$(HANDOFF_DIR)/ats_checker.spef VIEW_SDC=$(HANDOFF_DIR)/timing_views.sdc \
-		CORNER_NAME=$* CORNER_LIBS="$(HANDOFF_LIBS_$*)" LIB_FILE=$@ \
-		$(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/handoff.tcl > $(HANDOFF_DIR)/logs/lib_$*.log 2>&1 \
-		|| { rm -f $@; tail -20 $(HANDOFF_DIR)/logs/lib_$*.log; exit 1; }
-
-.PHONY: handoff-views
-handoff-views: $(HANDOFF_DIR)/copies.done $(HANDOFF_DIR)/ats_checker.lef $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ats_checker_$(c).lib)
+# Hand-off views
+include $(TOOLS_DIR)/handoff.mk
 
 # Equivalence of the placed netlist with the RTL
 # eqcheck refuses paths through links and inputs in its working folder, so it

@@ -34,10 +34,13 @@ ci:
 		if $(MAKE) --no-print-directory $$step; then echo "CI PASS $$step"; else echo "CI FAIL $$step"; fail=1; fi; \
 	done; exit $$fail
 
-# Hand-off views of the routed layout, then their check
-.PHONY: handoff
-handoff: handoff-views
-	$(MAKE) --no-print-directory handoff-check
+# Hand-off views of the frozen and ECO layouts, each level then checked.
+# The ECO level stops with a message while its database is missing.
+.PHONY: handoff handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco
+
+handoff-frozen handoff-eco: handoff-%: handoff-views-%
+	$(MAKE) --no-print-directory handoff-check-$*
 
 # Sign-off: the layout from a clean checkout to GDS, the whole sign-off run,
 # then the project's own checks. Every step runs, and any failure fails the target.

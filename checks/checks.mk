@@ -83,20 +83,36 @@ slvt-check-bad:
 	@grep -q "FAULT: SLVT share 75.00% is above 25%" $(CHECKS_BUILD)/slvt_bad.log
 	@echo "SLVT check fails on the bad layout, as it should"
 
-# Hand-off views: every view there and not empty, the LEF's pins equal to the netlist's ports
-.PHONY: handoff-check handoff-check-bad
-HANDOFF_FAULTS = ats_checker.gds is missing,ats_checker.spef is empty,ats_checker_ff.lib is missing,\
-	LEF pin reg_ready is no port,port reg_addr[1] has no LEF pin
+# Hand-off views of each level: every view there, pins, corners and modes consistent
+.PHONY: handoff-check handoff-check-frozen handoff-check-eco handoff-check-bad
+handoff-check: handoff-check-frozen handoff-check-eco
 
-handoff-check:
-	tclsh $(CHECKS_DIR)/handoff_check.tcl $(CHECKS_PROJECT_DIR)/build/handoff
-
-handoff-check-bad:
+handoff-check-frozen handoff-check-eco: handoff-check-%:
 	@mkdir -p $(CHECKS_BUILD)
-	@tclsh $(CHECKS_DIR)/handoff_check.tcl $(CHECKS_PROJECT_DIR)/tests/cases/handoff_bad > $(CHECKS_BUILD)/handoff_bad.log 2>&1; \
+	tclsh $(CHECKS_DIR)/handoff_check.tcl $(CHECKS_PROJECT_DIR)/build/handoff/$* > $(CHECKS_BUILD)/handoff_$*.log 2>&1; \
+		status=$$?; grep -v ' bytes$$' $(CHECKS_BUILD)/handoff_$*.log; exit $$status
+
+HANDOFF_FAULTS = ats_checker_ss.spef is empty|ats_checker_func_ff.lib is missing|ats_checker.lef has no ground pin|\
+	port reg_addr[1] has no pin in ats_checker.lef|ats_checker.lef pin reg_ready is no port|\
+	ats_checker.gds has top cells {ats_checker_eco}, not ats_checker alone|port reg_addr[1] has no label in ats_checker.gds|\
+	ats_checker_tt.spef pin reg_ack is input, the port is output|ats_checker_ff.spef is of design 'ats_top'|\
+	ats_checker_ff.spef has no parasitics|ats_checker_func.sdc gives clk a period of 10000 ps, not 1111 ps|\
+	ats_checker_func.sdc: get_ports tl_* matches no port|ats_checker_shift.sdc does not hold scan_en at 1|\
+	ats_checker_func_tt.lib is at '0.77' V and '0.0' C, not TT|\
+	ats_checker_shift_tt.lib holds library 'ats_checker_func_tt'|ats_checker_shift_ff.lib pin reg_addr[2] is no port|\
+	ats_checker_shift_ff.lib does not mark clk as a clock|ats_checker_shift_ff.lib has no timing arc on reg_ack|\
+	ats_checker_shift_ss.lib has the same content as ats_checker_func_ss.lib
+
+# The case's GDS is written at run time by its own script
+handoff-check-bad:
+	@rm -rf $(CHECKS_BUILD)/handoff_bad
+	@mkdir -p $(CHECKS_BUILD)/handoff_bad
+	@cp $(CHECKS_PROJECT_DIR)/tests/cases/handoff_bad/ats_checker* $(CHECKS_BUILD)/handoff_bad/
+	@tclsh $(CHECKS_PROJECT_DIR)/tests/cases/handoff_bad/write_gds.tcl $(CHECKS_BUILD)/handoff_bad/ats_checker.gds
+	@tclsh $(CHECKS_DIR)/handoff_check.tcl $(CHECKS_BUILD)/handoff_bad > $(CHECKS_BUILD)/handoff_bad.log 2>&1; \
 		status=$$?; grep FAULT $(CHECKS_BUILD)/handoff_bad.log; \
 		if [ $$status -eq 0 ]; then echo "hand-off check passed bad views"; exit 1; fi
-	@echo '$(HANDOFF_FAULTS)' | tr ',' '\n' | sed 's/^ *//' | { missing=0; while read -r fault; do \
+	@echo "$(HANDOFF_FAULTS)" | tr '|' '\n' | sed 's/^ *//' | { missing=0; while read -r fault; do \
 		grep -qF "FAULT: $$fault" $(CHECKS_BUILD)/handoff_bad.log || { echo "not reported: $$fault"; missing=1; }; \
 	done; test $$missing -eq 0; }
 	@echo "hand-off check fails on the bad views, as it should"

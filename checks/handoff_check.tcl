@@ -1,16 +1,34 @@
-# Hand-off views present and not empty, and the abstract's pins equal to the netlist's ports:
-# tclsh checks/handoff_check.tcl VIEW_DIR
+# Hand-off views of one level: tclsh checks/handoff_check.tcl VIEW_DIR
 
 lassign $argv view_dir
+if {$view_dir eq "" || ![file isdirectory $view_dir]} {
+    puts "FAULT: no view folder '$view_dir'"
+    puts "hand-off check: 1 fault"
+    exit 1
+}
+
 set faults 0
 proc fault {text} {
     puts "FAULT: $text"
     incr ::faults
 }
 
+# Corners as the kit's libraries state them (V, C), and modes by clock period (ps) and scan_en
+set corners {ss {0.63 100} tt {0.70 25} ff {0.77 0}}
+set modes {func {1111 0} shift {10000 1}}
+
 # Every view
-set views {ats_checker.gds ats_checker.v ats_checker.spef ats_checker.lef
-    ats_checker_ss.lib ats_checker_tt.lib ats_checker_ff.lib ats_checker_func.sdc ats_checker_shift.sdc}
+set views {ats_checker.gds ats_checker.v ats_checker.lef}
+foreach corner [dict keys $corners] {
+    lappend views ats_checker_$corner.spef
+}
+foreach mode [dict keys $modes] {
+    lappend views ats_checker_$mode.sdc
+    foreach corner [dict keys $corners] {
+        lappend views ats_checker_${mode}_$corner.lib
+    }
+}
+set present {}
 foreach view $views {
     set path [file join $view_dir $view]
     if {![file exists $path]} {
@@ -18,45 +36,96 @@ foreach view $views {
     } elseif {[file size $path] == 0} {
         fault "$view is empty"
     } else {
-        puts [format "%-24s %12d bytes" $view [file size $path]]
+        dict set present $view $path
+        puts [format "%-26s %12d bytes" $view [file size $path]]
     }
 }
 
-# Ports of the top module, one name a bit
-set ports {}
-set netlist [file join $view_dir ats_checker.v]
-if {[file exists $netlist]} {
-    set file [open $netlist]
-    set inside 0
-    while {[gets $file line] >= 0} {
-        if {[regexp {^\s*module\s+ats_checker\M} $line]} {
-            set inside 1
-        } elseif {$inside && [regexp {^\s*endmodule} $line]} {
-            break
-        } elseif {$inside && [regexp {^\s*(?:input|output|inout)\s*(\[(\d+):(\d+)\])?\s*(\S+)\s*;} $line -> range msb lsb name]} {
-            if {$range eq ""} {
-                lappend ports $name
-                continue
-            }
-            for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
-                lappend ports "$name\[$bit\]"
-            }
+# A view's pins against the netlist's ports, at most ten faults of a kind
+proc compare_pins {view pins} {
+    set missing {}
+    set extra {}
+    set turned {}
+    dict for {port direction} $::ports {
+        if {![dict exists $pins $port]} {
+            lappend missing "port $port has no pin in $view"
+        } elseif {[dict get $pins $port] ne $direction} {
+            lappend turned "$view pin $port is [dict get $pins $port], the port is $direction"
         }
     }
-    close $file
-    if {!$inside} {
-        fault "ats_checker.v has no module ats_checker"
+    dict for {pin direction} $pins {
+        if {![dict exists $::ports $pin]} {
+            lappend extra "$view pin $pin is no port of ats_checker"
+        }
+    }
+    foreach list [list $missing $extra $turned] {
+        foreach text [lrange $list 0 9] {
+            fault $text
+        }
+        if {[llength $list] > 10} {
+            fault "... and [expr {[llength $list] - 10}] more like it in $view"
+        }
     }
 }
 
-# Signal pins of the abstract, supply pins apart
-set pins {}
-set supplies {}
-set lef [file join $view_dir ats_checker.lef]
-if {[file exists $lef]} {
-    set file [open $lef]
+# Netlist ports, one name a bit, and those tied or left open, which have no arc
+set ports {}
+set idle {}
+if {[dict exists $present ats_checker.v]} {
+    set file [open [dict get $present ats_checker.v]]
+    set text [read $file]
+    close $file
+    set body ""
+    if {![regexp -indices {(?:^|\n)\s*module\s+ats_checker\M} $text start]} {
+        fault "ats_checker.v has no module ats_checker"
+    } else {
+        set start [lindex $start 1]
+        set end [string first endmodule $text $start]
+        set body [string range $text $start+1 [expr {$end < 0 ? "end" : $end - 1}]]
+    }
+    unset text
+    set used {}
+    foreach statement [split $body ";"] {
+        if {[regexp {^\s*(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*(.+)$} $statement -> direction range msb lsb names]} {
+            foreach name [split $names ,] {
+                set name [string trim $name]
+                if {$range eq ""} {
+                    dict set ports $name $direction
+                    continue
+                }
+                for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+                    dict set ports "$name\[$bit\]" $direction
+                }
+            }
+        } elseif {[regexp {^\s*(\S+)\s+\S+\s*\((.*)\)\s*$} $statement -> cell connections]
+                && ![regexp {^TIE(HI|LO)} $cell]} {
+            foreach {- net} [regexp -all -inline {\.\w+\(\s*([^()\s]+)\s*\)} $connections] {
+                dict set used $net 1
+            }
+        } elseif {[regexp {^\s*assign\s} $statement]} {
+            fault "ats_checker.v has an assign statement, which this check does not read"
+        }
+    }
+    unset body
+    foreach port [dict keys $ports] {
+        if {![dict exists $used $port]} {
+            lappend idle $port
+        }
+    }
+    if {![dict size $ports]} {
+        fault "no ports read from ats_checker.v"
+    }
+    puts "ats_checker.v: [dict size $ports] ports, [llength $idle] of them tied or open"
+}
+
+# Abstract: signal pins, supply pins apart
+if {[dict exists $present ats_checker.lef]} {
+    set pins {}
+    set supplies {}
+    set file [open [dict get $present ats_checker.lef]]
     set inside 0
     set pin ""
+    set direction ""
     while {[gets $file line] >= 0} {
         if {[regexp {^\s*MACRO\s+ats_checker\s*$} $line]} {
             set inside 1
@@ -65,11 +134,17 @@ if {[file exists $lef]} {
         } elseif {[regexp {^\s*END\s+ats_checker\s*$} $line]} {
             break
         } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
-            lappend pins $pin
-        } elseif {$pin ne "" && [regexp {^\s*USE\s+(POWER|GROUND)} $line]} {
-            lappend supplies $pin
-            set pins [lrange $pins 0 end-1]
+            set direction ""
+            set use SIGNAL
+        } elseif {$pin ne "" && [regexp {^\s*DIRECTION\s+(\w+)} $line -> direction]} {
+            set direction [string tolower $direction]
+        } elseif {$pin ne "" && [regexp {^\s*USE\s+(\w+)} $line -> use]} {
         } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+            if {$use in {POWER GROUND}} {
+                dict set supplies $use $pin
+            } else {
+                dict set pins $pin $direction
+            }
             set pin ""
         }
     }
@@ -77,28 +152,320 @@ if {[file exists $lef]} {
     if {!$inside} {
         fault "ats_checker.lef has no macro ats_checker"
     }
+    foreach use {POWER GROUND} {
+        if {![dict exists $supplies $use]} {
+            fault "ats_checker.lef has no [string tolower $use] pin"
+        }
+    }
+    compare_pins ats_checker.lef $pins
+    puts "ats_checker.lef: [dict size $pins] signal pins, supplies [dict values $supplies]"
 }
 
-# Pins against ports
-if {![llength $ports]} {
-    fault "no ports read from ats_checker.v"
-}
-if {![llength $pins]} {
-    fault "no signal pins read from ats_checker.lef"
-}
-set port_set [dict create {*}[concat {*}[lmap port $ports {list $port 1}]]]
-set pin_set [dict create {*}[concat {*}[lmap pin $pins {list $pin 1}]]]
-foreach pin [lsort -unique $pins] {
-    if {![dict exists $port_set $pin]} {
-        fault "LEF pin $pin is no port of ats_checker"
+# GDS: the single top cell and its labels
+# Records by type: 6 STRNAME, 18 SNAME (in SREF and AREF), 25 STRING, 4 ENDLIB
+if {[dict exists $present ats_checker.gds]} {
+    set file [open [dict get $present ats_checker.gds] rb]
+    set data [read $file]
+    close $file
+    set size [string length $data]
+    set structures {}
+    set referenced {}
+    set labels {}
+    set structure ""
+    set ended 0
+    set offset 0
+    while {$offset + 4 <= $size} {
+        binary scan $data @${offset}Sucu length type
+        if {$length < 4 || $offset + $length > $size} {
+            break
+        }
+        if {$type in {6 18 25}} {
+            binary scan $data @[expr {$offset + 4}]a[expr {$length - 4}] text
+            set text [string trimright $text \0]
+            switch $type {
+                6 {
+                    set structure $text
+                    lappend structures $text
+                }
+                18 {
+                    dict set referenced $text 1
+                }
+                25 {
+                    dict lappend labels $structure $text
+                }
+            }
+        } elseif {$type == 4} {
+            set ended 1
+            break
+        }
+        incr offset $length
+    }
+    unset data
+    if {!$ended} {
+        fault "ats_checker.gds could not be read to its end (stopped at byte $offset)"
+    }
+    set tops [lmap structure $structures {
+        if {[dict exists $referenced $structure]} continue
+        set structure
+    }]
+    if {$tops ne "ats_checker"} {
+        fault "ats_checker.gds has top cells {$tops}, not ats_checker alone"
+    }
+    if {[llength $tops] == 1} {
+        set pins {}
+        foreach label [lsort -unique [expr {[dict exists $labels $tops] ? [dict get $labels $tops] : {}}]] {
+            if {$label ni {VDD VSS}} {
+                dict set pins $label ""
+            }
+        }
+        set unlabelled {}
+        dict for {port direction} $ports {
+            if {![dict exists $pins $port]} {
+                lappend unlabelled $port
+            }
+        }
+        foreach port [lrange $unlabelled 0 9] {
+            fault "port $port has no label in ats_checker.gds"
+        }
+        if {[llength $unlabelled] > 10} {
+            fault "... and [expr {[llength $unlabelled] - 10}] more ports without a label in ats_checker.gds"
+        }
+        dict for {pin -} $pins {
+            if {![dict exists $ports $pin]} {
+                fault "ats_checker.gds label $pin is no port of ats_checker"
+            }
+        }
+        puts "ats_checker.gds: top cell $tops, [llength $structures] cells, [dict size $pins] port labels"
     }
 }
-foreach port [lsort -unique $ports] {
-    if {![dict exists $pin_set $port]} {
-        fault "port $port has no LEF pin"
+
+# SPEF: design, ports and parasitics of each corner
+foreach corner [dict keys $corners] {
+    set view ats_checker_$corner.spef
+    if {![dict exists $present $view]} {
+        continue
+    }
+    set file [open [dict get $present $view]]
+    set design ""
+    set names {}
+    set pins {}
+    set section ""
+    set nets 0
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\*DESIGN\s+"([^"]*)"} $line -> design]} {
+        } elseif {[regexp {^\*(NAME_MAP|PORTS)\s*$} $line -> section]} {
+        } elseif {[regexp {^\*D_NET\s} $line]} {
+            set nets 1
+            break
+        } elseif {$section eq "NAME_MAP" && [regexp {^(\*\d+)\s+(\S+)} $line -> index name]} {
+            dict set names $index $name
+        } elseif {$section eq "PORTS" && [regexp {^(\S+)\s+([IOB])} $line -> name direction]} {
+            if {[dict exists $names $name]} {
+                set name [dict get $names $name]
+            }
+            set name [string map {\\ ""} $name]
+            dict set pins $name [dict get {I input O output B inout} $direction]
+        }
+    }
+    close $file
+    if {$design ne "ats_checker"} {
+        fault "$view is of design '$design', not ats_checker"
+    }
+    if {!$nets} {
+        fault "$view has no parasitics (no *D_NET)"
+    }
+    compare_pins $view $pins
+    puts "$view: design $design, [dict size $pins] ports"
+}
+
+# Constraints of each mode: the clock, the scan enable and ports that exist
+set held {}
+foreach mode [dict keys $modes] {
+    set view ats_checker_$mode.sdc
+    if {![dict exists $present $view]} {
+        continue
+    }
+    set file [open [dict get $present $view]]
+    set text [read $file]
+    close $file
+    lassign [dict get $modes $mode] period scan_enable
+
+    set clocks [regexp -all -inline -line {^\s*create_clock\s.*-period\s+(\S+).*\[get_ports\s+\{?clk\}?\]} $text]
+    if {[llength $clocks] != 2} {
+        fault "$view does not create the clock clk on its port exactly once"
+    } elseif {![string is double -strict [lindex $clocks 1]] || abs([lindex $clocks 1] - $period) > 0.5} {
+        fault "$view gives clk a period of [lindex $clocks 1] ps, not $period ps"
+    }
+
+    set cases [regexp -all -inline -line {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $text]
+    set scan_held ""
+    foreach {- value names} $cases {
+        foreach name $names {
+            dict lappend held $mode $name
+            if {$name eq "scan_en"} {
+                set scan_held $value
+            }
+        }
+    }
+    if {$scan_held ne $scan_enable} {
+        fault "$view does not hold scan_en at $scan_enable"
+    }
+
+    # Port patterns, with bus brackets taken literally
+    set patterns 0
+    foreach {- list word} [regexp -all -inline {\[get_ports\s+(?:-filter\s+"[^"]*"\s+)?(?:\{([^\}]*)\}|([^\s\]]+))\s*\]} $text] {
+        foreach pattern [concat $list $word] {
+            incr patterns
+            set glob [string map {[ \\[ ] \\]} $pattern]
+            set found 0
+            foreach port [dict keys $ports] {
+                if {[string match $glob $port]} {
+                    set found 1
+                    break
+                }
+            }
+            if {!$found} {
+                fault "$view: get_ports $pattern matches no port"
+            }
+        }
+    }
+    puts "$view: clk [lindex $clocks 1] ps, scan_en held at '$scan_held', $patterns port patterns"
+}
+
+# Liberty: library, corner, pins and arcs of one view
+proc read_liberty {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set result [dict create library "" voltage "" temperature "" cell "" pins {} clocks {}]
+    set arcs {}
+    set types {}
+    set buses {}
+    set stack {}
+    foreach line [split $text \n] {
+        set opens [regexp -all {\{} $line]
+        set closes [regexp -all {\}} $line]
+        if {$opens && [regexp {^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{} $line -> group name]} {
+            set owner [lindex $stack end]
+            if {$group eq "library"} {
+                dict set result library $name
+            } elseif {$group eq "cell"} {
+                dict set result cell $name
+            } elseif {$group eq "type"} {
+                dict set types $name {}
+            } elseif {$group eq "bus" && [lindex $owner 0] eq "cell"} {
+                dict set buses $name {}
+            } elseif {$group eq "timing" && [lindex $owner 0] in {pin bus}} {
+                dict incr arcs [lindex $owner 1]
+            }
+            lappend stack [list $group $name]
+            incr opens -1
+        }
+        for {} {$opens > 0} {incr opens -1} {
+            lappend stack {group ""}
+        }
+        lassign [lindex $stack end] kind name
+        if {[regexp {^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;} $line -> key value]} {
+            if {$kind eq "library" && $key in {nom_voltage nom_temperature}} {
+                dict set result [string range $key 4 end] $value
+            } elseif {$kind eq "type" && $key in {bit_from bit_to}} {
+                dict set types $name $key $value
+            } elseif {$kind eq "bus" && $key in {bus_type direction}} {
+                dict set buses $name $key $value
+            } elseif {$kind eq "pin" && $key eq "direction"} {
+                dict set result pins $name $value
+            } elseif {$kind eq "pin" && $key eq "clock" && $value eq "true"} {
+                dict lappend result clocks $name
+            }
+        }
+        set stack [lrange $stack 0 end-$closes]
+    }
+
+    # Bus bits without a pin group of their own take the bus's direction and arcs
+    dict for {bus attributes} $buses {
+        if {![dict exists $attributes bus_type] || ![dict exists $types [dict get $attributes bus_type] bit_from]
+                || ![dict exists $types [dict get $attributes bus_type] bit_to]} {
+            dict set result unread "bus $bus has no bus_type with a range"
+            continue
+        }
+        set range [dict get $types [dict get $attributes bus_type]]
+        set from [dict get $range bit_from]
+        set to [dict get $range bit_to]
+        for {set bit [expr {min($from, $to)}]} {$bit <= max($from, $to)} {incr bit} {
+            set pin "$bus\[$bit\]"
+            if {![dict exists $result pins $pin] && [dict exists $attributes direction]} {
+                dict set result pins $pin [dict get $attributes direction]
+            }
+            if {[dict exists $arcs $bus]} {
+                dict incr arcs $pin [dict get $arcs $bus]
+            }
+        }
+    }
+    dict set result arcs $arcs
+    set start [regexp -inline -indices -line {^\s*library\s*\(.*$} $text]
+    dict set result text [string range $text [expr {$start eq "" ? 0 : [lindex $start 0 1] + 1}] end]
+    return $result
+}
+
+set texts {}
+foreach mode [dict keys $modes] {
+    foreach corner [dict keys $corners] {
+        set view ats_checker_${mode}_$corner.lib
+        if {![dict exists $present $view]} {
+            continue
+        }
+        set liberty [read_liberty [dict get $present $view]]
+        dict set texts $view [dict get $liberty text]
+        if {[dict get $liberty library] ne "ats_checker_${mode}_$corner"} {
+            fault "$view holds library '[dict get $liberty library]', not ats_checker_${mode}_$corner"
+        }
+        if {[dict get $liberty cell] ne "ats_checker"} {
+            fault "$view has no cell ats_checker"
+        }
+        if {[dict exists $liberty unread]} {
+            fault "$view: [dict get $liberty unread]"
+        }
+
+        lassign [dict get $corners $corner] voltage temperature
+        set read_voltage [dict get $liberty voltage]
+        set read_temperature [dict get $liberty temperature]
+        if {![string is double -strict $read_voltage] || ![string is double -strict $read_temperature]
+                || abs($read_voltage - $voltage) > 0.001 || abs($read_temperature - $temperature) > 0.1} {
+            fault "$view is at '$read_voltage' V and '$read_temperature' C, not [string toupper $corner] ($voltage V, $temperature C)"
+        }
+
+        compare_pins $view [dict get $liberty pins]
+        if {"clk" ni [dict get $liberty clocks]} {
+            fault "$view does not mark clk as a clock"
+        }
+
+        # Every live pin has an arc, but those that the mode holds constant
+        set constant [concat $idle [expr {[dict exists $held $mode] ? [dict get $held $mode] : {}}]]
+        set without {}
+        dict for {pin direction} [dict get $liberty pins] {
+            if {$pin ni $constant && ![dict exists $liberty arcs $pin]} {
+                lappend without $pin
+            }
+        }
+        foreach pin [lrange $without 0 9] {
+            fault "$view has no timing arc on $pin"
+        }
+        if {[llength $without] > 10} {
+            fault "... and [expr {[llength $without] - 10}] more pins without an arc in $view"
+        }
+        puts "$view: library [dict get $liberty library], $read_voltage V, $read_temperature C,\
+            [dict size [dict get $liberty pins]] pins, [llength $without] without an arc"
     }
 }
-puts "ports: [llength $ports], LEF signal pins: [llength $pins], supply pins: [join $supplies {, }]"
+
+# A view copied from the other mode would pass all of the above
+foreach corner [dict keys $corners] {
+    set views [lmap mode [dict keys $modes] {string cat ats_checker_${mode}_$corner.lib}]
+    if {[llength [lmap view $views {if {![dict exists $texts $view]} continue; set view}]] == 2
+            && [dict get $texts [lindex $views 0]] eq [dict get $texts [lindex $views 1]]} {
+        fault "[lindex $views 1] has the same content as [lindex $views 0]"
+    }
+}
 
 if {$faults} {
     puts "hand-off check: $faults faults"

@@ -1,4 +1,4 @@
-# Hand-off check case: reg_addr[1] has no pin, reg_ready is no port
+# Hand-off check case: reg_addr[1] has no pin, reg_ready is no port, and there is no ground pin
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -33,6 +33,14 @@ MACRO ats_checker
         RECT  7 0 7.024 0.084 ;
     END
   END reg_addr[0]
+  PIN scan_en
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  9 0 9.024 0.084 ;
+    END
+  END scan_en
   PIN reg_ready
     DIRECTION OUTPUT ;
     USE SIGNAL ;

@@ -24,6 +24,16 @@ switch $::env(VIEW) {
         read_spef $::env(SPEF_FILE)
 
         write_timing_model -library_name ats_checker_$::env(MODE)_$::env(CORNER) $::env(VIEW_FILE)
+
+        # Port arcs that meet an SRAM rest on its typical-only view
+        set inputs [lmap port [get_ports -filter "direction == input"] {
+            if {[get_full_name $port] eq "clk"} continue
+            set port
+        }]
+        set srams [get_cells -filter "ref_name =~ fake*"]
+        set into [find_timing_paths -from $inputs -to [get_pins -of_objects $srams -filter "direction == input"] -path_delay min_max]
+        set out_of [find_timing_paths -from $srams -to [all_outputs] -path_delay min_max]
+        puts "SRAMs: [llength $srams], paths from inputs into them: [llength $into], from them to outputs: [llength $out_of]"
     }
     default {
         error "no hand-off view '$::env(VIEW)'"

@@ -167,70 +167,139 @@ arrays are placed and the drop that the analysis reads, which is an estimate.
 Hand-off views
 --------------
 
-We hand over one set of views for the frozen database and another for the
-ECO database. Both come from the routed database of their run, and the ECO
-keeps the outline, the pins and the targets, so its views replace the frozen
-ones without changes in the root port.
+We hand over one set of views for the frozen database and one for the ECO
+database. The ECO keeps the outline, the pins and the targets, so its views
+replace the frozen ones without changes in the root port. Every view of a
+level comes from that level's routed database: ``build/flow/results`` for
+the frozen layout and ``build/eco/flow/results`` for the ECO.
 
-``make handoff`` writes the views of the routed layout into
-``build/handoff``. It then checks that every view is there and not empty,
-and that the signal pins of the LEF are exactly the ports of the netlist.
+``make handoff`` writes both levels, into ``build/handoff/frozen`` and
+``build/handoff/eco``, and checks each. It stops with the name of the
+missing file while the ECO database has not been built (``make eco``), so a
+missing level never passes unnoticed. ``make handoff-frozen`` and
+``make handoff-eco`` build and check one level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 26 64
+   :widths: 24 30 14 32
 
-   * - View
-     - File
+   * - File
+     - View
+     - Corner, mode
      - Made from
-   * - GDS
-     - ``ats_checker.gds``
-     - a copy of the merged GDS of the finishing stage. The kit's SRAMs are
+   * - ``ats_checker.gds``
+     - layout
+     - all
+     - a copy of the finishing stage's merged GDS. The kit's SRAMs are
        abstract views without layout, so each appears as an empty cell of
        its name.
-   * - netlist
-     - ``ats_checker.v``
-     - a copy of the final Verilog netlist, with scan stitched and without
-       filler, decap and tap cells
-   * - SPEF
-     - ``ats_checker.spef``
-     - a copy of the finishing stage's extraction with the platform's
-       OpenRCX rules
-   * - LEF
-     - ``ats_checker.lef``
-     - ``write_abstract_lef -bloat_occupied_layers`` on the routed database.
-       It has the outline, the 1,022 signal pins by edge and layer, VDD and
-       VSS on M9, and an obstruction over the whole outline on M1 to M9.
-   * - Liberty
-     - ``ats_checker_ss.lib``, ``ats_checker_tt.lib``,
-       ``ats_checker_ff.lib``
-     - ``write_timing_model`` at each corner, with the SPEF and the
+   * - ``ats_checker.v``
+     - netlist
+     - all
+     - a copy of the final netlist, with scan stitched and without filler,
+       decap and tap cells
+   * - ``ats_checker.lef``
+     - abstract
+     - all
+     - ``write_abstract_lef -bloat_occupied_layers``. It has the outline
+       (268.272 x 136.08 um), the 1,022 signal pins by edge and layer, VDD
+       and VSS on M9, and an obstruction over the whole outline on M1 to M9.
+   * - ``ats_checker_ss.spef``, ``ats_checker_tt.spef``,
+       ``ats_checker_ff.spef``
+     - parasitics
+     - SS, TT, FF
+     - an extraction of the routed database with the platform's OpenRCX
+       rules, one for each corner
+   * - ``ats_checker_func_ss.lib``, ``ats_checker_func_tt.lib``,
+       ``ats_checker_func_ff.lib``
+     - timing model
+     - SS, TT, FF, ``func``
+     - ``write_timing_model`` with that corner's libraries and SPEF and the
        ``func`` constraints
-   * - SDC
-     - ``ats_checker_func.sdc``, ``ats_checker_shift.sdc``
+   * - ``ats_checker_shift_ss.lib``, ``ats_checker_shift_tt.lib``,
+       ``ats_checker_shift_ff.lib``
+     - timing model
+     - SS, TT, FF, ``shift``
+     - the same with the ``shift`` constraints
+   * - ``ats_checker_func.sdc``, ``ats_checker_shift.sdc``
+     - constraints
+     - ``func``, ``shift``
      - copies of the constraints of the two modes
 
-ASAP7 has a single set of RC rules, with no process corners for the wires,
-so one SPEF serves SS, TT and FF. Only the cell delays change with the
-corner, and they come from the Liberty of each corner.
+The views of each level were made as follows.
 
-Each Liberty view is written in a session with only its own corner's
-libraries loaded (the RVT and LVT cells and the SRAMs). With several corners
-in one session, every view would take the slow corner's clock-to-output and
-hide hold misses at the root port. The sessions read a copy of the ``func``
-constraints without the ``set_driving_cell`` lines, because the model would
-count the clock port's driver into every arc (about 25 ps on ASAP7) and make
-hold at the root port look better than it is. The clock is propagated
-through the routed tree, so the arcs include this block's insertion delay.
-As an example, ``reg_ack`` follows the rising edge of ``clk`` by 453 ps at
-SS, 314 ps at TT and 235 ps at FF, at the smallest load of the table.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - Database
+     - Views
+   * - frozen
+     - the layout of commit 5260184, which passed the whole sign-off run
+       ``full3``
+     - ``make handoff-frozen`` at commit 8ac9549 (hand-off rules 13e4015),
+       constraints as of commit 08874a2
+   * - ECO
+     - see the README's release section
+     - see the README's release section
+
+Each Liberty view is written in a session of its own, with only its own
+corner's libraries (the RVT and LVT cells and the SRAMs) and its own SPEF
+loaded. With several corners in one session, every view would take the slow
+corner's clock-to-output and hide hold misses at the root port. The sessions
+read a copy of the mode's constraints without the ``set_driving_cell``
+lines, because the model would count the clock port's driver into every arc
+(about 25 ps on ASAP7) and make hold at the root port look better than it
+is. The clock is propagated through the routed tree, so the arcs include
+this block's insertion delay. As an example, ``reg_ack`` follows the rising
+edge of ``clk`` by 453 ps at SS, 314 ps at TT and 235 ps at FF, at the
+smallest load of the table, in both modes.
+
+The ``shift`` views differ from the ``func`` views by at most 0.31 ps, and
+hold the same arcs, the scan ports and the functional inputs alike. This is
+because the scan flops' Liberty has setup and hold checks on the data input
+that no value of ``scan_en`` turns off. What sets shift apart is the 10 ns
+period and ``scan_en`` held high, which the root port takes from
+``ats_checker_shift.sdc``. Note that the ``minimum_period`` arc on ``clk``
+comes from the functional register paths in both modes (1,049.7 ps at SS,
+737.2 ps at TT and 610.9 ps at FF in ``func``, within 0.2 ps of that in
+``shift``), and says nothing about the 10 ns shift clock.
+
+The ASAP7 platform has a single set of RC rules, with no process corners for
+the wires, so the three SPEF files are extracted with the same rules and
+are identical. Only the cell delays change with the corner, and they come
+from the Liberty of each corner. The sign-off run ``full3`` read the same
+wire capacitance (91.53 pF) at SS, TT and FF for the same reason. The SPEF
+files hold all 51,133 nets. They match the finishing stage's own
+``6_final.spef`` in every net's total capacitance, and 26 nets differ in the
+order of their nodes or in resistance, by at most 0.6%.
+
+``make handoff-check`` checks each level's views against each other. The
+LEF, every Liberty view and every SPEF must have exactly the netlist's
+ports, with the same directions, and the GDS must have one top cell named
+``ats_checker`` with a label for every port. Each Liberty view must carry its
+mode and corner in its library name and its corner's voltage and
+temperature (0.63 V and 100 C at SS, 0.70 V and 25 C at TT, 0.77 V and 0 C
+at FF), must mark ``clk`` as a clock, and must not be a copy of the other
+mode's view. Every port has an arc, except those that a mode holds by case
+analysis and the 118 that the netlist leaves without logic: 114 bits of
+``tl_tx_hdr``, ``tl_tx_prefix`` and ``tl_tx_data`` driven by tie cells, and
+the unused inputs ``reg_wdata[31:28]``. Each SDC must create ``clk`` with its
+mode's period (1,111 ps or 10,000 ps), hold ``scan_en`` at 0 or 1, and name
+only ports that exist. On the frozen level every one of these holds, and
+``make handoff-check-bad`` shows the check failing on a set of views with one
+fault of each kind.
 
 Note that both SDC files source the sign-off command's ``sdc.tcl``, which
 sets the port budgets against the mean clock arrival, so it must be
 installed where they are read.
 
-Some things are not covered by the views. The Liberty views describe the
-``func`` mode only, and there is no timing view of scan shift. Arcs through
-the SRAMs rest on their typical-only model and are estimates. The views have
-not been compared with flat timing of the block in the root port. The ECO
-views follow once the ECO database exists.
+Some things are not covered by the views. The views have not been compared
+with flat timing of the block in the root port. Every Liberty session
+reports that no path runs from an input port into an SRAM or from an SRAM to
+an output port, so the port arcs do not rest on the SRAMs' typical-only
+model. The ``minimum_period`` arc counts paths between registers, SRAM reads
+among them, so its figures above are estimates, as is every figure of the
+specification that counts an SRAM's delay or power. The GDS holds no layout
+of the SRAMs, which the root port takes from the SRAMs' own views.

@@ -206,5 +206,8 @@ eqcheck: $(EQCHECK_DIR)/pass
 .PHONY: equivalence
 equivalence: eqcheck
 
+# Proofs of the mutants that no test reaches
+include $(TOOLS_DIR)/mutant_proofs.mk
+
 # Simulation checks
 include $(TOOLS_DIR)/sim.mk

@@ -87,9 +87,12 @@ slvt-check-bad:
 .PHONY: handoff-check handoff-check-frozen handoff-check-eco handoff-check-bad
 handoff-check: handoff-check-frozen handoff-check-eco
 
+# The ECO's abstract is also held to the frozen one
+HANDOFF_REFERENCE_eco := $(CHECKS_PROJECT_DIR)/build/handoff/frozen
+
 handoff-check-frozen handoff-check-eco: handoff-check-%:
 	@mkdir -p $(CHECKS_BUILD)
-	tclsh $(CHECKS_DIR)/handoff_check.tcl $(CHECKS_PROJECT_DIR)/build/handoff/$* > $(CHECKS_BUILD)/handoff_$*.log 2>&1; \
+	tclsh $(CHECKS_DIR)/handoff_check.tcl $(CHECKS_PROJECT_DIR)/build/handoff/$* $(HANDOFF_REFERENCE_$*) > $(CHECKS_BUILD)/handoff_$*.log 2>&1; \
 		status=$$?; grep -v ' bytes$$' $(CHECKS_BUILD)/handoff_$*.log; exit $$status
 
 HANDOFF_FAULTS = ats_checker_ss.spef is empty|ats_checker_func_ff.lib is missing|ats_checker.lef has no ground pin|\
@@ -101,7 +104,9 @@ HANDOFF_FAULTS = ats_checker_ss.spef is empty|ats_checker_func_ff.lib is missing
 	ats_checker_func_tt.lib is at '0.77' V and '0.0' C, not TT|\
 	ats_checker_shift_tt.lib holds library 'ats_checker_func_tt'|ats_checker_shift_ff.lib pin reg_addr[2] is no port|\
 	ats_checker_shift_ff.lib does not mark clk as a clock|ats_checker_shift_ff.lib has no timing arc on reg_ack|\
-	ats_checker_shift_ss.lib has the same content as ats_checker_func_ss.lib
+	ats_checker_shift_ss.lib has the same content as ats_checker_func_ss.lib|\
+	ats_checker.lef has size 10 BY 10, the frozen level's 10 BY 12|ats_checker.lef pin reg_ack differs from the frozen level's|\
+	ats_checker.lef lacks the frozen level's pin reg_addr[1]|ats_checker.lef pin reg_ready is not in the frozen level's
 
 # The case's GDS is written at run time by its own script
 handoff-check-bad:
@@ -109,7 +114,8 @@ handoff-check-bad:
 	@mkdir -p $(CHECKS_BUILD)/handoff_bad
 	@cp $(CHECKS_PROJECT_DIR)/tests/cases/handoff_bad/ats_checker* $(CHECKS_BUILD)/handoff_bad/
 	@tclsh $(CHECKS_PROJECT_DIR)/tests/cases/handoff_bad/write_gds.tcl $(CHECKS_BUILD)/handoff_bad/ats_checker.gds
-	@tclsh $(CHECKS_DIR)/handoff_check.tcl $(CHECKS_BUILD)/handoff_bad > $(CHECKS_BUILD)/handoff_bad.log 2>&1; \
+	@tclsh $(CHECKS_DIR)/handoff_check.tcl $(CHECKS_BUILD)/handoff_bad $(CHECKS_PROJECT_DIR)/tests/cases/handoff_bad/frozen \
+		> $(CHECKS_BUILD)/handoff_bad.log 2>&1; \
 		status=$$?; grep FAULT $(CHECKS_BUILD)/handoff_bad.log; \
 		if [ $$status -eq 0 ]; then echo "hand-off check passed bad views"; exit 1; fi
 	@echo "$(HANDOFF_FAULTS)" | tr '|' '\n' | sed 's/^ *//' | { missing=0; while read -r fault; do \

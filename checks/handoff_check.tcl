@@ -1,6 +1,6 @@
-# Hand-off views of one level: tclsh checks/handoff_check.tcl VIEW_DIR
+# Hand-off views of one level: tclsh checks/handoff_check.tcl VIEW_DIR [FROZEN_VIEW_DIR]
 
-lassign $argv view_dir
+lassign $argv view_dir frozen_dir
 if {$view_dir eq "" || ![file isdirectory $view_dir]} {
     puts "FAULT: no view folder '$view_dir'"
     puts "hand-off check: 1 fault"
@@ -159,6 +159,72 @@ if {[dict exists $present ats_checker.lef]} {
     }
     compare_pins ats_checker.lef $pins
     puts "ats_checker.lef: [dict size $pins] signal pins, supplies [dict values $supplies]"
+}
+
+# The ECO keeps the frozen outline and pins, so its abstract must match the frozen one
+proc lef_macro {path} {
+    set file [open $path]
+    set shapes {}
+    set pin ""
+    set inside 0
+    while {[gets $file line] >= 0} {
+        set line [string trim $line]
+        if {[regexp {^MACRO\s+ats_checker$} $line]} {
+            set inside 1
+        } elseif {!$inside} {
+            continue
+        } elseif {[regexp {^END\s+ats_checker$} $line]} {
+            break
+        } elseif {[regexp {^SIZE\s+(.*?)\s*;$} $line -> size]} {
+            dict set shapes "" $size
+        } elseif {[regexp {^PIN\s+(\S+)} $line -> pin]} {
+            dict set shapes $pin {}
+        } elseif {$pin ne "" && $line eq "END $pin"} {
+            set pin ""
+        } elseif {$pin ne ""} {
+            dict append shapes $pin "$line\n"
+        }
+    }
+    close $file
+    return $shapes
+}
+
+if {$frozen_dir ne "" && [dict exists $present ats_checker.lef]} {
+    set frozen_lef [file join $frozen_dir ats_checker.lef]
+    if {![file exists $frozen_lef]} {
+        fault "the frozen level's abstract $frozen_lef is missing"
+    } else {
+        set frozen [lef_macro $frozen_lef]
+        set level [lef_macro [dict get $present ats_checker.lef]]
+        set size [expr {[dict exists $level ""] ? [dict get $level ""] : "none"}]
+        set frozen_size [expr {[dict exists $frozen ""] ? [dict get $frozen ""] : "none"}]
+        if {$size ne $frozen_size} {
+            fault "ats_checker.lef has size $size, the frozen level's $frozen_size"
+        }
+        set moved {}
+        dict for {pin text} $frozen {
+            if {$pin eq ""} {
+                continue
+            }
+            if {![dict exists $level $pin]} {
+                lappend moved "ats_checker.lef lacks the frozen level's pin $pin"
+            } elseif {[dict get $level $pin] ne $text} {
+                lappend moved "ats_checker.lef pin $pin differs from the frozen level's"
+            }
+        }
+        dict for {pin text} $level {
+            if {$pin ne "" && ![dict exists $frozen $pin]} {
+                lappend moved "ats_checker.lef pin $pin is not in the frozen level's"
+            }
+        }
+        foreach text [lrange $moved 0 9] {
+            fault $text
+        }
+        if {[llength $moved] > 10} {
+            fault "... and [expr {[llength $moved] - 10}] more pins unlike the frozen level's"
+        }
+        puts "ats_checker.lef against the frozen level's: size $size, [llength $moved] pins differ"
+    }
 }
 
 # GDS: the single top cell and its labels

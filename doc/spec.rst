@@ -904,9 +904,11 @@ one requester, a later request to the key, which must ask for a new fill, a
 poisoned response to a stale fill, a poisoned fill while an invalidation
 overlaps the key and one with an invalidation taken after the check, two
 poisoned fills in a row, a log read in each cycle around the write of the log,
-a reset while a poisoned response is handled, and a read of each log register
-in the first cycle after reset. It ends with random traffic in which 40% of
-the responses are poisoned.
+a request of the key taken in each of the cycles just before the response, a
+poisoned fill in a full set, after which the next install must evict the way
+under the unmoved victim pointer, a reset while a poisoned response is
+handled, and a read of each log register in the first cycle after reset. It
+ends with random traffic in which 40% of the responses are poisoned.
 
 The test must fail on the frozen RTL and netlist and pass on the ECO's.
 ``make eco-test-frozen`` and ``make eco-test-frozen-rtl`` pass only when it

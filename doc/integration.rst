@@ -287,9 +287,11 @@ analysis and the 118 that the netlist leaves without logic: 114 bits of
 ``tl_tx_hdr``, ``tl_tx_prefix`` and ``tl_tx_data`` driven by tie cells, and
 the unused inputs ``reg_wdata[31:28]``. Each SDC must create ``clk`` with its
 mode's period (1,111 ps or 10,000 ps), hold ``scan_en`` at 0 or 1, and name
-only ports that exist. On the frozen level every one of these holds, and
-``make handoff-check-bad`` shows the check failing on a set of views with one
-fault of each kind.
+only ports that exist. The ECO level's LEF must also have the frozen LEF's
+size and the same shapes for every pin, so that the ECO's views drop into
+the root port in place of the frozen ones. On the frozen level every one of
+these holds, and ``make handoff-check-bad`` shows the check failing on a set
+of views with one fault of each kind.
 
 Note that both SDC files source the sign-off command's ``sdc.tcl``, which
 sets the port budgets against the mean clock arrival, so it must be

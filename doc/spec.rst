@@ -917,6 +917,33 @@ fails on the frozen design at the waiters of the first poisoned fill, and
 level. The ECO level has its own sign-off configuration with the same
 limits.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Run
+     - Result
+   * - sign-off ecortl_bench (design and bench of the ECO level)
+     - all 12 runs pass, 6.5 s of simulation, ``hit_mps`` 900 and
+       ``hit_latency_cycles`` 7 as frozen
+   * - sign-off ecortl_mut (coverage and mutants of the ECO level)
+     - 100% of lines and 99.7% of branches, 28 of 30 mutants and 18 of 20
+       in control logic caught. The four survivors lie in frozen code.
+   * - ``make eco-test-rtl``
+     - passes
+   * - ``make eco-test-frozen-rtl`` and ``make eco-test-frozen``
+     - the test fails on the frozen RTL and the frozen routed netlist at the
+       waiters of the first poisoned fill, as it should
+
+The ECO netlist's run belongs to the ECO stage and is not listed here. We
+also ran eight mutations of the ECO logic by hand through the poison, random
+(seed 1) and registers runs: the poison mask of the buffered line, the skipped
+install, the victim pointer, FILL_COUNT, the log's clock gate, the S2 lookup
+mask, the S2 UR term and the clearing of an entry's poison flag. Each fails
+at least one run. The cases of requests just before the response and of a
+full set were added for the line mask and the victim pointer, which the test
+missed before.
+
 Floorplan
 ---------
 

@@ -238,11 +238,12 @@ The views of each level were made as follows.
    * - frozen
      - the layout of commit 5260184, which passed the whole sign-off run
        ``full3``
-     - ``make handoff-frozen`` at commit 8ac9549 (hand-off rules 13e4015),
+     - ``make handoff-frozen`` with the hand-off rules of commit 97326cc,
        constraints as of commit 08874a2
    * - ECO
-     - see the README's release section
-     - see the README's release section
+     - the ECO stage's database in ``build/eco/flow/results``, whose run
+       and commit are given in the README's release section
+     - ``make handoff-eco`` with the same rules and constraints
 
 Each Liberty view is written in a session of its own, with only its own
 corner's libraries (the RVT and LVT cells and the SRAMs) and its own SPEF
@@ -254,26 +255,29 @@ lines, because the model would count the clock port's driver into every arc
 is. The clock is propagated through the routed tree, so the arcs include
 this block's insertion delay. As an example, ``reg_ack`` follows the rising
 edge of ``clk`` by 453 ps at SS, 314 ps at TT and 235 ps at FF, at the
-smallest load of the table, in both modes.
+smallest load of the table, in both modes of the frozen level. The ECO adds
+about 2 ps at SS (455 ps).
 
-The ``shift`` views differ from the ``func`` views by at most 0.31 ps, and
-hold the same arcs, the scan ports and the functional inputs alike. This is
+The ``shift`` views differ from the ``func`` views by at most 0.31 ps on
+either level, and hold the same arcs, the scan ports and the functional inputs alike. This is
 because the scan flops' Liberty has setup and hold checks on the data input
 that no value of ``scan_en`` turns off. What sets shift apart is the 10 ns
 period and ``scan_en`` held high, which the root port takes from
 ``ats_checker_shift.sdc``. Note that the ``minimum_period`` arc on ``clk``
-comes from the functional register paths in both modes (1,049.7 ps at SS,
-737.2 ps at TT and 610.9 ps at FF in ``func``, within 0.2 ps of that in
-``shift``), and says nothing about the 10 ns shift clock.
+comes from the functional register paths in both modes, and says nothing
+about the 10 ns shift clock. It is 1,049.7 ps at SS, 737.2 ps at TT and
+610.9 ps at FF on the frozen level, and 1,096.8 ps, 760.8 ps and 599.5 ps on
+the ECO level (``func``, estimates, see below).
 
 The ASAP7 platform has a single set of RC rules, with no process corners for
 the wires, so the three SPEF files are extracted with the same rules and
 are identical. Only the cell delays change with the corner, and they come
 from the Liberty of each corner. The sign-off run ``full3`` read the same
 wire capacitance (91.53 pF) at SS, TT and FF for the same reason. The SPEF
-files hold all 51,133 nets. They match the finishing stage's own
-``6_final.spef`` in every net's total capacitance, and 26 nets differ in the
-order of their nodes or in resistance, by at most 0.6%.
+files hold all 51,133 nets of the frozen level and 52,690 of the ECO. They
+match the finishing stage's own ``6_final.spef`` of their level in every
+net's total capacitance, and 26 nets (27 in the ECO) differ in the order of
+their nodes or in resistance, by at most 0.6%.
 
 ``make handoff-check`` checks each level's views against each other. The
 LEF, every Liberty view and every SPEF must have exactly the netlist's
@@ -289,7 +293,7 @@ the unused inputs ``reg_wdata[31:28]``. Each SDC must create ``clk`` with its
 mode's period (1,111 ps or 10,000 ps), hold ``scan_en`` at 0 or 1, and name
 only ports that exist. The ECO level's LEF must also have the frozen LEF's
 size and the same shapes for every pin, so that the ECO's views drop into
-the root port in place of the frozen ones. On the frozen level every one of
+the root port in place of the frozen ones. On both levels every one of
 these holds, and ``make handoff-check-bad`` shows the check failing on a set
 of views with one fault of each kind.
 
@@ -298,8 +302,8 @@ sets the port budgets against the mean clock arrival, so it must be
 installed where they are read.
 
 Some things are not covered by the views. The views have not been compared
-with flat timing of the block in the root port. Every Liberty session
-reports that no path runs from an input port into an SRAM or from an SRAM to
+with flat timing of the block in the root port. Every Liberty session of
+both levels reports that no path runs from an input port into an SRAM or from an SRAM to
 an output port, so the port arcs do not rest on the SRAMs' typical-only
 model. The ``minimum_period`` arc counts paths between registers, SRAM reads
 among them, so its figures above are estimates, as is every figure of the

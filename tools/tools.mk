@@ -211,3 +211,5 @@ include $(TOOLS_DIR)/mutant_proofs.mk
 
 # Simulation checks
 include $(TOOLS_DIR)/sim.mk
+
+include $(TOOLS_DIR)/eco.mk

@@ -3,4 +3,17 @@
 include = ["signoff/ats_checker.limits.toml", "signoff/ats_checker_bumps.toml", "signoff/ats_checker_common.toml"]
 design = "eco/design.json"
 
-# [files] and [frozen] name the ECO stage's database and are added with it
+[files]
+synth = "build/eco/synth/ats_checker.v"
+def = "build/eco/flow/results/6_final.def"
+gds = "build/eco/flow/results/6_final.gds"
+
+# The ECO is a script on the frozen routed database (eco/eco_place_route.tcl). Only new
+# and resized cells move there; the cells listed are frozen gates that the patch left
+# without loads, which the script removes. The list is written by make eco-frozen-except.
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = [
+]
+reason = "gates of the frozen logic that the poisoned-fill patch leaves without loads (the old register read mux, replaced fill, lookup and hold-queue terms, and the repair buffers in front of them) are removed by the ECO script"

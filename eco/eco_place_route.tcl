@@ -1,0 +1,495 @@
+# ECO on the frozen routed database: cone copy, placement in the ECO room, incremental routing
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_frozen.odb 6_0_frozen.sdc
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set report [open $::env(ECO_REPORT) w]
+
+proc elapsed {step} {
+    global report start
+    set now [clock seconds]
+    puts $report [format "%-28s %5d s" $step [expr {$now - $start}]]
+    flush $report
+    set start $now
+}
+set start [clock seconds]
+
+proc timing_figures {label} {
+    global report
+    foreach corner [sta::corners] {
+        set name [$corner name]
+        puts $report [format "%-28s %-5s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps" $label $name \
+            [worst_slack -max -corner $name] [total_negative_slack -max -corner $name] [worst_slack -min -corner $name]]
+    }
+    flush $report
+}
+
+# Frozen state, for the moved and rewired nets
+set frozen_master {}
+set frozen_place {}
+foreach inst [$block getInsts] {
+    dict set frozen_master [$inst getName] [[$inst getMaster] getName]
+    dict set frozen_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+set frozen_pins {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set frozen_pins [$net getName] [net_pins $net]
+    }
+}
+
+estimate_parasitics -global_routing
+timing_figures "frozen, estimated"
+set frozen_setup [worst_slack -max]
+
+remove_fillers
+global_route -start_incremental
+elapsed "load"
+
+# Cone copy
+source $::env(ECO_CONE_COPY)
+
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "ECO: net $name is not in the layout"
+    }
+    return $net
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "ECO: cell $name is not in the layout"
+    }
+    return $inst
+}
+
+set new_cells {}
+set new_flops {}
+foreach row $eco_cells {
+    lassign $row name master_name kind
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "ECO: no master $master_name for $name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} {
+        error "ECO: cell $name exists already"
+    }
+    lappend new_cells $inst
+    if {$kind eq "flop"} {
+        lappend new_flops $inst
+    }
+}
+foreach row $eco_nets {
+    odb::dbNet_create $block [lindex $row 0]
+}
+foreach row $eco_connections {
+    lassign $row name pin net
+    [[find_inst $name] findITerm $pin] connect [find_net $net]
+}
+
+# Rewired pins: the nets that lose a load are swept afterwards
+set released {}
+foreach row $eco_reconnect {
+    lassign $row name pin net
+    set iterm [[find_inst $name] findITerm $pin]
+    lappend released [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [find_net $net]
+}
+
+# A changed output keeps its port net and takes a new buffer from the patched logic
+foreach row $eco_ports {
+    lassign $row port net
+    set port_net [[$block findBTerm $port] getNet]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm disconnect
+            lappend released $port_net
+        }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "eco_port_[llength $new_cells]"]
+    [$buffer findITerm A] connect [find_net $net]
+    [$buffer findITerm Y] connect $port_net
+    lappend new_cells $buffer
+}
+
+# Removed registers leave their scan chain closed behind them
+foreach row $eco_removed {
+    set inst [find_inst [lindex $row 0]]
+    set scan_in [[$inst findITerm SI] getNet]
+    set output [[$inst findITerm QN] getNet]
+    if {$output ne "NULL"} {
+        foreach iterm [$output getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                $iterm disconnect
+                $iterm connect $scan_in
+            }
+        }
+        foreach bterm [$output getBTerms] {
+            $bterm disconnect
+            $bterm connect $scan_in
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            lappend released [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+
+# Dead logic: gates whose outputs no longer drive anything, back along the released nets
+set released [lmap net $released {expr {$net eq "NULL" ? [continue] : [$net getName]}}]
+set swept 0
+while {[llength $released] > 0} {
+    set next {}
+    foreach name [lsort -unique $released] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} continue
+        if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 0} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^(SDF|DFF|ICG|fake)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+            set used 0
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [$pin getNet] ne $net} {
+                    set used 1
+                }
+            }
+            if {$used} continue
+            foreach pin [$inst getITerms] {
+                if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                    lappend next [[$pin getNet] getName]
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr swept
+        }
+        if {[llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    set released $next
+}
+puts $report "new cells: [llength $new_cells] ([llength $new_flops] flops)"
+puts $report "removed registers: [llength $eco_removed]"
+puts $report "dead gates swept: $swept"
+elapsed "cone copy"
+
+# Placement
+# A new cell starts at the mean of the cells that it connects to, found again over a few
+# passes as its new neighbours settle, and is legalised into the nearest free sites. The
+# fill unit's new logic lands in the ECO room beside the data banks, which is kept below
+# half full for it. Cells of the register read mux belong beside the register port, and
+# go there: the room lies 100 um away.
+foreach pass {1 2 3 4 5 6} {
+    foreach inst $new_cells {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "UNPLACED"} continue
+                lassign [$neighbour getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] == 0} continue
+        $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Only new and resized cells move: every other placed cell is locked around the steps
+# that legalise (the tree builder legalises its buffers too)
+proc lock_frozen {} {
+    global block frozen_master
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $frozen_master $name] && [dict get $frozen_master $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc unlock {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+proc legalise {} {
+    set locked [lock_frozen]
+    detailed_placement
+    unlock $locked
+}
+legalise
+
+# ECO room: the floorplan's box (x0 y0 x1 y1, um) where it has one
+if {[file exists $::env(DESIGN_DIR)/eco_room.tcl]} {
+    source $::env(DESIGN_DIR)/eco_room.tcl
+    set room $::eco_room
+} else {
+    set room $::env(ECO_ROOM)
+}
+lassign [lmap value $room {expr {round($value * $dbu)}}] room_x0 room_y0 room_x1 room_y1
+set in_room 0
+foreach inst $new_cells {
+    lassign [$inst getLocation] x y
+    if {$x >= $room_x0 && $x < $room_x1 && $y >= $room_y0 && $y < $room_y1} {
+        incr in_room
+    }
+}
+puts $report "new cells in the ECO room: $in_room of [llength $new_cells]"
+elapsed "placement"
+
+# Clock and scan hook-up of the new cells, by location
+proc distance {inst other} {
+    lassign [$inst getLocation] x y
+    lassign [$other getLocation] ox oy
+    return [expr {abs($x - $ox) + abs($y - $oy)}]
+}
+
+proc nearest_net {inst names} {
+    set best ""
+    set best_distance inf
+    foreach name $names {
+        set net [find_net $name]
+        foreach iterm [$net getITerms] {
+            set other [$iterm getInst]
+            if {$other eq $inst} continue
+            set gap [distance $inst $other]
+            if {$gap < $best_distance} {
+                set best $net
+                set best_distance $gap
+            }
+        }
+    }
+    return $best
+}
+
+foreach row [concat $eco_clocks $eco_reconnect_clocks] {
+    lassign $row name pin names
+    set inst [find_inst $name]
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect [nearest_net $inst $names]
+}
+
+# Chained flops of the layout whose QN feeds the next SI or a scan_out port directly
+set links {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0} continue
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL"} continue
+    foreach iterm [$output getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend links [list $inst $iterm]
+        }
+    }
+    foreach bterm [$output getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend links [list $inst $bterm]
+        }
+    }
+}
+
+# Each new flop joins the chain after the nearest chained flop, and takes its scan enable
+set chain_lengths {}
+foreach flop $new_flops {
+    set best ""
+    set best_distance inf
+    foreach link $links {
+        set gap [distance $flop [lindex $link 0]]
+        if {$gap < $best_distance} {
+            set best $link
+            set best_distance $gap
+        }
+    }
+    lassign $best previous successor
+    [$flop findITerm SE] connect [[$previous findITerm SE] getNet]
+    [$flop findITerm SI] connect [[$previous findITerm QN] getNet]
+    set output [[$flop findITerm QN] getNet]
+    if {$output eq "NULL"} {
+        set output [odb::dbNet_create $block "[$flop getName]_scan"]
+        [$flop findITerm QN] connect $output
+    }
+    $successor disconnect
+    $successor connect $output
+    set index [lsearch -exact -index 0 $links $previous]
+    set links [lreplace $links $index $index [list $previous [$flop findITerm SI]]]
+    lappend links [list $flop $successor]
+}
+puts $report "new flops stitched into the scan chains: [llength $new_flops]"
+
+# A new clock gate gets a small tree of its own below it
+set gated {}
+foreach inst $new_cells {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm GCLK] getNet]
+        set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+        dict set gated $inst [list [$net getName] $sinks]
+    }
+}
+if {[dict size $gated] > 0} {
+    set locked [lock_frozen]
+    clock_tree_synthesis -clk_nets [lmap {inst entry} $gated {lindex $entry 0}] -buf_list $::env(CTS_BUF_LIST)
+    unlock $locked
+    set_propagated_clock [all_clocks]
+    puts $report "clock trees below new clock gates: [dict size $gated]"
+}
+
+# Such a branch comes later than the registers around it by the depth of its own
+# tree, so its gate moves up the clock tree a buffer at a time, until its registers
+# are clocked no later than the median register of the layout
+proc median_arrival {pins} {
+    set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+if {[dict size $gated] > 0} {
+    estimate_parasitics -placement
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $new_flops $inst] < 0} {
+            lappend registers [get_pins "[$inst getName]/CLK"]
+        }
+    }
+    set median [median_arrival $registers]
+    dict for {gate entry} $gated {
+        set pins [lmap name [lindex $entry 1] {get_pins "$name/CLK"}]
+        set steps 0
+        while {[median_arrival $pins] > $median} {
+            set clock_pin [$gate findITerm CLK]
+            set driver [[$clock_pin getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set parent [[[$driver getInst] findITerm A] getNet]
+            $clock_pin disconnect
+            $clock_pin connect $parent
+            estimate_parasitics -placement
+            incr steps
+        }
+        puts $report [format "clock gate %s: %d buffers up the tree, registers at %.1f ps against a median of %.1f ps" \
+            [$gate getName] $steps [median_arrival $pins] $median]
+    }
+}
+elapsed "clock and scan"
+
+# Repair of the touched logic
+global_route -end_incremental
+estimate_parasitics -global_routing
+timing_figures "patched, before repair"
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_before_repair.rpt
+report_checks -path_delay max -fields {fanout cap slew} > $::env(REPORTS_DIR)/eco_before_repair_path.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORTS_DIR)/eco_before_repair.rpt
+if {[info exists ::env(ECO_STOP)]} { write_db $::env(RESULTS_DIR)/eco_debug.odb; exit }
+global_route -start_incremental
+# Repairs change the new cells and add buffers, and leave every frozen cell as it
+# is. Unasked, the repair sizes all cells of the design together.
+set frozen_cells {}
+set kept_before {}
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_master [$inst getName]]} {
+        if {[$inst isDoNotTouch]} {
+            lappend kept_before $inst
+        } else {
+            lappend frozen_cells $inst
+        }
+    }
+}
+foreach inst $frozen_cells {
+    $inst setDoNotTouch 1
+}
+repair_design
+# Setup is repaired up to the frozen layout's own worst slack, so that paths that
+# the edit did not touch are left alone
+repair_timing -setup -setup_margin [expr {min($frozen_setup, 0)}] -skip_cell_moves -skip_last_gasp
+
+# Hold is padded to 5 ps, half the flow's margin: the new sinks move the tree's arrivals by
+# a few ps, and sign-off read the frozen layout's hold 4.5 ps worse than this estimate. The
+# full margin would pad hundreds of frozen ends that sign-off passed.
+repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves
+foreach inst $frozen_cells {
+    $inst setDoNotTouch 0
+}
+legalise
+global_route -end_incremental
+estimate_parasitics -global_routing
+timing_figures "patched, after repair"
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_after_repair.rpt
+report_checks -path_delay max -fields {fanout cap slew} >> $::env(REPORTS_DIR)/eco_after_repair.rpt
+if {[info exists ::env(ECO_STOP_AFTER_REPAIR)]} { write_db $::env(RESULTS_DIR)/eco_debug.odb; exit }
+elapsed "repair"
+
+# Wires of every net whose pins changed or moved are routed again
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set touched [expr {![dict exists $frozen_pins [$net getName]] || [dict get $frozen_pins [$net getName]] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$touched} break
+        set name [$inst getName]
+        set touched [expr {[dict get $frozen_place $name] ne [list {*}[$inst getLocation] [$inst getOrient]]}]
+    }
+    if {$touched} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts $report "nets with wires routed again: $rerouted"
+# The router shifts cells a site or two for pin access unless they are locked
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+repair_antennas
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+unlock $locked
+elapsed "route"
+
+# Buffers and tree cells that the repairs added carry the ECO prefix too
+set register_names [lmap row $eco_cells {lindex $row 0}]
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $frozen_master $name] || [string match eco_* $name] || [lsearch -exact $register_names $name] >= 0} continue
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    $inst rename "eco_$name"
+    incr renamed
+}
+puts $report "repair and tree cells renamed with the ECO prefix: $renamed"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+elapsed "fill"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+close $report

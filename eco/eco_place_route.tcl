@@ -406,31 +406,28 @@ report_checks -path_delay max -fields {fanout cap slew} > $::env(REPORTS_DIR)/ec
 report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORTS_DIR)/eco_before_repair.rpt
 if {[info exists ::env(ECO_STOP)]} { write_db $::env(RESULTS_DIR)/eco_debug.odb; exit }
 global_route -start_incremental
-# Repairs change the new cells and add buffers, and leave every frozen cell as it
-# is. Unasked, the repair sizes all cells of the design together.
+# Repairs change the new cells and add buffers, and leave every frozen cell as it is:
+# unasked, the repair sizes all cells of the design together, and it shifts neighbours
+# to make room for what it adds unless they are locked
 set frozen_cells {}
-set kept_before {}
 foreach inst [$block getInsts] {
-    if {[dict exists $frozen_master [$inst getName]]} {
-        if {[$inst isDoNotTouch]} {
-            lappend kept_before $inst
-        } else {
-            lappend frozen_cells $inst
-        }
+    if {[dict exists $frozen_master [$inst getName]] && ![$inst isDoNotTouch]} {
+        lappend frozen_cells $inst
+        $inst setDoNotTouch 1
     }
 }
-foreach inst $frozen_cells {
-    $inst setDoNotTouch 1
-}
+set locked [lock_frozen]
 repair_design
+
 # Setup is repaired up to the frozen layout's own worst slack, so that paths that
 # the edit did not touch are left alone
-repair_timing -setup -setup_margin [expr {min($frozen_setup, 0)}] -skip_cell_moves -skip_last_gasp
+repair_timing -setup -setup_margin [expr {min($frozen_setup, 0)}] -skip_last_gasp
 
 # Hold is padded to 5 ps, half the flow's margin: the new sinks move the tree's arrivals by
 # a few ps, and sign-off read the frozen layout's hold 4.5 ps worse than this estimate. The
 # full margin would pad hundreds of frozen ends that sign-off passed.
 repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves
+unlock $locked
 foreach inst $frozen_cells {
     $inst setDoNotTouch 0
 }

@@ -83,7 +83,7 @@ floorplan: $(FLOW_DIR)/2_floorplan.def
 # Placement: first global placement, scan stitch, pins, timing-driven global
 # placement, then repair and detailed placement for a legal placed layout
 PLACE_INPUTS = build/flow/2_floorplan.def constraints/func.sdc flow/config.mk flow/scan_chains.tcl \
-	flow/pins.tcl flow/check_place.tcl
+	flow/pins.tcl flow/check_place.tcl flow/placement_guides.tcl flow/placement_release.tcl flow/eco_room.tcl
 
 $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/2_floorplan.def content_hash_check
 	$(call content_hash,$@,$(PLACE_INPUTS),$(shell $(LAYPNR) -version))

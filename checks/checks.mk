@@ -35,9 +35,10 @@ routed-check: layout
 	@mkdir -p $(CHECKS_BUILD)
 	PLACED_DEF=$(ROUTED_DEF) ROUTED=1 FLOW_CONFIG=$(CHECKS_PROJECT_DIR)/flow/config.mk \
 		$(OPENROAD) -exit -no_init $(CHECKS_DIR)/floorplan_check.tcl > $(CHECKS_BUILD)/routed.log 2>&1; \
-		status=$$?; grep -E 'FAULT|utilization|scan chain|floorplan check' $(CHECKS_BUILD)/routed.log; exit $$status
+		status=$$?; grep -E 'FAULT|utilization|ECO room|channel of|scan chain|floorplan check' $(CHECKS_BUILD)/routed.log; exit $$status
 
-ROUTED_FAULTS = lies in the keep-out,crosses the keep-out on M3,crosses the keep-out on M4,is routed on M8
+ROUTED_FAULTS = lies in the keep-out,crosses the keep-out on M3,crosses the keep-out on M4,is routed on M8,\
+	ECO room density 75.0% is above 50%
 
 routed-check-bad:
 	@mkdir -p $(CHECKS_BUILD)

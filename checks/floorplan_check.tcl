@@ -360,6 +360,7 @@ foreach inst [$block getInsts] {
     }
 }
 set channels 0
+set channel_boxes {}
 foreach west $facing {
     if {[$west getOrient] ne "MY"} continue
     set west_box [$west getBBox]
@@ -371,6 +372,13 @@ foreach west $facing {
         incr channels
         set low [expr {max([$west_box yMin], [$east_box yMin])}]
         set high [expr {min([$west_box yMax], [$east_box yMax])}]
+        set name [$west getName]
+        if {[dict exists $channel_boxes $name]} {
+            lassign [dict get $channel_boxes $name] left bottom right top
+            dict set channel_boxes $name [list $left [expr {min($bottom, $low)}] $right [expr {max($top, $high)}]]
+        } else {
+            dict set channel_boxes $name [list [$west_box xMax] $low [$east_box xMin] $high]
+        }
         set rows 0
         foreach row [$block getRows] {
             set box [$row getBBox]
@@ -394,8 +402,71 @@ foreach west $facing {
     }
 }
 puts "channels between facing macros: $channels"
+
+# Cells in each channel by unit, the first level of their instance path
+foreach {name box} $channel_boxes {
+    lassign $box left bottom right top
+    set units {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        lassign [$inst getLocation] x y
+        set x [expr {$x + [$master getWidth] / 2}]
+        set y [expr {$y + [$master getHeight] / 2}]
+        if {$x < $left || $x > $right || $y < $bottom || $y > $top} continue
+        set path [split [string map {\\ {}} [$inst getName]] .]
+        dict incr units [expr {[llength $path] > 1 ? [lindex $path 0] : "top"}]
+    }
+    set total [::tcl::mathop::+ 0 {*}[dict values $units]]
+    set listed [lmap {unit count} [lsort -stride 2 -index 1 -integer -decreasing $units] {format "%s %d" $unit $count}]
+    puts [format "channel of %s (x %.2f to %.2f um): %d cells, %s" [string map {\\ {}} $name] \
+        [expr {$left / double($dbu)}] [expr {$right / double($dbu)}] $total [join $listed ", "]]
+}
 if {$channels == 0} {
     fault "no channel between facing macros"
+}
+
+# ECO room: standard-cell area over the free row area inside the box, at most 50%
+set room_file [file join [file dirname $config_file] eco_room.tcl]
+if {[catch {source $room_file} message] || ![info exists ::eco_room] || [llength $::eco_room] != 4} {
+    fault "the ECO room cannot be read from $room_file"
+} else {
+    lassign [lmap value $::eco_room {expr {round($value * $dbu)}}] room_left room_bottom room_right room_top
+    proc overlap {box left bottom right top} {
+        set width [expr {min([$box xMax], $right) - max([$box xMin], $left)}]
+        set height [expr {min([$box yMax], $top) - max([$box yMin], $bottom)}]
+        expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}
+    }
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set row_area [expr {$row_area + [overlap [$row getBBox] $room_left $room_bottom $room_right $room_top]}]
+    }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+            set row_area [expr {$row_area - [overlap [$blockage getBBox] $room_left $room_bottom $room_right $room_top]}]
+        }
+    }
+    set cell_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        set part [overlap [$inst getBBox] $room_left $room_bottom $room_right $room_top]
+        if {$part > 0} {
+            set cell_area [expr {$cell_area + $part}]
+            incr cells
+        }
+    }
+    set square [expr {double($dbu) * $dbu}]
+    if {$row_area <= 0} {
+        fault "the ECO room {$::eco_room} holds no free rows"
+    } else {
+        set density [expr {100.0 * $cell_area / $row_area}]
+        puts [format "ECO room {%s}: %d cells, %.1f um2 over %.1f um2 of free rows, density %.1f%%" \
+            $::eco_room $cells [expr {$cell_area / $square}] [expr {$row_area / $square}] $density]
+        if {$density > 50.0} {
+            fault [format "ECO room density %.1f%% is above 50%%" $density]
+        }
+    }
 }
 
 if {[llength $faults]} {

@@ -57,7 +57,9 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_DIR)/check_floorplan.tcl
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/placement_guides.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/placement_release.tcl
 export SCAN_CHAINS = 8
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
 export IO_PLACER_H = M4 M6

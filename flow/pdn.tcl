@@ -47,12 +47,14 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 # These narrow macros draw a cache macro's power from a sixth of its area,
 # nearly all at their clock pins (a register file about 5.6 mW in the
 # analysis). With the bank's grid each fed the core's M7 through one via, so
-# they get M5 straps every 1.08 um and M6 straps every 1.536 um, which meet
-# the M7 strap of each net over the macro at every M6 strap.
+# they get M5 straps every 1.08 um and M6 straps every 3.072 um, which meet
+# the M7 strap of each net over the macro at every M6 strap. M6 is the only
+# horizontal layer over these macros, and at a 1.536 um pitch the straps
+# took half its tracks, where the global route overflowed.
 define_pdn_grid -name sram_narrow -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} \
     -cells {fakeram_32x46 fakeregfile_32x46}
 add_pdn_stripe -grid sram_narrow -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid sram_narrow -layer M6 -width 0.288 -spacing 0.48 -pitch 1.536 -offset 0.4
+add_pdn_stripe -grid sram_narrow -layer M6 -width 0.288 -spacing 0.48 -pitch 3.072 -offset 0.4
 add_pdn_connect -grid sram_narrow -layers {M4 M5}
 add_pdn_connect -grid sram_narrow -layers {M5 M6}
 add_pdn_connect -grid sram_narrow -layers {M6 M7} -cut_pitch {0.34 0.08}

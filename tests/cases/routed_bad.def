@@ -6,11 +6,15 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 268272 136080 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 4888 BY 1 STEP 54 0 ;
 ROW ROW_487 asap7sc7p5t 2160 133650 FS DO 4444 BY 1 STEP 54 0 ;
-COMPONENTS 4 ;
+ROW ROW_44 asap7sc7p5t 140022 14040 N DO 100 BY 1 STEP 54 0 ;
+COMPONENTS 7 ;
     - tag fakeram_256x128 + FIXED ( 22000 49920 ) FN ;
     - buffer_in_keepout BUFx2_ASAP7_75t_R + PLACED ( 250000 120000 ) N ;
     - flop SDFHx1_ASAP7_75t_R + PLACED ( 100000 2160 ) N ;
     - tap TAPCELL_ASAP7_75t_R + FIXED ( 2160 2160 ) N ;
+    - room_0 SDFHx1_ASAP7_75t_R + PLACED ( 140022 14040 ) N ;
+    - room_1 SDFHx1_ASAP7_75t_R + PLACED ( 141372 14040 ) N ;
+    - room_2 SDFHx1_ASAP7_75t_R + PLACED ( 142722 14040 ) N ;
 END COMPONENTS
 PINS 2 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL

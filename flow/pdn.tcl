@@ -17,7 +17,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+set m6_pitch 5.4
+set m6_offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 4.0
@@ -47,14 +49,31 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 # These narrow macros draw a cache macro's power from a sixth of its area,
 # nearly all at their clock pins (a register file about 5.6 mW in the
 # analysis). With the bank's grid each fed the core's M7 through one via, so
-# they get M5 straps every 1.08 um and M6 straps every 3.072 um, which meet
-# the M7 strap of each net over the macro at every M6 strap. M6 is the only
-# horizontal layer over these macros, and at a 1.536 um pitch the straps
-# took half its tracks, where the global route overflowed.
-define_pdn_grid -name sram_narrow -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} \
-    -cells {fakeram_32x46 fakeregfile_32x46}
-add_pdn_stripe -grid sram_narrow -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid sram_narrow -layer M6 -width 0.288 -spacing 0.48 -pitch 3.072 -offset 0.4
-add_pdn_connect -grid sram_narrow -layers {M4 M5}
-add_pdn_connect -grid sram_narrow -layers {M5 M6}
-add_pdn_connect -grid sram_narrow -layers {M6 M7} -cut_pitch {0.34 0.08}
+# they get M5 straps every 1.08 um and M6 straps that meet the M7 strap of
+# each net over the macro.
+# M6 is the only horizontal layer over these macros, so their M6 straps lie
+# on the rows of the core's M6 straps, which end at the macros' halos. A wire
+# that crosses the hold queue's register files then keeps to one free row.
+# Straps of their own every 1.536 um took half of M6 there, and the global
+# route overflowed on the register files.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set narrow_rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {fakeram_32x46 fakeregfile_32x46}} {
+        # The grid reads instance names as patterns, and the netlist escapes brackets
+        set name [string map {\\ {}} [$inst getName]]
+        dict lappend narrow_rows [[$inst getBBox] yMin] "^[string map {. \\. [ \\\\?\\[ ] \\\\?\\]} $name]\$"
+    }
+}
+foreach {bottom names} $narrow_rows {
+    set offset [expr {fmod($m6_pitch - fmod($bottom / double($dbu) - $core_bottom - $m6_offset, $m6_pitch), $m6_pitch)}]
+    set grid sram_narrow_[expr {$bottom / $dbu}]
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} -instances $names
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset [format %.3f $offset]
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+}

@@ -6,10 +6,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ECO room beside the data banks
-# A partial blockage keeps global placement at 35% density in the room, so
-# that the late change fits there without moving its neighbours. Repair and
-# clock buffers bring it to about 24% at the end. Fences of the fill logic,
-# the way pairs, the ingress skid or the hold queue each lost timing or
-# routing, so the placer keeps its own choice for them.
+# A partial blockage holds global placement to 35% density in the room, so
+# that the late change fits there without moving its neighbours. The placer
+# fills it to about 20%, and the fill logic settles beside it. Fences of the
+# fill logic, the way pairs, the ingress skid or the hold queue each lost
+# timing or routing, so the placer keeps its own choice for them.
 set room [odb::dbBlockage_create $block {*}[lmap value $::eco_room {expr {round($value * $dbu)}}]]
 $room setMaxDensity 35.0
+
+# Route passages under and over the register files
+# Nets that cross the hold queue's register files have only M6 over them, so
+# the rows below and above them are kept almost free of cells for M2 and M4.
+foreach passage {{180.0 2.16 215.16 8.016} {180.0 41.616 215.16 49.44}} {
+    set blockage [odb::dbBlockage_create $block {*}[lmap value $passage {expr {round($value * $dbu)}}]]
+    $blockage setMaxDensity 10.0
+}

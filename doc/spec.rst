@@ -795,10 +795,10 @@ like any other. The ECO, taken after sign-off, stops the install, denies the
 waiting requests with UR, and logs the requester ID, PASID and region of the
 last poisoned fill. The log needs 68 bits, so it takes the three registers
 POISON_LOG_RID, POISON_LOG_PASID and POISON_LOG_REGION, which the frozen map
-reserves and reads as zero. The install logic sits beside the data banks, and
-its placement region is kept below 50% density so that the ECO, at most 2% of
-instances, fits without moving neighbours. Outline, pins and targets stay as
-frozen.
+reserves and reads as zero. The ECO's cells go into the ECO room, a box
+beside the data banks next to the fill and install logic (see Placement),
+which is kept below 50% density so that the ECO, at most 2% of instances,
+fits without moving neighbours. Outline, pins and targets stay as frozen.
 
 Floorplan
 ---------
@@ -854,7 +854,7 @@ core takes cells and macros at 52% starting utilization:
 The die adds a margin of 2.16 um (eight rows) on each side for the pins, and
 measures 268.272 x 136.08 um (36,506 um2). Outside the macros the core has
 about 23,000 um2 for 6,352 um2 of cells, which leaves room for sparse
-channels and the ECO region.
+channels and the ECO room.
 
 Placement
 ~~~~~~~~~
@@ -897,15 +897,88 @@ The cache macros all read on each lookup, and their data meet the tag compare
 and way select within the read cycle. The check logic therefore sits among
 them, in the channels, and only the merged result travels to the south band.
 
-Only the macros, the pins and the keep-out are fixed. The logic has no
-region constraints, and the placer put it where timing and wire length drew it.
-The contents in the table and the cell counts here are read from the final
-layout of run full3. Each way pair's logic lies in the bank's channels, but
-pair 0 has 235 of its 622 cells in pair 1's channel, and pair 3 has 394 of
-623 in pair 2's, while about 1,500 cells of the hold queue fill pair 3's own
-channel. The ingress logic went to the south band (mostly x 174 to 222)
-rather than the west strip, so ``tl_rx`` crosses most of the die from the
-west pins to its first flop. Both still meet timing at sign-off.
+Placement is guided only by three partial blockages, which hold the global
+placer to a density cap in a box. The legalizer takes any blockage as a full
+one, so they are removed after global placement, and the later steps keep
+roughly the density that they left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 12 36
+
+   * - Blockage
+     - Box (um)
+     - Cap
+     - Purpose
+   * - ECO room
+     - x 140 to 180, y 14 to 49.44
+     - 35%
+     - room for the late change beside the data banks
+   * - passage under the register files
+     - x 180 to 215.16, y 2.16 to 8.016
+     - 10%
+     - M2 and M4 for nets that cross the hold queue
+   * - passage over the register files
+     - x 180 to 215.16, y 41.616 to 49.44
+     - 10%
+     - as above
+
+The ECO room lies under way pair 2's channel and data macros and west of the
+hold queue, where the fill and install logic had settled without guides. Its
+box is set once in ``flow/eco_room.tcl``, which the placement and the routed
+floorplan check both read. Its density is the area of the standard cells
+inside the box over the free row area inside it (1,365.3 um2), and the
+routed check fails above 50%. In run place3 it is 20.8% (2,525 cells, 284.6
+um2), so the late change has about 400 um2 before it reaches 50%. The
+register files obstruct M1 to M4, so M6 is the only horizontal layer across
+them, and the passages give the south band's east-west nets M2 and M4 just
+below and above them.
+
+The logic has no regions. We placed each unit in a region of its own (the
+way pairs in their channels, the ingress skid in the west strip next to the
+``tl_`` pins, the hold queue beside its register files, the fill and install
+logic in the ECO room), and each cost timing or routing, as the placement
+record in ``runs/`` shows. A fenced unit is spread over its whole region, so
+the fill logic in the ECO room lost 60 ps inside itself and on its way to the
+hold queue. The ingress in the west strip put the install path to every tag
+macro 198 ps short. The hold queue beside its register files crowded that
+corner, where the egress and ingress also sit, and the global route
+overflowed there by 6,778 tracks. The placer therefore keeps its own choice,
+which in run place3 is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Where it lies, and why
+   * - way pairs
+     - In the channels, but pair 0 has 361 of its 615 cells in pair 1's
+       channel and pair 3 has 434 of 619 in pair 2's. Channel 0 is taken by
+       the lookup (954 cells) and the overlap table (429), and the tag merge
+       that the pairs feed lies in channels 1 and 2.
+   * - ingress skid
+     - South band, x 160 to 240 and y below 25, around the hold queue's
+       register files, as in run full3. ``tl_rx`` crosses most of the die
+       from the west pins to its first flop, and meets timing at sign-off.
+   * - hold queue
+     - East strip and the south-east corner (3,843 of 4,741 cells at x 240
+       to 266, y 25 to 92), next to the egress and the east pins, with 186
+       cells in its register files' channel and 129 in pair 3's.
+   * - fill and install
+     - South band, x 100 to 180, west of and partly in the ECO room, with
+       205 cells in pair 2's channel and 128 in the east strip by the fill
+       port.
+   * - egress
+     - South-east, x 160 to 266 and y below 50, by the east pins.
+   * - tracker, overlap table
+     - South band, x 0 to 120, around the tracker macro, and the west part
+       of channel 0.
+   * - registers
+     - South-west corner, x 0 to 40, by the register port.
+
+The channel counts take each cell by its centre and come from the routed
+floorplan check, which lists the cells of every channel by unit.
 
 Cache bank
 ~~~~~~~~~~
@@ -1134,8 +1207,12 @@ straps that cross the macro. Without them the macro straps would reach the
 grid only at the bank's edge, and a data column would see 15 to 40% drop.
 
 The four register files and the tracker macro get a denser grid, with M5
-straps every 1.08 um and M6 straps every 1.536 um, so that every M6 strap
-meets the M7 strap of its net over the macro. The analysis adds each register
+straps every 1.08 um and M6 straps that meet the M7 strap of each net over
+the macro. The M6 straps lie on the rows of the core's M6 straps, a pair
+every 5.4 um, because M6 is the only horizontal layer across these macros
+and the south band's nets cross the hold queue's register files there. At
+their first pitch of 1.536 um they took half of M6 over the register files,
+and the global route overflowed on them. The analysis adds each register
 file's Liberty clock power, about 4.8 mW at 0.9 GHz, to the 0.8 mW of the
 table below, so each draws about 5.6 mW from about 6 x 17 um. With the cache
 macros' grid each reached M7 through a single via, and with that grid and a
@@ -1179,7 +1256,10 @@ macro powers added to what the macros' Liberty views state.
      - 30.1
 
 Run full3 reads a static drop of 2.01% (14.1 mV) on VSS and 1.81% on VDD,
-both at a register file of the hold queue. Because of the Liberty power, the
+both at a register file of the hold queue. Run place3, whose register files
+have fewer M6 straps (see above), reads 2.80% (19.6 mV) on both rails, in a
+sign-off run of the drop, timing, placement and routing checks only. That is
+0.2 points below the limit. Because of the Liberty power, the
 macros draw far more than the table's 30.1 mW (see Results). The SRAM views
 are typical only, so the drop and the power are estimates.
 

@@ -9,3 +9,5 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 007-hold-margin,signoff,0.0307,0,0.0040,,,,signoff --only slack (hold4); constraints read again at global route
 008-signoff-pass,signoff,0.0307,0,0.0040,,0,7352,whole run (full2); SIGNOFF PASS; own clock script 70.1 ps skew against 40
 009-trunk-rule,signoff,0.0336,0,0.0068,1091,0,7365,"whole run (full3) after the trunk rule fix; SIGNOFF PASS; own clock script 72.5 ps skew against 40; global route ended 1091 tracks over the adjusted capacity on 1050 gcell edges, none short of real tracks"
+010-placement-guides,route,0.0279,0,,519,,,"guide trials judged at placement and global route (flow estimates at SS); the ECO room's density cap is kept (room 24% after global route), fences of the way pairs, ingress, hold queue and fill logic lost timing or routing"
+011-route-overflow,signoff,0.0549,0,0.0006,1,0,7343,"signoff --only slack electrical clocks placement routing ir (place_check3) on run place3: all pass, drop 2.80%; M6 route reserve 0.10, register-file M6 straps on the core's rows, passages under and over the register files; global route ends 1 track over on 1 gcell edge; ECO room 20.8%; run place2 also reached 1 track but failed ir (4.49%)"

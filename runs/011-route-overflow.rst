@@ -79,7 +79,8 @@ not kept.
 
 Tried and not kept, each on the layout of its row: a density cap of 40%
 over the register files' corner (24 tracks against 13), the passages without
-the straps on the core's rows (3 against 1), a reserve of 0.10 on M5 to M7
+the straps on the core's rows (3 against 1), passages held to 0.1% (2 against
+1) or widened to x 176 to 219 um (2 against 1), a reserve of 0.10 on M5 to M7
 (21 against 13), of 0.20 on M2 to M4 (11 against 13), of 0.05 on M6 (no
 change, since the capacities round down), of 0 on M6 (5, moved to M2 to
 M4), strap pairs at 0.096 um spacing (4 against 1), 100 congestion rounds

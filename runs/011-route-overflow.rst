@@ -135,5 +135,8 @@ whose budget counts from a reference register of the overlap table. That
 register's clock arrives 18 ps before the capture flop's, which leaves 0.6 ps.
 The margin of full3 (6.8 ps) is gone, and any later change of the tree or the
 placement needs a new slack run. The drop rose from 2.01% to 2.80%, 0.2 points
-below the limit. Not run on these layouts: the whole sign-off, which the lead
-runs, the equivalence check of the placed netlist, and the clock skew script.
+below the limit. On place3 our own scripts give: the routed floorplan check
+passes, the SLVT share is 0%, the placed netlist is proved equal to the RTL,
+and the clock script fails at 86.9 ps of skew (full3 72.5 ps) with 327.3 ps
+of insertion, which stays on the pending list. The whole sign-off was not
+run on any of these layouts.

@@ -934,17 +934,17 @@ register files obstruct M1 to M4, so M6 is the only horizontal layer across
 them, and the passages give the south band's east-west nets M2 and M4 just
 below and above them.
 
-The logic has no regions. We placed each unit in a region of its own (the
-way pairs in their channels, the ingress skid in the west strip next to the
+The logic has no regions. We placed each unit in a region of its own (the way
+pairs in their channels, the ingress skid in the west strip next to the
 ``tl_`` pins, the hold queue beside its register files, the fill and install
 logic in the ECO room), and each cost timing or routing, as the placement
-record in ``runs/`` shows. A fenced unit is spread over its whole region, so
-the fill logic in the ECO room lost 60 ps inside itself and on its way to the
-hold queue. The ingress in the west strip put the install path to every tag
-macro 198 ps short. The hold queue beside its register files crowded that
-corner, where the egress and ingress also sit, and the global route
-overflowed there by 6,778 tracks. The placer therefore keeps its own choice,
-which in run place3 is as follows.
+record shows. A fenced unit is spread over its whole region, so the fill logic
+in the ECO room lost 60 ps inside itself and on its way to the hold queue.
+With the ingress in the west strip the rest of the south band moved too, and
+the install path to every tag macro came out 198 ps short. The hold queue
+beside its register files crowded that corner, where the egress and ingress
+also sit, and the global route overflowed there by 6,778 tracks. The placer
+therefore keeps its own choice, which in run place3 is as follows.
 
 .. list-table::
    :header-rows: 1

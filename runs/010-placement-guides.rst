@@ -21,8 +21,8 @@ Results
 
 The first row is full3's flow rebuilt here, which gives its 1,091 tracks
 again. WNS is at SS with ideal clocks after placement, and after the repairs
-of the global route step with the tree. Overflow is that of the first global route,
-over the adjusted capacity. All runs have full3's power grid and route
+of the global route step with the tree. Overflow is that of the first global
+route, over the adjusted capacity. All runs have full3's power grid and route
 settings.
 
 ==================================  =========  ==========  ========  ==========  =========  ==========
@@ -41,8 +41,8 @@ room cap of 35% alone               +20.1      479,289     519       673,131    
 The ECO room column gives the density after placement and after global
 route. The three fill rows apply the guides in the timing-driven placement
 only, the others in both global placements (the pins are placed from the
-first of them). In the sixth row the route step stopped in its repairs. Two more
-trials failed outright: every guide at once (WNS -444.8 ps, global route
+first of them). In the sixth row the route step stopped in its repairs. Two
+more trials failed outright: every guide at once (WNS -444.8 ps, global route
 stopped at 302,903 tracks over), and the same as SUGGESTED regions, which the
 placer treated like INCLUSIVE ones (WNS -912.6 ps).
 
@@ -55,9 +55,9 @@ What the placer does with these guides:
 * Fencing one unit moves the rest. With the fill logic fenced, the hold queue
   logic went from beside its register files to the south-west, and with the
   way pairs fenced, the hold queue moved to the east strip.
-* The ingress skid in the west strip puts the tag write path (the install
-  data through ``u_lookup.s1_write_mode`` to every tag macro) and the path
-  from the ingress to the lookup across the die, 198 ps short.
+* With the ingress skid in the west strip the rest of the south band moved
+  too, and the install path (from the fill buffer through
+  ``u_lookup.s1_write_mode`` to every tag macro) came out 198 ps short.
 * The hold queue held beside its register files crowds that corner, where
   the egress and ingress also sit, and the overflow there grew to 6,778
   tracks.

@@ -122,7 +122,7 @@ $(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/cts.sha256
 cts: $(FLOW_DIR)/4_cts.def
 
 # Routing: global route with repair and antenna repair, detailed route, filler cells
-ROUTE_INPUTS = build/flow/4_cts.def flow/config.mk flow/route.mk flow/global_route_constraints.tcl
+ROUTE_INPUTS = build/flow/4_cts.def flow/config.mk flow/route.mk flow/global_route_constraints.tcl flow/clock_tune.tcl
 
 $(FLOW_DIR)/route.sha256: $(FLOW_DIR)/4_cts.def content_hash_check
 	$(call content_hash,$@,$(ROUTE_INPUTS),$(shell $(LAYPNR) -version))

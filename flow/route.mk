@@ -6,3 +6,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # The port delays follow the tree as it stands at global route
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_constraints.tcl
+
+# The SRAM clock chains are tuned on the extracted wires after detailed routing
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/clock_tune.tcl

@@ -110,12 +110,20 @@ place: $(FLOW_DIR)/3_place.def
 # constraints read again against the tree, then repair and legal placement
 CTS_INPUTS = build/flow/3_place.def constraints/func.sdc flow/config.mk flow/cts.mk flow/clock_tree.tcl flow/clock_repair.tcl
 
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
+# then balances gated branches only in whole buffer steps. Any bound under
+# the 50 ps that it keeps back for routing (CTS-0911) gives the plain
+# balanced tree. CTS_ARGS takes the place of all the flow's arguments, so
+# the buffer list of flow/cts.mk is passed with it.
+CTS_BUFFERS := $(shell sed -n 's/^export CTS_BUF_LIST = //p' $(PROJECT_DIR)/flow/cts.mk)
+CTS_ARGS_LAYPNR = -buf_list "$(CTS_BUFFERS)" -max_skew 20
+
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/3_place.def content_hash_check
-	$(call content_hash,$@,$(CTS_INPUTS),$(shell $(LAYPNR) -version))
+	$(call content_hash,$@,$(CTS_INPUTS),$(shell $(LAYPNR) -version) $(CTS_ARGS_LAYPNR))
 
 $(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/cts.sha256
 	rm -f $@ $(RESULTS_DIR)/4_* $(RESULTS_DIR)/3_place.*
-	start=$$(date +%s); $(ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts && \
+	start=$$(date +%s); $(ORFS) CTS_ARGS='$(CTS_ARGS_LAYPNR)' do-3_place do-3_place.sdc do-4_1_cts do-4_cts && \
 		echo "cts $$(( $$(date +%s) - start )) s" > $(FLOW_DIR)/cts_elapsed.txt
 	ODB_FILE=$(RESULTS_DIR)/4_cts.odb DEF_FILE=$@ $(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/write_def.tcl
 

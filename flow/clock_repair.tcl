@@ -267,6 +267,9 @@ report_worst_slack -min
 # limit all the same. Their nets are long, and placement estimates read them
 # a third faster than the routed wires, so the cone is repaired here on trial
 # global routes, with the case analysis lifted and the scan_en tree freed.
+# With the copies of the clock gates on this tree, the flow's 15% margin
+# left twelve egress flops 5% over the limit once routed, so this repair
+# keeps a margin of 30%.
 foreach inst [$block getInsts] {
     if {[string match scan_en_buffer_* [$inst getName]]} {
         $inst setDoNotTouch 0
@@ -275,7 +278,7 @@ foreach inst [$block getInsts] {
 global_route -allow_congestion
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin 30
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

@@ -1,4 +1,4 @@
-# SRAM clock chains tuned on the routed wires
+# Clock arrivals tuned on the routed wires
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -23,9 +23,6 @@ proc slew {pin} {
     get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slew_max_rise
 }
 
-# Register arrivals and the target
-# The target is the mean register arrival less 10 ps, as at the clock tree
-# stage, now read at SS on the extracted wires.
 proc register_arrivals {} {
     set block [ord::get_db_block]
     set times {}
@@ -36,6 +33,140 @@ proc register_arrivals {} {
     }
     return $times
 }
+global_route -start_incremental
+set tuned_cells {}
+
+# Register groups evened out
+# The tree builder balances gated groups in whole buffer steps, and routing
+# spreads them further, so a few groups still come 10 to 25 ps after the
+# bulk. Each group whose mean lies more than 8 ps from the mean register
+# arrival tries every size for the cell above it, which the group shares
+# with its siblings, and then for its own driver. The size that brings the
+# group's mean nearest the mean arrival is kept. The registers' clock slew
+# stays within 45 ps at SS, or what it was where it was higher.
+proc pin_name {pin} {
+    return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+proc group_mean {names} {
+    set total 0.0
+    foreach name $names {
+        set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
+    }
+    expr {$total / [llength $names]}
+}
+proc group_slew {names} {
+    set worst 0.0
+    foreach name $names {
+        set worst [expr {max($worst, [get_property [get_pins $name] slew_max_rise])}]
+    }
+    return $worst
+}
+proc cell_sizes {cell} {
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+        return {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+    }
+    return {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+}
+proc size_for_group {cell names aim} {
+    set db [ord::get_db]
+    set limit [expr {max(45.0, [group_slew $names])}]
+    set best [expr {[group_mean $names] - $aim}]
+    set kept [$cell getMaster]
+    foreach size [cell_sizes $cell] {
+        set master [$db findMaster ${size}_ASAP7_75t_R]
+        if {$master eq $kept} continue
+        $cell swapMaster $master
+        set error [expr {[group_mean $names] - $aim}]
+        if {abs($error) < abs($best) - 1.0 && [group_slew $names] <= $limit} {
+            set best $error
+            set kept $master
+        }
+    }
+    $cell swapMaster $kept
+    return $best
+}
+
+set leaf_pins {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set pin [$inst findITerm CLK]
+        dict lappend leaf_pins [$pin getNet] [pin_name $pin]
+    }
+}
+proc clock_cell {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set cell [$driver getInst]
+    if {[string match BUF* [[$cell getMaster] getName]] || [string match ICG* [[$cell getMaster] getName]]} {
+        return $cell
+    }
+    return ""
+}
+proc cell_input {cell} {
+    [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]] getNet
+}
+
+# Cells above the leaves that drive nothing but leaf drivers
+set upper_pins {}
+dict for {net names} $leaf_pins {
+    set cell [clock_cell $net]
+    if {$cell eq ""} continue
+    set upper [clock_cell [cell_input $cell]]
+    if {$upper ne ""} {
+        dict lappend upper_pins $upper {*}$names
+    }
+}
+proc leaf_only {upper leaf_pins} {
+    set net [lindex [lmap pin [$upper getITerms] {if {[$pin isOutputSignal]} {$pin getNet} else continue}] 0]
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        if {![string match BUF* [[$cell getMaster] getName]]} {
+            return 0
+        }
+        if {![dict exists $leaf_pins [[$cell findITerm Y] getNet]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+foreach level {upper leaf} {
+    set times [register_arrivals]
+    set aim [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set changed 0
+    if {$level eq "upper"} {
+        set groups $upper_pins
+    } else {
+        set groups $leaf_pins
+    }
+    dict for {key names} $groups {
+        if {$level eq "upper"} {
+            set cell $key
+            if {![leaf_only $cell $leaf_pins]} continue
+        } else {
+            set cell [clock_cell $key]
+            if {$cell eq ""} continue
+        }
+        set before [expr {[group_mean $names] - $aim}]
+        if {abs($before) <= 8.0} continue
+        set master [$cell getMaster]
+        set after [size_for_group $cell $names $aim]
+        if {[$cell getMaster] ne $master} {
+            puts [format "%s %s: %d registers, %+.1f ps from the mean, %+.1f ps as %s" $level [$cell getName] \
+                [llength $names] $before $after [[$cell getMaster] getName]]
+            lappend tuned_cells $cell
+            incr changed
+        }
+    }
+    puts "$level cells resized: $changed"
+}
+
+# SRAM target
+# The target is the mean register arrival less 10 ps, as at the clock tree
+# stage, now read at SS on the extracted wires.
 set times [register_arrivals]
 set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 set target [expr {$register_mean - 10.0}]
@@ -135,8 +266,6 @@ proc remove_buffer {pin buffer} {
     $pin connect $feed
 }
 
-global_route -start_incremental
-set tuned_cells {}
 set added 0
 foreach pin $sram_pins {
     set cells [chain_cells $pin]

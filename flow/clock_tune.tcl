@@ -33,7 +33,48 @@ proc register_arrivals {} {
     }
     return $times
 }
+
+# Changes routed again
+# Nets at the tuned cells, and at cells that were added, resized or moved,
+# lose their wires and are routed again.
+proc layout_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $state
+}
+proc route_changes {before cells} {
+    set block [ord::get_db_block]
+    set touched $cells
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            lappend touched $inst
+        }
+    }
+    set nets {}
+    foreach inst [lsort -unique $touched] {
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets $net 1
+            }
+        }
+    }
+    foreach net [dict keys $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "cells changed: [llength [lsort -unique $touched]], nets routed again: [dict size $nets]"
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_clock_tune.rpt -droute_end_iter 64 -verbose 1
+}
+
 global_route -start_incremental
+set untuned [layout_state]
 set tuned_cells {}
 
 # Register groups evened out
@@ -294,40 +335,29 @@ foreach pin $sram_pins {
 }
 puts "buffers added: $added"
 
-# The chosen chains, routed again
-# Nets at the chains' cells, and at cells that legalization moved, lose
-# their wires and are routed again.
-set locations {}
-foreach inst [$block getInsts] {
-    dict set locations $inst [$inst getLocation]
-}
+# The chosen cells, routed again
 detailed_placement
-set touched $tuned_cells
-foreach inst [$block getInsts] {
-    if {[dict get $locations $inst] ne [$inst getLocation]} {
-        lappend touched $inst
-    }
-}
-set nets {}
-foreach inst [lsort -unique $touched] {
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets $net 1
-        }
-    }
-}
-foreach net [dict keys $nets] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "cells on the chains or moved: [llength [lsort -unique $touched]], nets routed again: [dict size $nets]"
-global_connect
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_clock_tune.rpt -droute_end_iter 64 -verbose 1
+route_changes $untuned $tuned_cells
 
-# Arrivals and slack on the new wires
+# Hold on the new wires
+# The tuning moves clocks after the last hold repair, and the register
+# nearest the mean arrival, which the port delays count from, may move with
+# them. The constraints are read again and hold is repaired once more on
+# extracted wires, then the changes are routed.
+read_extracted_wires
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -min
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+set unrepaired [layout_state]
+# A hold margin of 4 ps, since these are the wires that sign-off extracts
+repair_timing -hold -hold_margin 4 -setup_margin 10
+detailed_placement
+route_changes $unrepaired {}
+
+# Arrivals and slack on the final wires
 read_extracted_wires
 set times [register_arrivals]
 foreach pin $sram_pins {

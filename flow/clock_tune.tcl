@@ -357,6 +357,16 @@ repair_timing -hold -hold_margin 4 -setup_margin 10
 detailed_placement
 route_changes $unrepaired {}
 
+# Slew after the hold buffers
+# A hold buffer can lengthen the net that feeds it, so slew and capacitance
+# are repaired on the wires as routed, and the changes routed once more.
+read_extracted_wires
+global_route -start_incremental
+set unrepaired [layout_state]
+repair_design -slew_margin $::env(SLEW_MARGIN)
+detailed_placement
+route_changes $unrepaired {}
+
 # Arrivals and slack on the final wires
 read_extracted_wires
 set times [register_arrivals]

@@ -989,16 +989,29 @@ in the middle of the south edge and the register port near the registers.
 Clock
 -----
 
-``clk`` enters at the middle of the south edge. The tree is built from
-BUFx12 and BUFx8 only (209 and 363 in the final layout). A branch on a weaker
-buffer came late on the routed layout, because the placement estimates
-underrate such a buffer's delay. The tree is routed on M5 and M6, and its
-trunk nets, which reach no register directly, get a non-default rule of
-double spacing at the default width. The kit's width tables have no double
-width on M5 or M6 (M5 goes from 0.024 to 0.12 um), and the router drops a
-rule whose width is off the table, spacing and all. With the spacing rule
-alone it kept the rule on all but 46 um of the trunk wire. Sign-off does not
-check this spacing.
+``clk`` enters at the middle of the south edge. The tree builder works with
+BUFx12 and BUFx8 only. A branch on a weaker buffer came late on the routed
+layout, because the placement estimates underrate such a buffer's delay. The
+tree is routed on M5 and M6, and its trunk nets, which reach no register
+directly, get a non-default rule of double spacing at the default width. The
+kit's width tables have no double width on M5 or M6 (M5 goes from 0.024 to
+0.12 um), and the router drops a rule whose width is off the table, spacing
+and all. With the spacing rule alone it kept the rule on all but 46 um of the
+trunk wire. Sign-off does not check this spacing.
+
+The tree builder gets a skew bound of 20 ps. Without one it spends skew on
+timing and balances the subtrees behind clock gates against the rest only in
+whole buffer steps, which left the egress slots 23 ps after the latest
+ungated register. It keeps 50 ps of any bound for what legalizing and routing
+may add, so every bound below that gives the same plainly balanced tree.
+
+Before the tree is built, every clock gate with more than 32 registers is
+split. Its registers are grouped by place, each group gets a copy of the gate
+with the same enable and test enable, and the copy stands at the centre of
+its group. 62 of the 138 gates are split into 202, so the layout has 278
+gates, and nearly every gated group hangs one buffer level below its gate,
+as the ungated leaves do. For example, each egress slot's gate, which clocks
+181 registers over 96 x 38 um, becomes six gates of 19 to 48 registers.
 
 The 21 SRAM clock pins hang on the register tree rather than on a separate
 macro tree, so that the macros that launch S2's data and the registers that
@@ -1008,10 +1021,30 @@ and put back afterwards, each on a short chain of BUFx8 cells (one every
 just outside the macro's halo by its pin. The tap is picked by trial timing.
 A rough model ranks the points of the tree, the eight best are built in place
 and timed, and the chain that lands nearest the target is kept. The last
-buffer's size is then tuned the same way. In the final layout four chains
-end in a BUFx4, eight in a BUFx12 and nine in a BUFx8. The target is the mean
-register arrival less 10 ps, which eases both the read path out of the macros
-and the hold checks at their inputs.
+buffer's size is then tuned the same way. The target is the mean register
+arrival less 10 ps, which eases both the read path out of the macros and the
+hold checks at their inputs.
+
+These choices rest on placement estimates, and the routed wires move the
+arrivals by up to 30 ps, so the clock is tuned once more after detailed
+routing, on extracted wires (``flow/clock_tune.tcl``).
+
+1. Each register group (the registers on one leaf net) whose mean arrival is
+   more than 8 ps from the mean of all registers tries every size for the
+   cell above it, where that cell drives only leaf buffers, and then for its
+   own driver. Buffers go from BUFx4 to BUFx24 and gates from ICGx1 to
+   ICGx5. The size that brings the group nearest the mean is kept, as long as
+   the registers' clock slew stays within 45 ps at SS. In the final layout
+   236 cells were resized this way, 28 of them gates.
+2. Each SRAM chain tries every buffer size from BUFx2 to BUFx16f, and a chain
+   that stays more than 5 ps early gets one more buffer beside its last. Five
+   chains have the extra buffer.
+3. The changed nets are routed again. The step has moved clocks after the
+   last hold repair, and with them the register that the port delays count
+   from, so the constraints are read again and hold is repaired on the
+   extracted wires with a 4 ps margin (774 buffers in the final layout). Slew
+   and capacitance are then repaired on the routed wires, and the changes
+   routed.
 
 The constraints are read again after the tree is built, and again before the
 repairs at global routing. The port delays count from the register nearest
@@ -1027,35 +1060,34 @@ at SS on the routed layout, with the SRAM clock pins.
    :header-rows: 1
    :widths: 40 20 40
 
-   * - Figure (run full3)
+   * - Figure (run clock_014)
      - Aim
      - Measured
    * - insertion, mean
      - 320 ps
-     - 341 ps (300 to 373 ps)
+     - 345 ps (330 to 362 ps)
    * - skew, our script, with the SRAM pins
      - 40 ps
-     - 72.5 ps
+     - 32.2 ps
    * - skew, our script, registers only
      - 40 ps
-     - 57.4 ps
+     - 30.5 ps
    * - skew, sign-off
      -
-     - 61 ps
+     - 29.4 ps
 
-The skew misses its aim and stands as an open item. The late end is the
-registers behind clock gates (the egress slots, at 373 ps), because the tree
-builder balances gated branches coarsely. The SRAM chains were tuned on
-placement estimates and land between 300 and 351 ps after routing. Sign-off
-times every path with its own clock arrivals, and setup and hold are met in
-both modes (see Results), so the miss costs no timing target. No budget
-depends on the insertion, because the port budgets count from the mean clock
-arrival at the registers.
+The skew meets its aim. The insertion is 25 ps over its aim, because the
+balanced tree is a level deeper than the first one, with 1,124 buffers
+against 572. No budget depends on the insertion, because the port budgets
+count from the mean clock arrival at the registers. How the skew came down
+from 72.5 ps is told in the run records of the gate copies, the skew bound
+and the register groups.
 
 Clock gates (``ats_clock_gate`` on ICGx1) sit in front of the wide
 registers that load seldom. Their test enable is ``scan_en``. In ``shift``
 mode ``scan_en`` turns all gates on, and the wrappers block the SRAM chip
-enables. With 32 ITags there are 138 gates.
+enables. With 32 ITags the RTL has 138 gates, which the layout splits into
+278 (see above).
 
 .. list-table::
    :header-rows: 1

@@ -9,3 +9,6 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 007-hold-margin,signoff,0.0307,0,0.0040,,,,signoff --only slack (hold4); constraints read again at global route
 008-signoff-pass,signoff,0.0307,0,0.0040,,0,7352,whole run (full2); SIGNOFF PASS; own clock script 70.1 ps skew against 40
 009-trunk-rule,signoff,0.0336,0,0.0068,1091,0,7365,"whole run (full3) after the trunk rule fix; SIGNOFF PASS; own clock script 72.5 ps skew against 40; global route ended 1091 tracks over the adjusted capacity on 1050 gcell edges, none short of real tracks"
+012-gate-copies,signoff,0.0407,0,0.0025,,,,"signoff --only slack clocks electrical (clock_012); electrical fails: scan_en slew at 12 egress flops 0.337 ns; clock gates over 32 registers split by place, SRAM chains tuned after routing; own clock script 48.0 ps skew (registers 48.0, insertion 329.7)"
+013-skew-bound,signoff,0.0400,0,-0.0077,,,,"signoff --only slack clocks electrical (clock_013); hold fails at 14 register port inputs at FF; tree builder skew bound 20 ps, scan_en cone slew margin 30%; own clock script 39.8 ps skew (registers 39.8, insertion 344.0)"
+014-group-sizing,signoff,0.0188,0,0.0115,,0,,"signoff --only slack clocks electrical (clock_014); all three pass; register groups sized and hold repaired after routing (774 hold buffers); own clock script 32.2 ps skew (registers 30.5, insertion 345.3), sign-off skew 29.4 ps; router 0 violations; design area 19375 um2 from the flow"

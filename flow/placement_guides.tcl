@@ -21,3 +21,9 @@ foreach passage {{180.0 2.16 215.16 8.016} {180.0 41.616 215.16 49.44}} {
     set blockage [odb::dbBlockage_create $block {*}[lmap value $passage {expr {round($value * $dbu)}}]]
     $blockage setMaxDensity 10.0
 }
+
+# Register file channel
+# The channel between the facing register files holds their pins on M4, and
+# nets that cross the group leave M6 there, so other logic is held to 40%.
+set channel [odb::dbBlockage_create $block {*}[lmap value {188.08 8.016 207.08 41.616} {expr {round($value * $dbu)}}]]
+$channel setMaxDensity 40.0

@@ -806,7 +806,10 @@ database. The ECO's RTL is the frozen RTL with a patch applied to a copy
 (``make eco-src``), and the ECO itself is a script on the routed frozen
 database that adds the changed logic and leaves the rest in place. We kept
 the change to a few units and to registers whose inputs are already near
-each other, so that the script copies small cones.
+each other, so that the script copies small cones. The ECO's cells go into
+the ECO room, a box beside the data banks next to the fill and install logic
+(see Placement), which is kept below 50% density so that the ECO fits without
+moving neighbours.
 
 Design
 ~~~~~~
@@ -998,7 +1001,7 @@ core takes cells and macros at 52% starting utilization:
 The die adds a margin of 2.16 um (eight rows) on each side for the pins, and
 measures 268.272 x 136.08 um (36,506 um2). Outside the macros the core has
 about 23,000 um2 for 6,352 um2 of cells, which leaves room for sparse
-channels and the ECO region.
+channels and the ECO room.
 
 Placement
 ~~~~~~~~~
@@ -1041,15 +1044,88 @@ The cache macros all read on each lookup, and their data meet the tag compare
 and way select within the read cycle. The check logic therefore sits among
 them, in the channels, and only the merged result travels to the south band.
 
-Only the macros, the pins and the keep-out are fixed. The logic has no
-region constraints, and the placer put it where timing and wire length drew it.
-The contents in the table and the cell counts here are read from the final
-layout of run full3. Each way pair's logic lies in the bank's channels, but
-pair 0 has 235 of its 622 cells in pair 1's channel, and pair 3 has 394 of
-623 in pair 2's, while about 1,500 cells of the hold queue fill pair 3's own
-channel. The ingress logic went to the south band (mostly x 174 to 222)
-rather than the west strip, so ``tl_rx`` crosses most of the die from the
-west pins to its first flop. Both still meet timing at sign-off.
+Placement is guided only by three partial blockages, which hold the global
+placer to a density cap in a box. The legalizer takes any blockage as a full
+one, so they are removed after global placement, and the later steps keep
+roughly the density that they left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 12 36
+
+   * - Blockage
+     - Box (um)
+     - Cap
+     - Purpose
+   * - ECO room
+     - x 140 to 180, y 14 to 49.44
+     - 35%
+     - room for the late change beside the data banks
+   * - passage under the register files
+     - x 180 to 215.16, y 2.16 to 8.016
+     - 10%
+     - M2 and M4 for nets that cross the hold queue
+   * - passage over the register files
+     - x 180 to 215.16, y 41.616 to 49.44
+     - 10%
+     - as above
+
+The ECO room lies under way pair 2's channel and data macros and west of the
+hold queue, where the fill and install logic had settled without guides. Its
+box is set once in ``flow/eco_room.tcl``, which the placement and the routed
+floorplan check both read. Its density is the area of the standard cells
+inside the box over the free row area inside it (1,365.3 um2), and the
+routed check fails above 50%. In run place3 it is 20.8% (2,525 cells, 284.6
+um2), so the late change has about 400 um2 before it reaches 50%. The
+register files obstruct M1 to M4, so M6 is the only horizontal layer across
+them, and the passages give the south band's east-west nets M2 and M4 just
+below and above them.
+
+The logic has no regions. We placed each unit in a region of its own (the way
+pairs in their channels, the ingress skid in the west strip next to the
+``tl_`` pins, the hold queue beside its register files, the fill and install
+logic in the ECO room), and each cost timing or routing, as the placement
+record shows. A fenced unit is spread over its whole region, so the fill logic
+in the ECO room lost 60 ps inside itself and on its way to the hold queue.
+With the ingress in the west strip the rest of the south band moved too, and
+the install path to every tag macro came out 198 ps short. The hold queue
+beside its register files crowded that corner, where the egress and ingress
+also sit, and the global route overflowed there by 6,778 tracks. The placer
+therefore keeps its own choice, which in run place3 is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Where it lies, and why
+   * - way pairs
+     - In the channels, but pair 0 has 361 of its 615 cells in pair 1's
+       channel and pair 3 has 434 of 619 in pair 2's. Channel 0 is taken by
+       the lookup (954 cells) and the overlap table (429), and the tag merge
+       that the pairs feed lies in channels 1 and 2.
+   * - ingress skid
+     - South band, x 160 to 240 and y below 25, around the hold queue's
+       register files, as in run full3. ``tl_rx`` crosses most of the die
+       from the west pins to its first flop, and meets timing at sign-off.
+   * - hold queue
+     - East strip and the south-east corner (3,843 of 4,741 cells at x 240
+       to 266, y 25 to 92), next to the egress and the east pins, with 186
+       cells in its register files' channel and 129 in pair 3's.
+   * - fill and install
+     - South band, x 100 to 180, west of and partly in the ECO room, with
+       205 cells in pair 2's channel and 128 in the east strip by the fill
+       port.
+   * - egress
+     - South-east, x 160 to 266 and y below 50, by the east pins.
+   * - tracker, overlap table
+     - South band, x 0 to 120, around the tracker macro, and the west part
+       of channel 0.
+   * - registers
+     - South-west corner, x 0 to 40, by the register port.
+
+The channel counts take each cell by its centre and come from the routed
+floorplan check, which lists the cells of every channel by unit.
 
 Cache bank
 ~~~~~~~~~~
@@ -1133,16 +1209,29 @@ in the middle of the south edge and the register port near the registers.
 Clock
 -----
 
-``clk`` enters at the middle of the south edge. The tree is built from
-BUFx12 and BUFx8 only (209 and 363 in the final layout). A branch on a weaker
-buffer came late on the routed layout, because the placement estimates
-underrate such a buffer's delay. The tree is routed on M5 and M6, and its
-trunk nets, which reach no register directly, get a non-default rule of
-double spacing at the default width. The kit's width tables have no double
-width on M5 or M6 (M5 goes from 0.024 to 0.12 um), and the router drops a
-rule whose width is off the table, spacing and all. With the spacing rule
-alone it kept the rule on all but 46 um of the trunk wire. Sign-off does not
-check this spacing.
+``clk`` enters at the middle of the south edge. The tree builder works with
+BUFx12 and BUFx8 only. A branch on a weaker buffer came late on the routed
+layout, because the placement estimates underrate such a buffer's delay. The
+tree is routed on M5 and M6, and its trunk nets, which reach no register
+directly, get a non-default rule of double spacing at the default width. The
+kit's width tables have no double width on M5 or M6 (M5 goes from 0.024 to
+0.12 um), and the router drops a rule whose width is off the table, spacing
+and all. With the spacing rule alone it kept the rule on all but 46 um of the
+trunk wire. Sign-off does not check this spacing.
+
+The tree builder gets a skew bound of 20 ps. Without one it spends skew on
+timing and balances the subtrees behind clock gates against the rest only in
+whole buffer steps, which left the egress slots 23 ps after the latest
+ungated register. It keeps 50 ps of any bound for what legalizing and routing
+may add, so every bound below that gives the same plainly balanced tree.
+
+Before the tree is built, every clock gate with more than 32 registers is
+split. Its registers are grouped by place, each group gets a copy of the gate
+with the same enable and test enable, and the copy stands at the centre of
+its group. 62 of the 138 gates are split into 202, so the layout has 278
+gates, and nearly every gated group hangs one buffer level below its gate,
+as the ungated leaves do. For example, each egress slot's gate, which clocks
+181 registers over 96 x 38 um, becomes six gates of 19 to 48 registers.
 
 The 21 SRAM clock pins hang on the register tree rather than on a separate
 macro tree, so that the macros that launch S2's data and the registers that
@@ -1152,10 +1241,30 @@ and put back afterwards, each on a short chain of BUFx8 cells (one every
 just outside the macro's halo by its pin. The tap is picked by trial timing.
 A rough model ranks the points of the tree, the eight best are built in place
 and timed, and the chain that lands nearest the target is kept. The last
-buffer's size is then tuned the same way. In the final layout four chains
-end in a BUFx4, eight in a BUFx12 and nine in a BUFx8. The target is the mean
-register arrival less 10 ps, which eases both the read path out of the macros
-and the hold checks at their inputs.
+buffer's size is then tuned the same way. The target is the mean register
+arrival less 10 ps, which eases both the read path out of the macros and the
+hold checks at their inputs.
+
+These choices rest on placement estimates, and the routed wires move the
+arrivals by up to 30 ps, so the clock is tuned once more after detailed
+routing, on extracted wires (``flow/clock_tune.tcl``).
+
+1. Each register group (the registers on one leaf net) whose mean arrival is
+   more than 8 ps from the mean of all registers tries every size for the
+   cell above it, where that cell drives only leaf buffers, and then for its
+   own driver. Buffers go from BUFx4 to BUFx24 and gates from ICGx1 to
+   ICGx5. The size that brings the group nearest the mean is kept, as long as
+   the registers' clock slew stays within 45 ps at SS. In the final layout
+   236 cells were resized this way, 28 of them gates.
+2. Each SRAM chain tries every buffer size from BUFx2 to BUFx16f, and a chain
+   that stays more than 5 ps early gets one more buffer beside its last. Five
+   chains have the extra buffer.
+3. The changed nets are routed again. The step has moved clocks after the
+   last hold repair, and with them the register that the port delays count
+   from, so the constraints are read again and hold is repaired on the
+   extracted wires with a 4 ps margin (774 buffers in the final layout). Slew
+   and capacitance are then repaired on the routed wires, and the changes
+   routed.
 
 The constraints are read again after the tree is built, and again before the
 repairs at global routing. The port delays count from the register nearest
@@ -1171,35 +1280,34 @@ at SS on the routed layout, with the SRAM clock pins.
    :header-rows: 1
    :widths: 40 20 40
 
-   * - Figure (run full3)
+   * - Figure (run clock_014)
      - Aim
      - Measured
    * - insertion, mean
      - 320 ps
-     - 341 ps (300 to 373 ps)
+     - 345 ps (330 to 362 ps)
    * - skew, our script, with the SRAM pins
      - 40 ps
-     - 72.5 ps
+     - 32.2 ps
    * - skew, our script, registers only
      - 40 ps
-     - 57.4 ps
+     - 30.5 ps
    * - skew, sign-off
      -
-     - 61 ps
+     - 29.4 ps
 
-The skew misses its aim and stands as an open item. The late end is the
-registers behind clock gates (the egress slots, at 373 ps), because the tree
-builder balances gated branches coarsely. The SRAM chains were tuned on
-placement estimates and land between 300 and 351 ps after routing. Sign-off
-times every path with its own clock arrivals, and setup and hold are met in
-both modes (see Results), so the miss costs no timing target. No budget
-depends on the insertion, because the port budgets count from the mean clock
-arrival at the registers.
+The skew meets its aim. The insertion is 25 ps over its aim, because the
+balanced tree is a level deeper than the first one, with 1,124 buffers
+against 572. No budget depends on the insertion, because the port budgets
+count from the mean clock arrival at the registers. How the skew came down
+from 72.5 ps is told in the run records of the gate copies, the skew bound
+and the register groups.
 
 Clock gates (``ats_clock_gate`` on ICGx1) sit in front of the wide
 registers that load seldom. Their test enable is ``scan_en``. In ``shift``
 mode ``scan_en`` turns all gates on, and the wrappers block the SRAM chip
-enables. With 32 ITags there are 138 gates.
+enables. With 32 ITags the RTL has 138 gates, which the layout splits into
+278 (see above).
 
 .. list-table::
    :header-rows: 1
@@ -1278,8 +1386,12 @@ straps that cross the macro. Without them the macro straps would reach the
 grid only at the bank's edge, and a data column would see 15 to 40% drop.
 
 The four register files and the tracker macro get a denser grid, with M5
-straps every 1.08 um and M6 straps every 1.536 um, so that every M6 strap
-meets the M7 strap of its net over the macro. The analysis adds each register
+straps every 1.08 um and M6 straps that meet the M7 strap of each net over
+the macro. The M6 straps lie on the rows of the core's M6 straps, a pair
+every 5.4 um, because M6 is the only horizontal layer across these macros
+and the south band's nets cross the hold queue's register files there. At
+their first pitch of 1.536 um they took half of M6 over the register files,
+and the global route overflowed on them. The analysis adds each register
 file's Liberty clock power, about 4.8 mW at 0.9 GHz, to the 0.8 mW of the
 table below, so each draws about 5.6 mW from about 6 x 17 um. With the cache
 macros' grid each reached M7 through a single via, and with that grid and a
@@ -1323,7 +1435,10 @@ macro powers added to what the macros' Liberty views state.
      - 30.1
 
 Run full3 reads a static drop of 2.01% (14.1 mV) on VSS and 1.81% on VDD,
-both at a register file of the hold queue. Because of the Liberty power, the
+both at a register file of the hold queue. Run place3, whose register files
+have fewer M6 straps (see above), reads 2.80% (19.6 mV) on both rails, in a
+sign-off run of the drop, timing, placement and routing checks only. That is
+0.2 points below the limit. Because of the Liberty power, the
 macros draw far more than the table's 30.1 mW (see Results). The SRAM views
 are typical only, so the drop and the power are estimates.
 

@@ -236,8 +236,8 @@ The views of each level were made as follows.
      - Database
      - Views
    * - frozen
-     - the layout of commit 5260184, which passed the whole sign-off run
-       ``full3``
+     - the routed layout of commit 65e7774, whose whole sign-off run is
+       given in the README's release section
      - ``make handoff-frozen`` with the hand-off rules of commit 97326cc,
        constraints as of commit 08874a2
    * - ECO
@@ -254,19 +254,22 @@ lines, because the model would count the clock port's driver into every arc
 (about 25 ps on ASAP7) and make hold at the root port look better than it
 is. The clock is propagated through the routed tree, so the arcs include
 this block's insertion delay. As an example, ``reg_ack`` follows the rising
-edge of ``clk`` by 453 ps at SS, 314 ps at TT and 235 ps at FF, at the
+edge of ``clk`` by 460 ps at SS, 318 ps at TT and 238 ps at FF, at the
 smallest load of the table, in both modes of the frozen level. The ECO adds
-about 2 ps at SS (455 ps).
+about 3 ps at SS (464 ps).
 
-The ``shift`` views differ from the ``func`` views by at most 0.31 ps on
-either level, and hold the same arcs, the scan ports and the functional inputs alike. This is
-because the scan flops' Liberty has setup and hold checks on the data input
-that no value of ``scan_en`` turns off. What sets shift apart is the 10 ns
+The ``shift`` views hold the same arcs as the ``func`` views, the scan
+ports and the functional inputs alike, because the scan flops' Liberty has
+setup and hold checks on the data input that no value of ``scan_en`` turns
+off. Their values differ by at most 0.5 ps, except the hold checks of
+``mmu_fill_req_ready`` and ``mmu_desc_valid`` (up to 5.3 ps at SS on both
+levels). Their registers are clocked through clock gates that the shift mode
+holds open, which moves the clock's arrival there. What sets shift apart is the 10 ns
 period and ``scan_en`` held high, which the root port takes from
 ``ats_checker_shift.sdc``. Note that the ``minimum_period`` arc on ``clk``
 comes from the functional register paths in both modes, and says nothing
-about the 10 ns shift clock. It is 1,049.7 ps at SS, 737.2 ps at TT and
-610.9 ps at FF on the frozen level, and 1,096.8 ps, 760.8 ps and 599.5 ps on
+about the 10 ns shift clock. It is 1,040.2 ps at SS, 736.6 ps at TT and
+600.8 ps at FF on the frozen level, and 1,086.5 ps, 773.1 ps and 645.3 ps on
 the ECO level (``func``, estimates, see below).
 
 The ASAP7 platform has a single set of RC rules, with no process corners for
@@ -274,10 +277,13 @@ the wires, so the three SPEF files are extracted with the same rules and
 are identical. Only the cell delays change with the corner, and they come
 from the Liberty of each corner. The sign-off run ``full3`` read the same
 wire capacitance (91.53 pF) at SS, TT and FF for the same reason. The SPEF
-files hold all 51,133 nets of the frozen level and 52,690 of the ECO. They
+files hold all 51,033 nets of the frozen level and 52,249 of the ECO. They
 match the finishing stage's own ``6_final.spef`` of their level in every
-net's total capacitance, and 26 nets (27 in the ECO) differ in the order of
-their nodes or in resistance, by at most 0.6%.
+net's total capacitance. In 48 nets (70 in the ECO) the resistance is split
+differently between the branches. The largest change is on the three-pin
+net ``u_lookup._00153_``, whose branch to a scan input has 39 ohm here and
+0.8 ohm in the finishing stage's file. On every other net the resistance
+differs by under 1 ohm in total.
 
 ``make handoff-check`` checks each level's views against each other. The
 LEF, every Liberty view and every SPEF must have exactly the netlist's

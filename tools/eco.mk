@@ -81,8 +81,11 @@ eco-layout: $(ECO_FLOW_DIR)/6_final.def
 # Picture of the ECO's cells over the layout
 PYTHON_EXE ?= /opt/eda/bin/python
 
+ECO_ROOM_BOX = $(if $(wildcard $(PROJECT_DIR)/flow/eco_room.tcl),$(shell echo 'source $(PROJECT_DIR)/flow/eco_room.tcl; puts $$::eco_room' | tclsh),$(ECO_ROOM))
+
 $(ECO_FLOW_DIR)/eco_cells.png: $(ECO_FLOW_DIR)/6_final.def $(PROJECT_DIR)/eco/eco_picture.py
-	$(PYTHON_EXE) $(PROJECT_DIR)/eco/eco_picture.py $(ECO_RESULTS_DIR)/6_final.def $(FLOW_DIR)/6_final.def $@ $(ECO_LEFS)
+	$(PYTHON_EXE) $(PROJECT_DIR)/eco/eco_picture.py $(ECO_RESULTS_DIR)/6_final.def $(FLOW_DIR)/6_final.def $@ \
+		"$(ECO_ROOM_BOX)" $(ECO_LEFS)
 
 .PHONY: eco-picture
 eco-picture: $(ECO_FLOW_DIR)/eco_cells.png

@@ -1,4 +1,6 @@
-"""Picture of the ECO's cells over the layout: python eco_picture.py ECO.def FROZEN.def OUT.png LEF..."""
+"""Picture of the ECO's cells over the layout: python eco_picture.py ECO.def FROZEN.def OUT.png ROOM LEF...
+
+ROOM is the ECO room's box in um, "x0 y0 x1 y1", drawn as an outline."""
 
 import re
 import sys
@@ -51,7 +53,7 @@ def read_def(path):
     return units, die, components
 
 
-eco_def, frozen_def, png, *lefs = sys.argv[1:]
+eco_def, frozen_def, png, room, *lefs = sys.argv[1:]
 sizes = read_sizes(lefs)
 units, die, eco = read_def(eco_def)
 _, _, frozen = read_def(frozen_def)
@@ -59,11 +61,15 @@ _, _, frozen = read_def(frozen_def)
 layout = db.Layout()
 layout.dbu = 1.0 / units
 top = layout.create_cell("ats_checker")
-layers = {kind: layout.layer(index, 0) for index, kind in enumerate(("die", "macro", "cell", "eco", "moved"))}
+layers = {kind: layout.layer(index, 0) for index, kind in enumerate(("die", "macro", "cell", "eco", "moved", "room"))}
 x0, y0, x1, y1 = die
 line = units // 2
 for box in ((x0, y0, x1, y0 + line), (x0, y1 - line, x1, y1), (x0, y0, x0 + line, y1), (x1 - line, y0, x1, y1)):
     top.shapes(layers["die"]).insert(db.Box(*box))
+x0, y0, x1, y1 = (round(float(value) * units) for value in room.split())
+line = units // 4
+for box in ((x0, y0, x1, y0 + line), (x0, y1 - line, x1, y1), (x0, y0, x0 + line, y1), (x1 - line, y0, x1, y1)):
+    top.shapes(layers["room"]).insert(db.Box(*box))
 for name, (master, x, y, orient) in eco.items():
     if re.match(r"(FILLER|DECAP|TAPCELL)", master):
         continue
@@ -84,7 +90,7 @@ for name, (master, x, y, orient) in eco.items():
 view = lay.LayoutView()
 view.show_layout(layout, False)
 styles = {"die": (0x000000, 0xffffff), "macro": (0x5070a0, 0xa0b8d8), "cell": (0xc8c8c8, 0xd8d8d8),
-          "eco": (0xd00000, 0xff2020), "moved": (0x208020, 0x40c040)}
+          "eco": (0xd00000, 0xff2020), "moved": (0x208020, 0x40c040), "room": (0x006000, 0x006000)}
 for kind, (frame, fill) in styles.items():
     properties = lay.LayerPropertiesNode()
     properties.source = f"{layers[kind]}/0@1"

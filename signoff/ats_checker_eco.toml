@@ -15,18 +15,25 @@ gds = "build/eco/flow/results/6_final.gds"
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-    "_12308_",
-    "hold11410",
-    "hold12959",
-    "hold13587",
-    "rebuffer4219",
-    "rebuffer4628",
-    "rebuffer6224",
-    "rebuffer6231",
-    "rebuffer6232",
-    "rebuffer6234",
-    "rebuffer6828",
-    "remap7078",
+    "_11501_",
+    "rebuffer11770",
+    "rebuffer2826",
+    "rebuffer3593",
+    "rebuffer4814",
+    "rebuffer5766",
+    "rebuffer6021",
+    "rebuffer6518",
+    "rebuffer6567",
+    "rebuffer6598",
+    "rebuffer6599",
+    "rebuffer6650",
+    "rebuffer6725",
+    "rebuffer6731",
+    "rebuffer6736",
+    "rebuffer6737",
+    "remap8225",
+    "remap8329",
+    "remap8330",
     "u_egress._2576_",
     "u_egress._2578_",
     "u_fill._2402_",
@@ -45,6 +52,8 @@ except = [
     "u_lookup._13461_",
     "u_lookup._13491_",
     "u_lookup._13493_",
+    "u_lookup._13508_",
+    "u_lookup._13527_",
     "u_lookup._13528_",
     "u_lookup._13529_",
     "u_lookup._13530_",
@@ -54,10 +63,10 @@ except = [
     "u_lookup._13618_",
     "u_lookup._13619_",
     "u_lookup._13620_",
-    "u_lookup._13621_",
-    "u_regs._1642_",
+    "u_regs._1663_",
     "u_regs._1664_",
     "u_regs._1670_",
+    "u_regs._1675_",
     "u_regs._1677_",
     "u_regs._1684_",
     "u_regs._1685_",
@@ -199,7 +208,6 @@ except = [
     "u_regs._1848_",
     "u_regs._1849_",
     "u_regs._1850_",
-    "u_regs._1852_",
     "u_regs._1857_",
     "u_regs._1858_",
     "u_regs._1859_",

@@ -14,3 +14,4 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 012-gate-copies,signoff,0.0407,0,0.0025,,,,"signoff --only slack clocks electrical (clock_012); electrical fails: scan_en slew at 12 egress flops 0.337 ns; clock gates over 32 registers split by place, SRAM chains tuned after routing; own clock script 48.0 ps skew (registers 48.0, insertion 329.7)"
 013-skew-bound,signoff,0.0400,0,-0.0077,,,,"signoff --only slack clocks electrical (clock_013); hold fails at 14 register port inputs at FF; tree builder skew bound 20 ps, scan_en cone slew margin 30%; own clock script 39.8 ps skew (registers 39.8, insertion 344.0)"
 014-group-sizing,signoff,0.0188,0,0.0115,,0,,"signoff --only slack clocks electrical (clock_014); all three pass; register groups sized and hold repaired after routing (774 hold buffers); own clock script 32.2 ps skew (registers 30.5, insertion 345.3), sign-off skew 29.4 ps; router 0 violations; design area 19375 um2 from the flow"
+015-merged-layout,signoff,0.0306,0,0.0120,0,0,7418,"whole run (full4, --record) on the merged layout; SIGNOFF PASS (28 passed); register-file channel held to 40% in global placement; global route 0 overflow; own clock script 32.8 ps skew (registers 29.7, insertion 343.7); drop 2.80%; ECO room 22.7%"

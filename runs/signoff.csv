@@ -1,15 +1,15 @@
 name,figure,value
 ats_checker,bench_hit_latency_cycles,7
 ats_checker,bench_hit_mps,900
-ats_checker,cell_area_um2,7365.25
+ats_checker,cell_area_um2,7418.36
 ats_checker,core_area_um2,34778.3
 ats_checker,die_area_um2,36506.5
 ats_checker,excepted_endpoints,0
 ats_checker,exceptions,2
-ats_checker,hold_slack_ns,0.006786
+ats_checker,hold_slack_ns,0.011969
 ats_checker,period_ns,1.111
-ats_checker,power_mw,94.0677
-ats_checker,setup_slack_ns,0.033632
+ats_checker,power_mw,94.5817
+ats_checker,setup_slack_ns,0.030598
 ats_checker,synth_cells,37722
-ats_checker,timed_endpoints,42639
-ats_checker,wire_length_um,545514
+ats_checker,timed_endpoints,42919
+ats_checker,wire_length_um,550067

@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 SIGNOFF ?= signoff
 CONFIG := signoff/ats_checker.toml
+ECO_CONFIG := signoff/ats_checker_eco.toml
 OUT := build/signoff
 
 include tools/tools.mk
@@ -17,6 +18,11 @@ include checks/checks.mk
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/function
 
+# Function of the ECO level: lock, design and bench on the patched copy
+.PHONY: eco-function
+eco-function: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(OUT)/eco_function
+
 # Constraints and taps on the placed design
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_place.def --out $(OUT)/early
@@ -27,7 +33,8 @@ floorplan-check: place
 		openroad -exit -no_init checks/floorplan_check.tcl
 
 CI_STEPS := function place equivalence early floorplan-check floorplan-check-bad \
-	scan-check scan-check-bad xcheck xcheck-bad handoff-check-bad
+	scan-check scan-check-bad xcheck xcheck-bad handoff-check-bad \
+	eco-function eco-test-frozen-rtl eco-count-bad mutant-proofs mutant-proofs-bad
 
 ci:
 	@fail=0; for step in $(CI_STEPS); do \
@@ -42,24 +49,45 @@ handoff: handoff-frozen handoff-eco
 handoff-frozen handoff-eco: handoff-%: handoff-views-%
 	$(MAKE) --no-print-directory handoff-check-$*
 
-# Sign-off: the layout from a clean checkout to GDS, the whole sign-off run,
-# then the project's own checks. Every step runs, and any failure fails the target.
+# Sign-off: both levels from a clean checkout to GDS (the frozen layout, then
+# the ECO on it), the whole sign-off run of each, then the project's own
+# checks. Every step runs, and any failure fails the target.
 OWN_CHECKS ?= routed-check routed-check-bad clock-tree-check clock-tree-check-bad slvt-check slvt-check-bad \
-	final-scan-check xcheck-bad
+	final-scan-check xcheck-bad mutant-proofs mutant-proofs-bad \
+	eco-count eco-count-bad eco-test-frozen eco-test-eco eco-equivalence eco-checks \
+	handoff handoff-check-bad
 
 # Scan shift and four-state reset runs on the routed netlist
 .PHONY: final-scan-check
 final-scan-check: layout
 	$(MAKE) --no-print-directory scan-check scan-check-bad xcheck FINAL_NETLIST=$(abspath $(RESULTS_DIR)/6_final.v)
+
+# The same layout checks on the ECO level: keep-out and ECO room, clock,
+# SLVT share, scan shift and four-state reset on its routed netlist
+ECO_CHECKS_DIR := $(abspath build/eco/checks)
+.PHONY: eco-checks
+eco-checks: eco-layout
+	$(MAKE) --no-print-directory routed-check clock-tree-check slvt-check \
+		ROUTED_DEF=$(abspath build/eco/flow/6_final.def) CHECKS_BUILD=$(ECO_CHECKS_DIR)
+	$(MAKE) --no-print-directory scan-check xcheck-netlist \
+		FINAL_NETLIST=$(abspath build/eco/flow/results/6_final.v) SIM_DIR=$(abspath build/eco/simchecks)
+
 SIGNOFF_JOBS ?= 8
 
 signoff/ats_checker_bumps.toml: $(FLOW_DIR)/6_final.def signoff/bump_sources.tcl
 	tclsh signoff/bump_sources.tcl $< $@
 
 .PHONY: signoff
-signoff: layout signoff/ats_checker_bumps.toml
+signoff: layout eco-layout signoff/ats_checker_bumps.toml
 	@fail=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/full || fail=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/eco_full || fail=1; \
 	for step in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$step; then echo "OWN PASS $$step"; else echo "OWN FAIL $$step"; fail=1; fi; \
 	done; exit $$fail
+
+# Layout picture of the README, from the frozen GDS
+.PHONY: picture
+picture: layout
+	QT_QPA_PLATFORM=offscreen klayout -zz -r doc/layout_picture.py -rd gds=$(RESULTS_DIR)/6_final.gds \
+		-rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=doc/layout.png

@@ -1618,10 +1618,11 @@ macro orientation, skew and insertion.
 Results
 -------
 
-The figures below come from the whole sign-off run full3 on the routed
-layout with the RTL as frozen, and the SLVT share from our own script on the
-same layout. Figures through a macro, power and drop rest on the SRAMs'
-typical-only views and are estimates.
+The figures below come from the whole sign-off run full4 on the routed
+frozen layout, and the skew, ECO room and SLVT share from our own scripts on
+the same layout. Figures through a macro, power and drop rest on the SRAMs'
+typical-only views and are estimates. The ECO level's figures are in the
+README and in its run record.
 
 .. list-table::
    :header-rows: 1
@@ -1631,45 +1632,48 @@ typical-only views and are estimates.
      - Result
      - Run and check
    * - setup WNS, ``func``
-     - SS +33.6 ps, TT +163.1 ps, FF +230.2 ps
-     - full3, slack
+     - SS +30.6 ps, TT +160.3 ps, FF +229.4 ps
+     - full4, slack
    * - setup WNS, ``shift``
      - SS +8.92 ns, TT +9.05 ns, FF +9.12 ns
-     - full3, slack
+     - full4, slack
    * - hold WNS, both modes
-     - FF +6.8 ps, TT +16.0 ps, SS +29.5 ps
-     - full3, slack
+     - FF +12.0 ps, TT +24.2 ps, SS +33.7 ps
+     - full4, slack
    * - TNS, setup and hold
      - 0
-     - full3, slack
+     - full4, slack
    * - router violations
      - 0
-     - full3, routing
+     - full4, routing
    * - global route overflow
-     - 1,091 tracks over the adjusted capacity on 1,050 gcell edges, none
-       short of real tracks
-     - full3 layout, router log
+     - 0
+     - full4 layout, router log
+   * - clock skew and insertion at SS
+     - 32.8 ps with the SRAM clock pins (29.7 ps among registers), mean
+       insertion 343.7 ps; sign-off's skew 29.9 ps
+     - full4 layout, our script; full4, clocks
    * - static IR drop
-     - 2.01% (estimate)
-     - full3, ir
+     - 2.80% (estimate)
+     - full4, ir
    * - power, workload at TT
-     - 94.1 mW, 83.4 mW of it in the macros (estimate)
-     - full3, power
+     - 94.6 mW, 83.4 mW of it in the macros (estimate)
+     - full4, power
    * - SLVT share
-     - 0%
-     - full3 layout, our script
+     - 0% (38,445 RVT and 10,678 LVT cells)
+     - full4 layout, our script
+   * - ECO room density, routed
+     - 22.7%
+     - full4 layout, our script
    * - utilization, routed
-     - 55.3%
-     - full3, placement
+     - 55.5%
+     - full4, placement
    * - standard cell area
-     - 7,365 um2
-     - full3, placement
+     - 7,418 um2
+     - full4, placement
    * - ``hit_mps``
      - 900
-     - full3, bench
+     - full4, bench
    * - ``hit_latency_cycles``
      - 7, the worst in the mixed phase (5 in the steady window)
-     - full3, bench
-
-Hold at FF has little to spare, so every change to the layout needs a new
-slack run.
+     - full4, bench

@@ -98,6 +98,9 @@ include $(PROJECT_DIR)/checks/eco_count.mk
 # Equivalence of the ECO's routed netlist with the patched RTL
 # As for the frozen netlist: eqcheck runs in the real folder with its inputs one
 # folder below, scan_en is held low, and the scan outputs are off both sides.
+# The routed netlist has the clock gates that the layout split by place, and
+# with them eqcheck paired no registers and gave no answer (exit 2) until the
+# reset was named: both designs start from rst_n low for two clocks.
 ECO_EQCHECK_INPUTS = build/eco/flow/6_final.def build/eco/synth/ats_checker.v \
 	$(addprefix build/eco/synth/rtl/,$(RTL_FILES)) eco/equivalence_netlist.tcl
 
@@ -121,6 +124,8 @@ $(ECO_EQCHECK_DIR)/pass: $(ECO_EQCHECK_DIR)/inputs.sha256
 	  echo "verilog_design2_top: 'ats_checker'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(SLOW_LIBS))]"; \
 	  echo "mode: replace"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 2"; \
 	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \

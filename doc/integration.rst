@@ -51,8 +51,8 @@ Seashore-ATS specification, section Timing budgets. A neighbour that drives
 more weakly or loads more heavily than that needs a buffer on its side of the
 edge. The budgets count from the mean clock arrival at this block's
 registers, not from the ``clk`` pin. The root port should time its side of
-each port against that arrival. In the layout of run full3 it comes 340.5 ps
-after the ``clk`` pin at SS, 240.4 ps at TT and 183.9 ps at FF.
+each port against that arrival. In the frozen layout of run full4 it comes
+342.8 ps after the ``clk`` pin at SS, 239.9 ps at TT and 181.6 ps at FF.
 
 Keep-out
 ~~~~~~~~
@@ -275,8 +275,8 @@ the ECO level (``func``, estimates, see below).
 The ASAP7 platform has a single set of RC rules, with no process corners for
 the wires, so the three SPEF files are extracted with the same rules and
 are identical. Only the cell delays change with the corner, and they come
-from the Liberty of each corner. The sign-off run ``full3`` read the same
-wire capacitance (91.53 pF) at SS, TT and FF for the same reason. The SPEF
+from the Liberty of each corner. The sign-off run ``full4`` read the same
+wire capacitance (92.12 pF) at SS, TT and FF for the same reason. The SPEF
 files hold all 51,033 nets of the frozen level and 52,249 of the ECO. They
 match the finishing stage's own ``6_final.spef`` of their level in every
 net's total capacitance. In 48 nets (70 in the ECO) the resistance is split

@@ -316,19 +316,96 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each new flop joins the chain after the nearest chained flop, and takes its scan enable
+# Chains of the layout, traced from each scan_in port through the buffers and
+# inverters that repair put between a QN and the next SI
+proc next_in_chain {net} {
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        if {[dict exists $seen $current]} continue
+        dict set seen $current 1
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return {}
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                return $inst
+            }
+            if {[regexp {^(BUF|HB|INV|CKINVDC)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return {}
+}
+
+set chain_of [dict create]
 set chain_lengths {}
+set scan_inputs [lsort [lmap bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    $bterm getName
+}]]
+foreach name $scan_inputs {
+    set chain [llength $chain_lengths]
+    set length 0
+    set flop [next_in_chain [[$block findBTerm $name] getNet]]
+    while {$flop ne "" && $length <= [llength $frozen_master]} {
+        dict set chain_of $flop $chain
+        incr length
+        set flop [next_in_chain [[$flop findITerm QN] getNet]]
+    }
+    lappend chain_lengths $length
+}
+
+# Each chain takes new flops until the chains differ by one at most: the
+# longest chains before the ECO take the floor of the mean, the others its
+# ceiling, so the load time grows as little as it can
+set total [expr {[tcl::mathop::+ {*}$chain_lengths] + [llength $new_flops]}]
+set chains [llength $chain_lengths]
+set base [expr {$total / $chains}]
+set extra [expr {$total % $chains}]
+set room_left [lrepeat $chains 0]
+foreach chain [lsort -integer -increasing -indices $chain_lengths] {
+    set target [expr {$base + ($extra > 0 ? 1 : 0)}]
+    if {$extra > 0} {
+        incr extra -1
+    }
+    lset room_left $chain [expr {$target - [lindex $chain_lengths $chain]}]
+}
+puts $report "scan chains before the ECO: $chain_lengths, new flops for each: $room_left"
+
+# Each new flop joins its chain after the nearest chained flop of a chain with
+# room left, and takes that flop's scan enable
 foreach flop $new_flops {
     set best ""
     set best_distance inf
     foreach link $links {
-        set gap [distance $flop [lindex $link 0]]
+        set previous [lindex $link 0]
+        if {![dict exists $chain_of $previous]} continue
+        if {[lindex $room_left [dict get $chain_of $previous]] <= 0} continue
+        set gap [distance $flop $previous]
         if {$gap < $best_distance} {
             set best $link
             set best_distance $gap
         }
     }
+    if {$best eq ""} {
+        error "no chain with room left for [$flop getName]"
+    }
     lassign $best previous successor
+    set chain [dict get $chain_of $previous]
+    lset room_left $chain [expr {[lindex $room_left $chain] - 1}]
+    dict set chain_of $flop $chain
     [$flop findITerm SE] connect [[$previous findITerm SE] getNet]
     [$flop findITerm SI] connect [[$previous findITerm QN] getNet]
     set output [[$flop findITerm QN] getNet]

@@ -237,3 +237,10 @@ except = [
     "u_regs._1886_",
 ]
 reason = "gates of the frozen logic that the poisoned-fill patch leaves without loads (the old register read mux, replaced fill, lookup and hold-queue terms, and the repair buffers in front of them) are removed by the ECO script"
+
+# The specification's bound on the late change: at most 2% of the frozen
+# instances added, removed, resized or moved
+[[goal]]
+figure = "eco_touched_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 2

@@ -236,9 +236,9 @@ The views of each level were made as follows.
      - Database
      - Views
    * - frozen
-     - the routed layout of commit 65e7774, whose whole sign-off run is
+     - the routed layout of commit ce216c6, whose whole sign-off run is
        given in the README's release section
-     - ``make handoff-frozen`` with the hand-off rules of commit 97326cc,
+     - ``make handoff-frozen`` with the hand-off rules of commit 32ca239,
        constraints as of commit 08874a2
    * - ECO
      - the ECO stage's database in ``build/eco/flow/results``, whose run

@@ -22,8 +22,9 @@ complementary to nets of the layout, so 785 gates were copied. The read mux
 of the registers (271 gates) and the deny terms of the lookup and egress
 (171 gates) are the largest. Synthesis built a new read mux for the three
 new addresses, so no net of the old one matched, and the deny terms are too
-rare for the random patterns to pair. Repair, the new gate's small tree and
-the inverters of complementary cut points added 370 more cells.
+rare for the random patterns to pair. Inverters for complementary cut
+points, repair buffers and the new gate's small tree make up the other 534
+added cells.
 
 =====================================  ==========
 Instances (own count, fill excluded)   ECO

@@ -92,7 +92,14 @@ Own clock check skew, SRAM pins (ps)   32.8            36.8
 Mutants, all and control               27/30, 19/20    28/30, 18/20
 =====================================  ==============  ==============
 
-The ECO stage's own estimate after repair read -32.2 ps of setup at SS,
+The incremental global route of the ECO ends 9 tracks over the adjusted
+capacity on 9 gcell edges, all with free tracks::
+
+    [INFO GRT-9010] 9 gcell edges exceed the adjusted capacity by 9 tracks; all have free tracks.
+
+Detailed routing started from there, unlike the frozen layout's, and ended
+with 0 violations. The ECO stage's own estimate after repair read -32.2 ps
+of setup at SS,
 where sign-off's extracted timing reads +8.1 ps. The ECO level's own checks
 pass on its layout: routed floorplan and keep-out (ECO room 24.6%), clock
 skew (36.8 ps, 32.8 ps among registers), SLVT share (0%), scan shift through

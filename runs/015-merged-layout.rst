@@ -1,8 +1,10 @@
 Merged layout and zero global-route overflow
 ============================================
 
-The placement caps of 010 and 011 and the clock work of 012 to 014 were
-merged and run together. The first layout of the merge (the two branches
+The placement caps (run records Placement guides and the ECO room, and
+Global route overflow) and the clock work (Clock gate copies and SRAM chains
+tuned after routing, and the two records after it) were merged and run
+together. The first layout of the merge (the two branches
 as they stood) ended global route with two tracks over on M6 at the
 facing register files, at x 182 and 207 um, the pin edges of the hold
 queue's register-file channel::
@@ -58,5 +60,5 @@ Power (estimate)                       94.1 mW     n/a         94.6 mW
 Own checks on this layout: routed floorplan check (ECO room 22.7%, no fault
 in the keep-out), clock check (skew 32.8 ps, passes the 40 ps aim), SLVT
 share 0%. The drop rose from 2.01% to 2.80% with the register files' straps
-on the core's rows (011); it stays under the 3% limit with 0.2 points to
+on the core's rows (Global route overflow), and it stays under the 3% limit with 0.2 points to
 spare.

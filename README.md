@@ -71,8 +71,8 @@ Release 1.0
 
 Release 1.0 is commit c127d50. Its figures above come from the runs named
 in the table, and `make signoff` on a clean checkout of c127d50 rebuilt both
-levels to the same layouts and gave the same figures (run record
-`runs/017-release.rst`):
+levels to the same layouts and gave the same figures (run record Release
+1.0: both levels from a clean checkout):
 
 * frozen level: SIGNOFF PASS, 29 checks passed, the record among them;
 * ECO level: SIGNOFF OPEN, 29 checks passed, the goal `eco_touched_pct` open;
@@ -111,7 +111,7 @@ Known weaknesses
   which the sign-off command does not count.
 * The placer does not follow the planned strips. Fences of the way pairs,
   the ingress skid, the hold queue and the fill logic each lost timing or
-  routing (run record 010), so placement is guided only by density caps on
+  routing (run record Placement guides and the ECO room), so placement is guided only by density caps on
   the ECO room, the passages beside the register files and their channel.
   The ingress logic lies in the south band, and parts of way pairs 0 and 3
   sit in their neighbours' channels.
@@ -127,9 +127,9 @@ Known weaknesses
   power-up state.
 * The ECO level's draw of mutants leaves one more survivor in frozen code
   (a sweep-done compare of ITag 19 held at 1), which no test was written for.
-* The poisoned-fill test and the RTL patch were written by the same hands,
-  the test from the interface's text. A response still offered across a
-  reset has no directed case.
+* The poisoned-fill test was written together with the RTL patch, from the
+  interface's text, and not independently of it. A response still offered
+  across a reset has no directed case.
 * The hand-off SPEF files of the three corners are equal, because the kit
   has one set of RC rules.
 

@@ -50,7 +50,7 @@ ECO_INPUTS = build/synth/ats_checker.v build/eco/synth/ats_checker.v build/flow/
 	flow/config.mk flow/routing_layers.tcl flow/final_report.tcl $(wildcard flow/eco_room.tcl)
 
 $(ECO_FLOW_DIR)/inputs.sha256: $(ECO_SYNTH_DIR)/ats_checker.v $(FLOW_DIR)/6_final.def content_hash_check
-	$(call content_hash,$@,$(ECO_INPUTS),$(shell $(LAYPNR) -version) $(ECO_ROOM))
+	$(call content_hash,$@,$(ECO_INPUTS),$(shell $(LAYPNR) -version) $(ECO_ROOM) $(ECO_COPY_ENDPOINTS))
 
 $(ECO_FLOW_DIR)/6_final.def: $(ECO_FLOW_DIR)/inputs.sha256
 	rm -rf $@ $(ECO_RESULTS_DIR) $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
@@ -59,7 +59,7 @@ $(ECO_FLOW_DIR)/6_final.def: $(ECO_FLOW_DIR)/inputs.sha256
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS_DIR)/6_0_frozen.sdc
 	start=$$(date +%s); python3 $(PROJECT_DIR)/eco/cone_copy.py $(SYNTH_DIR)/ats_checker.v $(ECO_SYNTH_DIR)/ats_checker.v \
 		$(RESULTS_DIR)/6_final.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LOGIC_LIBS)) \
-		--skip-port 'scan_out*' --jobs $(ECO_THREADS) \
+		--skip-port 'scan_out*' $(foreach pattern,$(ECO_COPY_ENDPOINTS),--copy-endpoint '$(pattern)') --reset rst_n --jobs $(ECO_THREADS) \
 		--out $(ECO_FLOW_DIR)/cone_copy.tcl --report $(ECO_FLOW_DIR)/cone_copy.txt && \
 		echo "cone copy $$(( $$(date +%s) - start )) s" > $(ECO_FLOW_DIR)/elapsed.txt
 	start=$$(date +%s); $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_place_route.tcl RUN_LOG_NAME_STEM=eco_place_route \

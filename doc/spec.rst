@@ -806,7 +806,23 @@ database. The ECO's RTL is the frozen RTL with a patch applied to a copy
 (``make eco-src``), and the ECO itself is a script on the routed frozen
 database that adds the changed logic and leaves the rest in place. We kept
 the change to a few units and to registers whose inputs are already near
-each other, so that the script copies small cones. The ECO's cells go into
+each other, so that the script copies small cones.
+
+The patch is written for that script. Where the ECO changes a frozen
+register's input, the patched RTL leaves the frozen expression as it was and
+puts the change beside it in a kept wire (``(* keep *)``): the poisoned skip
+of the install sequence and the idle phase with a poisoned response, the S2
+denial of a poisoned replay, the UR of a lookup served by the poisoned line,
+the new revision bit and the log read data. The script then puts the frozen
+input through an AND or OR gate with that wire, which the solver proves equal
+to the patched input, and builds only the wire's own logic. Where the frozen
+input ends in an AND gate with the synchronous reset, which comes late through
+its buffer tree, the new gate goes in front of that AND's other input, so that
+the reset's paths keep their length. The poisoned skip is built from a kept
+copy of the frozen next phase, whose low bit the script finds in the layout.
+The hold-queue flags and the fill event register's input take the reset in
+their own copied gates, and the script connects each new load of the reset's
+tree to the tree net nearby with the most setup slack. The ECO's cells go into
 the ECO room, a box beside the data banks next to the fill and install logic
 (see Placement), which is kept below 50% density so that the ECO fits without
 moving neighbours.
@@ -830,12 +846,18 @@ when its poison bit, kept in the response buffer, is high.
        never written. The commit frees the MSHR and wakes its hold entries
        as an install does, and the buffer is released in the next cycle.
        The victim pointer does not move, and FILL_COUNT does not count.
-       While the response is handled, its line reads as no permission, so a
-       request that meets it in S3 (see Hold decision) leaves denied.
+       While a poisoned response waits in the idle phase, the victim select
+       (``target_victim``) is cleared; only the poisoned commit reads it
+       before the next install's WAIT phase loads it again.
+       While the response is handled, a request that meets its line in S3
+       (see Hold decision) is marked to leave denied (``line_poison``).
+   * - ``ats_egress``
+     - The UR bit of a slot is also set by ``line_poison``, so that such a
+       request leaves with UR as a request denied by its permissions does.
    * - ``ats_hold_queue``
      - Each entry gets a poison flag, set by a wake from a poisoned commit
-       and cleared when the entry is allocated. The flag of the replay head
-       goes out with the replay.
+       and cleared by the reset and when the entry is allocated. The flag of
+       the replay head goes out with the replay.
    * - ``ats_lookup``
      - The flag travels with the replay through S1 and S2. In S2 it clears
        the lookup enable, so that the replay is not held for a fill and asks
@@ -845,8 +867,10 @@ when its poison bit, kept in the response buffer, is high.
      - A 68-bit log register behind its own clock gate is loaded from the
        response buffer in the cycle in which POISON_COUNT's event register
        is high. Its enable and data come from flops, as section Clock gates
-       in reset requires for this unit. The read data take the three new
-       addresses, and the ID revision becomes 8'h02.
+       in reset requires for this unit. The log register has no reset; a
+       valid flag, cleared by the reset and set with the first load, makes
+       the three log addresses read zero until then. The read data take the
+       three new addresses, and the ID revision becomes 8'h02.
 
 The poisoned commit comes in the cycle after the check, and the replays of
 the woken entries compete for the slot from the cycle after that. A request
@@ -873,9 +897,9 @@ have been refilled.
    * - S1 and S2 poison flags
      - 2
      - new
-   * - poisoned-fill log
-     - 68
-     - new, with one clock gate
+   * - poisoned-fill log and its valid flag
+     - 69
+     - new, the log with one clock gate
    * - fill phase, victim select
      - 4
      - next state

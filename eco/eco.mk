@@ -24,5 +24,10 @@ eco-src:
 	@rm -rf $(ECO_DIR)/src.new
 	@echo "eco-src: $(ECO_SRC) holds the patched RTL, model and bench"
 
+# Register inputs whose cones the ECO copies whole rather than patch: the fill
+# event register's input lies on the reset's late path, where a gate in front of
+# it would add a stage, so its copy keeps the reset gate last
+ECO_COPY_ENDPOINTS := u_regs.fill_q*/D
+
 # Poisoned-fill test on the RTL and netlists of both levels
 include $(PROJECT_DIR)/tools/eco_sim.mk

@@ -458,21 +458,111 @@ if {[dict size $gated] > 0} {
     dict for {gate entry} $gated {
         set pins [lmap name [lindex $entry 1] {get_pins "$name/CLK"}]
         set steps 0
-        while {[median_arrival $pins] > $median} {
-            set clock_pin [$gate findITerm CLK]
+        set clock_pin [$gate findITerm CLK]
+        while {[set before [median_arrival $pins]] > $median} {
             set driver [[$clock_pin getNet] getFirstOutput]
             if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set previous [$clock_pin getNet]
+            set previous_arrival $before
             set parent [[[$driver getInst] findITerm A] getNet]
             $clock_pin disconnect
             $clock_pin connect $parent
             estimate_parasitics -placement
             incr steps
         }
+        # The last step up stands only if it took the registers nearer the median
+        if {$steps > 0 && $median - [median_arrival $pins] > $previous_arrival - $median} {
+            $clock_pin disconnect
+            $clock_pin connect $previous
+            estimate_parasitics -placement
+            incr steps -1
+        }
         puts $report [format "clock gate %s: %d buffers up the tree, registers at %.1f ps against a median of %.1f ps" \
             [$gate getName] $steps [median_arrival $pins] $median]
     }
 }
 elapsed "clock and scan"
+
+# New loads on the reset input's buffer tree. The cone copy takes whichever net of the tree
+# carries the reset's value, and a new load there slows the tree's late paths into frozen
+# registers, which the repair may not touch. Each such pin moves to the tree net of the same
+# polarity, within 40 um of the cell, whose driver has the most setup slack.
+proc input_tree {port} {
+    set root [[ord::get_db_block] findNet $port]
+    set tree [dict create $root 0]
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        set parity [dict get $tree $net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|HB|INV)} $master]} continue
+            foreach out [$inst getITerms] {
+                set next [$out getNet]
+                if {![$out isOutputSignal] || $next eq "NULL" || [dict exists $tree $next]} continue
+                dict set tree $next [expr {[string match INV* $master] ? 1 - $parity : $parity}]
+                lappend queue $next
+            }
+        }
+    }
+    return $tree
+}
+
+proc driver_slack {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[catch {get_property [get_pins $name] slack_max} slack]} {
+                return -1e9
+            }
+            return $slack
+        }
+    }
+    return -1e9
+}
+
+proc net_distance {inst net} {
+    lassign [$inst getLocation] x y
+    set best 1e12
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] ox oy
+        set best [expr {min($best, abs($x - $ox) + abs($y - $oy))}]
+    }
+    return $best
+}
+
+estimate_parasitics -placement
+set reset_tree [input_tree rst_n]
+set reset_root [$block findNet rst_n]
+set reset_moved 0
+set reset_loads 0
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $reset_tree $net]} continue
+        incr reset_loads
+        set parity [dict get $reset_tree $net]
+        set best $net
+        set best_slack [driver_slack $net]
+        dict for {candidate candidate_parity} $reset_tree {
+            if {$candidate eq $reset_root || $candidate_parity != $parity || $candidate eq $net} continue
+            if {[net_distance $inst $candidate] > 40 * $dbu} continue
+            set slack [driver_slack $candidate]
+            if {$slack > $best_slack} {
+                set best $candidate
+                set best_slack $slack
+            }
+        }
+        if {$best ne $net} {
+            $iterm disconnect
+            $iterm connect $best
+            incr reset_moved
+        }
+    }
+}
+puts $report "new loads on the reset tree: $reset_loads, moved to nets with more slack: $reset_moved"
 
 # Repair of the touched logic
 global_route -end_incremental
@@ -494,6 +584,29 @@ foreach inst [$block getInsts] {
     }
 }
 set locked [lock_frozen]
+# The reset's buffer tree keeps its wiring where no new cell loads it: else the setup repair
+# puts buffers into its trunk to mend a path that the edit lengthened, and every other path
+# from the reset, into frozen registers, becomes longer
+set held_nets {}
+foreach net [dict keys $reset_tree] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set frozen_driver [expr {[llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? 1 : [continue]}}]] > 0}]
+    set new_load 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set frozen [expr {[dict exists $frozen_master [$inst getName]] && [dict get $frozen_master [$inst getName]] eq [[$inst getMaster] getName]}]
+        if {[$iterm isOutputSignal]} {
+            set frozen_driver $frozen
+        } elseif {!$frozen} {
+            set new_load 1
+        }
+    }
+    if {$frozen_driver && !$new_load} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts $report "reset tree nets held during the repair: [llength $held_nets]"
 repair_design
 
 # Setup is repaired up to the frozen layout's own worst slack, so that paths that
@@ -507,6 +620,9 @@ repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves
 unlock $locked
 foreach inst $frozen_cells {
     $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
 }
 legalise
 global_route -end_incremental

@@ -15,7 +15,9 @@ Files
 File           Contents
 ============== ==============================================================
 rtl.patch      the RTL change, in ats_fill, ats_hold_queue, ats_lookup,
-               ats_regs and the wiring in ats_checker
+               ats_egress, ats_regs and the wiring in ats_checker, with
+               each change of a frozen register's input in a kept wire
+               (Seashore-ATS specification, section Late change)
 model.patch    the reference model: poisoned fills deny their waiters and
                install nothing, and log reads are checked
 tb.patch       the bench: the poison run becomes the poisoned-fill test, and

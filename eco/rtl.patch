@@ -17,7 +17,15 @@
      wire         sweep_read_request;
      wire         sweep_write_request;
      wire         sweep_clear_request;
-@@ -269,6 +272,7 @@
+@@ -196,6 +199,7 @@
+     wire         s3_write;
+     wire         line_match;
+     wire         line_perm;
++    wire         line_poison;
+     wire [15:0]  s3_rid;
+     wire         s3_pasid_valid;
+     wire [19:0]  s3_pasid;
+@@ -269,6 +273,7 @@
          .replay_entry          (replay_entry),
          .replay_blocked        (replay_blocked),
          .replay_flag           (replay_flag),
@@ -25,7 +33,7 @@
          .replay_grant          (replay_grant),
          .install_read_request  (install_read_request),
          .install_write_request (install_write_request),
-@@ -403,6 +407,7 @@
+@@ -403,6 +408,7 @@
          .install_done      (install_done),
          .install_mshr      (install_mshr),
          .install_flag      (install_flag),
@@ -33,7 +41,7 @@
          .mshr_free         (mshr_free),
          .mshr_reserved     (mshr_reserved),
          .replay_valid      (replay_valid),
-@@ -412,6 +417,7 @@
+@@ -412,6 +418,7 @@
          .replay_entry      (replay_entry),
          .replay_blocked    (replay_blocked),
          .replay_flag       (replay_flag),
@@ -41,7 +49,15 @@
          .replay_grant      (replay_grant),
          .free_count        (hold_free),
          .busy_count        (hold_busy)
-@@ -476,6 +482,8 @@
+@@ -432,6 +439,7 @@
+         .mshr_reserved            (mshr_reserved),
+         .line_match               (line_match),
+         .line_perm                (line_perm),
++        .line_poison              (line_poison),
+         .attach                   (fill_attach),
+         .attach_mshr              (fill_mshr),
+         .mshr_free                (mshr_free),
+@@ -476,6 +484,8 @@
          .install_way_valid        (install_way_valid),
          .install_done             (install_done),
          .install_mshr             (install_mshr),
@@ -50,7 +66,15 @@
          .fill_event               (fill_event),
          .poison_event             (poison_event),
          .fill_drop_event          (fill_drop_event)
-@@ -623,6 +631,7 @@
+@@ -524,6 +534,7 @@
+         .push                (s3_to_egress),
+         .push_tlp            (s3_tlp),
+         .push_ur             (s3_ur),
++        .push_poison         (line_poison),
+         .push_seq            (s3_seq),
+         .count               (egress_count),
+         .mmu_eg_valid        (mmu_eg_valid),
+@@ -623,6 +634,7 @@
          .deny_event      (deny_event),
          .fill_event      (fill_event),
          .poison_event    (poison_event),
@@ -58,6 +82,39 @@
          .fill_drop_event (fill_drop_event),
          .stray_count     (stray_count),
          .timeout_event   (timeout_event)
+--- a/rtl/ats_egress.v
++++ b/rtl/ats_egress.v
+@@ -13,6 +13,7 @@
+     input  wire         push,
+     input  wire [172:0] push_tlp,
+     input  wire         push_ur,
++    input  wire         push_poison,
+     input  wire [6:0]   push_seq,
+     output reg  [2:0]   count,
+ 
+@@ -37,6 +38,13 @@
+ 
+     assign pop = (count != 3'd0) & (~mmu_eg_valid | mmu_eg_ready);
+ 
++    // A lookup served by a poisoned line in the fill buffer leaves with UR. The ECO is built as
++    // gates in front of the frozen registers, so the denial is a kept wire, gated by the reset
++    // as the slots are.
++    (* keep *) wire poison_push;
++
++    assign poison_push = rst_n & push_poison;
++
+     genvar slot;
+     generate
+         for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_slot
+@@ -54,7 +62,7 @@
+                 if (!rst_n) begin
+                     word_q <= 181'd0;
+                 end else begin
+-                    word_q <= {push_tlp, push_ur, push_seq};
++                    word_q <= {push_tlp, push_ur | poison_push, push_seq};
+                 end
+             end
+ 
 --- a/rtl/ats_fill.v
 +++ b/rtl/ats_fill.v
 @@ -3,7 +3,8 @@
@@ -70,7 +127,15 @@
  
  module ats_fill (
      input  wire         clk,
-@@ -70,6 +71,8 @@
+@@ -21,6 +22,7 @@
+     input  wire         mshr_reserved,
+     output wire         line_match,
+     output wire         line_perm,
++    output wire         line_poison,
+     output wire         attach,
+     output wire [2:0]   attach_mshr,
+     output wire         mshr_free,
+@@ -70,6 +72,8 @@
  
      output wire         install_done,
      output wire [2:0]   install_mshr,
@@ -79,38 +144,68 @@
      output wire         fill_event,
      output wire         poison_event,
      output wire         fill_drop_event
-@@ -163,6 +166,7 @@
+@@ -163,7 +167,35 @@
      assign committing = (phase == PHASE_COMMIT);
      assign install_done = committing;
      assign install_mshr = buffer_tag;
 +    assign install_poison = buffer_poison;
      assign install_busy = (phase != PHASE_IDLE);
++
++    // A poisoned response that passes the check skips the cache write. The ECO is built as
++    // gates in front of the frozen registers, so the conditions are named, kept wires. The
++    // skip is built from a kept copy of the frozen next phase: in the idle phase, its low bit
++    // out of reset is the start of an install. While a poisoned response waits in the idle
++    // phase, the victim select is cleared, which the poisoned commit reads; any other commit
++    // comes after the select is loaded again.
++    reg  [2:0] phase_frozen_next;
++    (* keep *) wire phase_frozen_start;
++    (* keep *) wire poison_idle;
++    (* keep *) wire poison_skip;
++
++    always @(*) begin
++        phase_frozen_next = phase;
++        case (phase)
++            PHASE_IDLE: if (response_install) phase_frozen_next = PHASE_READ;
++            PHASE_READ: if (install_read_grant) phase_frozen_next = PHASE_WAIT;
++            PHASE_WAIT: if (install_info_valid) phase_frozen_next = PHASE_WRITE;
++            PHASE_WRITE: if (install_write_grant) phase_frozen_next = PHASE_COMMIT;
++            PHASE_COMMIT: phase_frozen_next = PHASE_AFTER;
++            default: phase_frozen_next = PHASE_IDLE;
++        endcase
++    end
++
++    assign phase_frozen_start = rst_n & phase_frozen_next[0];
++    assign poison_idle = (phase == PHASE_IDLE) & buffer_poison;
++    assign poison_skip = phase_frozen_start & poison_idle;
      assign install_flag = install_aged | inv_recent | inv_decoded;
  
-@@ -171,7 +175,7 @@
- 
+     // The line being installed serves lookups that missed it, until one cycle after its write
+@@ -172,6 +204,8 @@
      assign line_fresh = install_busy & ~install_flag;
      assign line_match = s3_need_fill & line_fresh & (s3_key == buffer_key);
--    assign line_perm = buffer_perm[{s3_page, s3_write}];
-+    assign line_perm = buffer_perm[{s3_page, s3_write}] & ~buffer_poison;
+     assign line_perm = buffer_perm[{s3_page, s3_write}];
++    // A lookup served by a poisoned line is denied
++    assign line_poison = line_match & buffer_poison;
  
      // S3 allocate or merge
      reg  [2:0] match_entry;
-@@ -392,8 +396,12 @@
+@@ -392,8 +426,14 @@
              mmu_fill_rsp_ready <= ~(response_taken | (buffer_valid & ~buffer_release));
  
              case (phase)
 +                // A poisoned response is not written, so it goes straight to the commit
                  PHASE_IDLE: begin
 -                    if (response_install) begin
-+                    if (response_install & buffer_poison) begin
-+                        phase <= PHASE_COMMIT;
++                    if (poison_idle) begin
 +                        target_victim <= 1'b0;
++                    end
++                    if (poison_skip) begin
++                        phase <= PHASE_COMMIT;
 +                    end else if (response_install) begin
                          phase <= PHASE_READ;
                      end
                  end
-@@ -445,8 +453,9 @@
+@@ -445,8 +485,9 @@
      assign install_line = buffer_perm;
  
      // Events for the counters
@@ -165,15 +260,14 @@
              reg [1:0]  state_q;
              reg [2:0]  mshr_q;
              reg        wait_posted_q;
-@@ -331,6 +336,17 @@
+@@ -331,6 +336,16 @@
                  end
              end
  
-+            // Woken by a poisoned fill
++            // Woken by a poisoned fill. The reset and the allocation clear the mark, as they
++            // open the entry's ordering ID gate below.
 +            always @(posedge clk) begin
-+                if (!rst_n) begin
-+                    poison_q <= 1'b0;
-+                end else if (allocate_here) begin
++                if (allocate_here | ~rst_n) begin
 +                    poison_q <= 1'b0;
 +                end else if (wake_here && install_poison) begin
 +                    poison_q <= 1'b1;
@@ -183,7 +277,7 @@
              ats_clock_gate u_oid_gate (
                  .clk         (clk),
                  .enable      (allocate_here | ~rst_n),
-@@ -349,6 +365,7 @@
+@@ -349,6 +364,7 @@
              assign entry_valid[index] = valid_q;
              assign entry_busy[index] = busy_q;
              assign entry_flag[index] = flag_q;
@@ -191,7 +285,7 @@
              assign entry_blocked[index] = wait_posted_q | wait_completion_q;
              assign entry_tail_posted[index] = tail_posted_q;
              assign entry_tail_completion[index] = tail_completion_q;
-@@ -432,6 +449,7 @@
+@@ -432,6 +448,7 @@
      assign replay_entry = head_entry;
      assign replay_blocked = entry_blocked[head_entry];
      assign replay_flag = entry_flag[head_entry];
@@ -256,7 +350,7 @@
          end
      end
  
-@@ -391,12 +398,13 @@
+@@ -391,12 +398,18 @@
  
      assign s2_hit = |way_hit;
      assign s2_perm = s2_kind[KIND_WRITE] ? |pair_perm_write : |pair_perm_read;
@@ -268,7 +362,12 @@
      assign s2_order_hold = s2_primary ? search_block : s2_blocked;
      assign s2_hold = ~s2_kind[KIND_INV_CPL] & (s2_own_hold | s2_order_hold);
 -    assign s2_ur = s2_kind[KIND_TRANSLATED] & ~(ats_enable & s2_address_ok & s2_perm);
-+    assign s2_ur = s2_kind[KIND_TRANSLATED] & ~(ats_enable & s2_address_ok & ~s2_poison & s2_perm);
++    // The ECO is built as gates in front of the frozen registers: the poisoned replay's denial
++    // is a kept wire beside the frozen verdict
++    (* keep *) wire s2_poison_ur;
++
++    assign s2_poison_ur = rst_n & s2_kind[KIND_TRANSLATED] & s2_poison;
++    assign s2_ur = s2_kind[KIND_TRANSLATED] & ~(ats_enable & s2_address_ok & s2_perm) | s2_poison_ur;
  
      // S3
      reg  s3_order_hold;
@@ -292,7 +391,7 @@
      input  wire        fill_drop_event,
      input  wire [5:0]  stray_count,
      input  wire        timeout_event
-@@ -51,8 +53,11 @@
+@@ -51,8 +53,12 @@
      localparam [5:0] ADDR_FILL_DROP_COUNT = 6'h0D;
      localparam [5:0] ADDR_STRAY_COUNT = 6'h0E;
      localparam [5:0] ADDR_TIMEOUT_COUNT = 6'h0F;
@@ -302,39 +401,72 @@
  
 -    localparam [7:0]  REVISION = 8'h01;
 +    localparam [7:0]  REVISION = 8'h02;
++    localparam [7:0]  REVISION_FROZEN = 8'h01;
      localparam [31:0] TIMEOUT_RESET = 32'h0810_0000;
  
      // Port sampling
-@@ -229,6 +234,22 @@
+@@ -229,12 +235,34 @@
          end
      endgenerate
  
 +    // Poisoned-fill log. The response buffer still holds the key in the cycle after its check,
-+    // which is the cycle in which poison_q is high.
++    // which is the cycle in which poison_q is high. The key register has no reset: log_valid,
++    // cleared by the reset, makes the log registers read zero until the first poisoned fill.
 +    wire        log_clk;
 +    reg  [67:0] log_key;
++    reg         log_valid;
 +
 +    ats_clock_gate u_log_gate (
 +        .clk         (clk),
-+        .enable      (poison_q | in_reset),
++        .enable      (poison_q),
 +        .test_enable (scan_en),
 +        .gated_clk   (log_clk)
 +    );
 +
 +    always @(posedge log_clk) begin
-+        log_key <= {68{~in_reset}} & poison_key;
++        log_key <= poison_key;
++    end
++
++    always @(posedge clk) begin
++        log_valid <= ~in_reset & (log_valid | poison_q);
 +    end
 +
      // Read data
      reg [31:0] read_value;
  
-@@ -247,6 +268,9 @@
-             ADDR_FILL_DROP_COUNT: read_value = counter_value[191:160];
-             ADDR_STRAY_COUNT: read_value = counter_value[223:192];
-             ADDR_TIMEOUT_COUNT: read_value = counter_value[255:224];
-+            ADDR_POISON_LOG_RID: read_value = {16'd0, log_key[67:52]};
-+            ADDR_POISON_LOG_PASID: read_value = {11'd0, log_key[51:31]};
-+            ADDR_POISON_LOG_REGION: read_value = {1'b0, log_key[30:0]};
-             default: read_value = 32'd0;
-         endcase
+     always @(*) begin
+         case (addr_q)
+-            ADDR_ID: read_value = {16'h5A75, NUM_ITAGS[7:0], REVISION};
++            ADDR_ID: read_value = {16'h5A75, NUM_ITAGS[7:0], REVISION_FROZEN};
+             ADDR_CONTROL: read_value = {31'd0, control_ats_enable};
+             ADDR_RC_ID: read_value = {16'd0, rc_id_q};
+             ADDR_TIMEOUT: read_value = {4'd0, ticks_q, period_q};
+@@ -264,8 +292,27 @@
+         .gated_clk   (rdata_clk)
+     );
+ 
++    // The ECO is built as gates in front of the frozen read data register: the frozen read data
++    // stay as they were, and the revision and the log registers come beside them through kept
++    // wires, each already gated by the reset.
++    (* keep *) wire        id_read;
++    (* keep *) wire [31:0] log_read;
++    reg  [31:0] log_value;
++
++    always @(*) begin
++        case (addr_q)
++            ADDR_POISON_LOG_RID: log_value = {16'd0, log_key[67:52]};
++            ADDR_POISON_LOG_PASID: log_value = {11'd0, log_key[51:31]};
++            ADDR_POISON_LOG_REGION: log_value = {1'b0, log_key[30:0]};
++            default: log_value = 32'd0;
++        endcase
++    end
++
++    assign id_read = ~in_reset & (addr_q == ADDR_ID);
++    assign log_read = {32{~in_reset & log_valid}} & log_value;
++
+     always @(posedge rdata_clk) begin
+-        rdata_q <= {32{~in_reset}} & read_value;
++        rdata_q <= {32{~in_reset}} & (read_value ^ ({32{id_read}} & {24'd0, REVISION ^ REVISION_FROZEN}) | log_read);
      end
+ 
+     assign reg_rdata = rdata_q;

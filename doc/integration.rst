@@ -241,8 +241,8 @@ The views of each level were made as follows.
      - ``make handoff-frozen`` with the hand-off rules of commit 32ca239,
        constraints as of commit 08874a2
    * - ECO
-     - the ECO stage's database in ``build/eco/flow/results``, whose run
-       and commit are given in the README's release section
+     - the ECO stage's database in ``build/eco/flow/results`` of commit
+       87e1932 (release 1.1), whose whole sign-off run is ``eco_full2``
      - ``make handoff-eco`` with the same rules and constraints
 
 Each Liberty view is written in a session of its own, with only its own
@@ -255,31 +255,34 @@ lines, because the model would count the clock port's driver into every arc
 is. The clock is propagated through the routed tree, so the arcs include
 this block's insertion delay. As an example, ``reg_ack`` follows the rising
 edge of ``clk`` by 460 ps at SS, 318 ps at TT and 238 ps at FF, at the
-smallest load of the table, in both modes of the frozen level. The ECO adds
-about 3 ps at SS (464 ps).
+smallest load of the table, in both modes of the frozen level. On the ECO
+level of release 1.1 it is 476 ps at SS, 331 ps at TT and 249 ps at FF.
 
 The ``shift`` views hold the same arcs as the ``func`` views, the scan
 ports and the functional inputs alike, because the scan flops' Liberty has
 setup and hold checks on the data input that no value of ``scan_en`` turns
-off. Their values differ by at most 0.5 ps, except the hold checks of
-``mmu_fill_req_ready`` and ``mmu_desc_valid`` (up to 5.3 ps at SS on both
-levels). Their registers are clocked through clock gates that the shift mode
+off. On the views of release 1.0 their values differed by at most 0.5 ps,
+except the hold checks of ``mmu_fill_req_ready`` and ``mmu_desc_valid`` (up
+to 5.3 ps at SS on both levels); this comparison was not made again on the
+ECO views of release 1.1. Their registers are clocked through clock gates that the shift mode
 holds open, which moves the clock's arrival there. What sets shift apart is the 10 ns
 period and ``scan_en`` held high, which the root port takes from
 ``ats_checker_shift.sdc``. Note that the ``minimum_period`` arc on ``clk``
 comes from the functional register paths in both modes, and says nothing
 about the 10 ns shift clock. It is 1,040.2 ps at SS, 736.6 ps at TT and
-600.8 ps at FF on the frozen level, and 1,086.5 ps, 773.1 ps and 645.3 ps on
-the ECO level (``func``, estimates, see below).
+600.8 ps at FF on the frozen level, and 1,072.8 ps, 736.6 ps and 611.3 ps on
+the ECO level of release 1.1 (``func``, estimates, see below).
 
 The ASAP7 platform has a single set of RC rules, with no process corners for
 the wires, so the three SPEF files are extracted with the same rules and
 are identical. Only the cell delays change with the corner, and they come
 from the Liberty of each corner. The sign-off run ``full4`` read the same
 wire capacitance (92.12 pF) at SS, TT and FF for the same reason. The SPEF
-files hold all 51,033 nets of the frozen level and 52,249 of the ECO. They
-match the finishing stage's own ``6_final.spef`` of their level in every
-net's total capacitance. In 48 nets (70 in the ECO) the resistance is split
+files hold all 51,033 nets of the frozen level and 51,765 of the ECO level
+of release 1.1. On release 1.0's views they matched the finishing stage's
+own ``6_final.spef`` of their level in every net's total capacitance (this
+was not compared again on release 1.1's ECO views). In 48 nets (70 in
+release 1.0's ECO) the resistance is split
 differently between the branches. The largest change is on the three-pin
 net ``u_lookup._00153_``, whose branch to a scan input has 39 ohm here and
 0.8 ohm in the finishing stage's file. On every other net the resistance

@@ -950,12 +950,12 @@ limits.
 
    * - Run
      - Result
-   * - sign-off ecortl_bench (design and bench of the ECO level)
-     - all 12 runs pass, 6.5 s of simulation, ``hit_mps`` 900 and
+   * - whole sign-off run eco_full2 of the ECO level, bench
+     - all 12 runs pass, 7.0 s of simulation, ``hit_mps`` 900 and
        ``hit_latency_cycles`` 7 as frozen
-   * - sign-off ecortl_mut (coverage and mutants of the ECO level)
-     - 100% of lines and 99.7% of branches, 28 of 30 mutants and 18 of 20
-       in control logic caught. The four survivors lie in frozen code.
+   * - the same run, coverage and mutants
+     - 100% of lines and 99.75% of branches, 28 of 30 mutants and 17 of 20
+       in control logic caught. The five survivors lie in frozen code.
    * - ``make eco-test-rtl``
      - passes
    * - ``make eco-test-frozen-rtl`` and ``make eco-test-frozen``
@@ -963,13 +963,15 @@ limits.
        waiters of the first poisoned fill, as it should
 
 The ECO netlist's run belongs to the ECO stage and is not listed here. We
-also ran eight mutations of the ECO logic by hand through the poison, random
-(seed 1) and registers runs: the poison mask of the buffered line, the skipped
-install, the victim pointer, FILL_COUNT, the log's clock gate, the S2 lookup
-mask, the S2 UR term and the clearing of an entry's poison flag. Each fails
-at least one run. The cases of requests just before the response and of a
-full set were added for the line mask and the victim pointer, which the test
-missed before.
+also ran eleven mutations of the ECO logic of the current patch by hand
+through the poison, random (seed 1) and registers runs: the poisoned line's
+UR (in the fill unit and in the egress slots), the skipped install, the
+victim select, FILL_COUNT, the log's clock gate, the S2 lookup mask, the S2
+UR term, the clearing of an entry's poison flag at allocation, and the log's
+valid flag (its reset, and its use in the read data). Each fails at least
+one run. The cases of requests just before the response and of a full set
+were added, on an earlier form of the patch, for the line mask and the
+victim pointer, which the test missed before.
 
 Floorplan
 ---------

@@ -15,16 +15,16 @@ ats_checker,timed_endpoints,42919
 ats_checker,wire_length_um,550067
 ats_checker_eco,bench_hit_latency_cycles,7
 ats_checker_eco,bench_hit_mps,900
-ats_checker_eco,cell_area_um2,7558.97
+ats_checker_eco,cell_area_um2,7510.51
 ats_checker_eco,core_area_um2,34778.3
 ats_checker_eco,die_area_um2,36506.5
-ats_checker_eco,eco_touched_pct,3.34874
+ats_checker_eco,eco_touched_pct,1.49828
 ats_checker_eco,excepted_endpoints,0
 ats_checker_eco,exceptions,2
-ats_checker_eco,hold_slack_ns,0.004708
+ats_checker_eco,hold_slack_ns,0.008463
 ats_checker_eco,period_ns,1.111
-ats_checker_eco,power_mw,94.8387
-ats_checker_eco,setup_slack_ns,0.008086
-ats_checker_eco,synth_cells,37966
-ats_checker_eco,timed_endpoints,43329
-ats_checker_eco,wire_length_um,592353
+ats_checker_eco,power_mw,94.7044
+ats_checker_eco,setup_slack_ns,0.01256
+ats_checker_eco,synth_cells,37742
+ats_checker_eco,timed_endpoints,43333
+ats_checker_eco,wire_length_um,575204

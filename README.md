@@ -23,16 +23,15 @@ PASS, and every one of our own checks passes on its layout (the routed
 floorplan and ECO room check, clock skew, SLVT share, scan shift through every
 chain, the four-state reset run, the mutant proofs and the hand-off views).
 
-The ECO level is not signed off. The poisoned-fill test passes on its routed
-netlist and fails on the frozen one, the equivalence checker proves its
-netlist equal to the patched RTL, and its sign-off run passes every check but
-one goal: the ECO touches 3.35% of the frozen instances (1,425 added and 220
-removed of 49,140) against the specification's 2%. The read mux of the
-registers and the deny terms of the lookup are copied whole rather than
-patched, and the repair buffers in front of the copied logic count too. This
-stands in `signoff/pending` with its figure. Every other own check passes on
-the ECO layout. Its whole sign-off run `eco_full1` gives SIGNOFF OPEN: 28
-checks pass, and the one that fails is the pending goal.
+The ECO level is signed off too: its whole sign-off run `eco_full2` gives
+SIGNOFF PASS. The ECO touches 1.50% of the frozen instances (734 added and 2
+removed of 49,140) against the specification's 2%, since the patch puts each
+change of a frozen register's input beside the frozen logic in a kept wire
+and the ECO stage adds gates in front of those inputs (run record Poisoned-fill
+ECO as gates in front of the frozen register inputs). The poisoned-fill test
+passes on its routed netlist and fails on the frozen one, the equivalence
+checker proves its netlist equal to the patched RTL, and every own check
+passes on its layout. `signoff/pending` is empty.
 
 Targets and results
 -------------------
@@ -40,52 +39,44 @@ Targets and results
 Figures through a macro, power and drop rest on the SRAMs' typical-only views
 and are estimates. The frozen level's figures come from the whole sign-off run
 `full4` (commit a096295, layout of commit ce216c6), the ECO level's from the
-whole run `eco_full1` (commit 0e78497, the ECO stage on the full4 layout),
+whole run `eco_full2` (commit 87e1932, the ECO stage on the full4 layout),
 and the own checks' from the same layouts. `runs/` keeps the record of each run.
 
-| Target | Limit | Frozen (`full4`) | ECO (`eco_full1`) |
+| Target | Limit | Frozen (`full4`) | ECO (`eco_full2`) |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns | setup WNS +30.6 ps, TNS 0 (TT +160.3, FF +229.4) | setup WNS +8.1 ps, TNS 0 (TT +134.2, FF +199.9) |
-| Hold, every corner, both modes | 0 ps | +12.0 ps at FF (TT +24.2, SS +33.7) | +4.7 ps at FF (TT +13.2, SS +29.3) |
+| Core clock, SS 0.63 V 100 C | 1.111 ns | setup WNS +30.6 ps, TNS 0 (TT +160.3, FF +229.4) | setup WNS +12.6 ps, TNS 0 (TT +153.0, FF +222.9) |
+| Hold, every corner, both modes | 0 ps | +12.0 ps at FF (TT +24.2, SS +33.7) | +8.5 ps at FF (TT +19.5, SS +26.9) |
 | Scan shift | 10 ns | setup WNS +8.92 ns at SS | setup WNS +8.90 ns at SS |
 | Checked hits | at least 900 M/s | 900 M/s | 900 M/s |
 | Hit latency, no overlap | at most 7 cycles | 7 worst in the mixed phase, 5 in the steady window | 7 |
-| Outline | 2:1 at 52% starting utilization, die 36,506 um2 | core 263.952 x 131.76 um, die 36,506 um2, 55.5% routed | same outline, 55.9% routed |
+| Outline | 2:1 at 52% starting utilization, die 36,506 um2 | core 263.952 x 131.76 um, die 36,506 um2, 55.5% routed | same outline, 55.8% routed |
 | Keep-out | 24 x 20 um, no cells, macros or M1 to M5 signal | none inside | none inside |
 | Layers | signal M1 to M7, power M8 and M9 | no signal wire above M7 | no signal wire above M7 |
-| SLVT share | at most 25% of cells | 0% (38,445 RVT, 10,678 LVT) | 0% (38,963 RVT, 11,365 LVT) |
+| SLVT share | at most 25% of cells | 0% (38,445 RVT, 10,678 LVT) | 0% (38,963 RVT, 10,892 LVT) |
 | Static IR drop | at most 3% per rail | 2.80% (19.6 mV), estimate | 2.80% (19.6 mV), estimate |
-| Size | about 50,000 cells, ceiling 100,000 | 37,722 synthesized, 49,123 placed | 37,966 synthesized, 50,328 placed |
-| Clock skew and insertion (plan's aims) | 40 ps and 320 ps | 32.8 ps with the SRAM pins (29.7 ps among registers), 343.7 ps (insertion aim not met) | 36.8 ps (32.8 ps among registers), 346.0 ps |
-| Global route overflow | 0 before detailed routing | 0 | 9 tracks over the adjusted capacity on 9 gcell edges after the incremental route, all with free tracks (not zero) |
+| Size | about 50,000 cells, ceiling 100,000 | 37,722 synthesized, 49,123 placed | 37,742 synthesized, 49,855 placed |
+| Clock skew and insertion (plan's aims) | 40 ps and 320 ps | 32.8 ps with the SRAM pins (29.7 ps among registers), 343.7 ps (insertion aim not met) | 37.3 ps (33.6 ps among registers), 346.5 ps |
+| Global route overflow | 0 before detailed routing | 0 | 3 tracks over the adjusted capacity on 3 gcell edges after the incremental route, all with free tracks (not zero) |
 | Router DRC | 0 | 0 violations | 0 violations |
-| ECO room density | below 50% | 22.7% | 24.6% after the ECO |
-| ECO size | at most 2% of instances | | 3.35% (1,425 added, 220 removed, 0 resized, 0 moved of 49,140), open |
+| ECO room density | below 50% | 22.7% | 24.0% after the ECO |
+| ECO size | at most 2% of instances | | 1.50% (734 added, 2 removed, 0 resized, 0 moved of 49,140) |
 | Poisoned-fill test | passes on the ECO netlist | fails on the frozen netlist, as it should | passes |
-| Power | recorded | 94.6 mW, 83.4 mW of it in the macros (estimate) | 94.8 mW (estimate) |
+| Power | recorded | 94.6 mW, 83.4 mW of it in the macros (estimate) | 94.7 mW (estimate) |
 | Coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | 28 of 30, 17 of 20 |
 
-Release 1.0
------------
+Releases
+--------
 
-Release 1.0 is commit c127d50. Its figures above come from the runs named
-in the table, and `make signoff` on a clean checkout of c127d50 rebuilt both
-levels to the same layouts and gave the same figures (run record Release
-1.0: both levels from a clean checkout):
+Release 1.1 is tagged `v1.1`. It keeps the frozen design of release 1.0 and
+brings the ECO level under the 2% bound. Its figures above come from the runs
+named in the table.
 
-* frozen level: SIGNOFF PASS, 29 checks passed, the record among them;
-* ECO level: SIGNOFF OPEN, 29 checks passed, the goal `eco_touched_pct` open;
-* own checks: all pass except the ECO count check (3.35% against 2%), so
-  the target ends with exit 2.
+What is signed off is the frozen design and the ECO level.
 
-`signoff run --release` gives SIGNOFF PASS on the frozen level and
-SIGNOFF FAIL on the ECO level, where the release bars allow no open item
-and only the pending goal fails. The hand-off views of both levels are
-built and checked by `make handoff`, and `doc/integration.rst` lists them.
-
-What is signed off is the frozen design. The ECO level is released with one
-open target, the 2% bound on the instances that the ECO touches.
+Release 1.0 is commit c127d50. Its ECO level touched 3.35% of the frozen
+instances and missed the 2% bound, so it was released with that target open
+(run record Release 1.0: both levels from a clean checkout).
 
 Known weaknesses
 ----------------
@@ -119,14 +110,26 @@ Known weaknesses
   files' straps were moved onto the core's rows to clear the global route.
 * The post-route clock tuning adds 774 hold buffers, and its hold and setup
   margins are written into its script.
-* The ECO's incremental global route ends 9 tracks over the adjusted
-  capacity on 9 gcell edges, all with free tracks, and its detailed routing
+* The ECO's incremental global route ends 3 tracks over the adjusted
+  capacity on 3 gcell edges, all with free tracks, and its detailed routing
   starts from there (0 violations after it).
-* The ECO's setup slack at SS is +8.1 ps and its hold slack at FF +4.7 ps.
-  Its equivalence proof holds from a reset of two clocks, not from any
-  power-up state.
-* The ECO level's draw of mutants leaves one more survivor in frozen code
-  (a sweep-done compare of ITag 19 held at 1), which no test was written for.
+* The ECO's setup slack at SS is +12.6 ps, on a path from `rst_n`, and its
+  hold slack at FF +8.5 ps. Its equivalence proof holds from a reset of two
+  clocks, not from any power-up state.
+* The ECO stage's per-input proofs take the rest of the layout as it was.
+  One trial mend changed a net that another part of the patch had been
+  paired with, and only the whole-netlist equivalence check found it. The
+  cone copy now rules that case out, but the check of the whole netlist is
+  what the ECO rests on.
+* Of the 734 cells that the ECO adds, 377 come from its repair and the new
+  clock gate's tree (176 hold, 120 slew and 73 setup buffers, 7 clock
+  buffers), not from the change itself.
+* The poisoned-fill log has no reset; a valid flag that the reset clears
+  masks it, so the log registers read zero until the first poisoned fill.
+* The ECO level's draw of mutants leaves two survivors in frozen control
+  logic besides 98 of the frozen list: a sweep-done compare of ITag 19 held
+  at 1 (92) and the S1 tag read held at 1 (91). No test was written for
+  either.
 * The poisoned-fill test was written together with the RTL patch, from the
   interface's text, and not independently of it. A response still offered
   across a reset has no directed case.

@@ -68,9 +68,20 @@ and the own checks' from the same layouts. `runs/` keeps the record of each run.
 Releases
 --------
 
-Release 1.1 is tagged `v1.1`. It keeps the frozen design of release 1.0 and
-brings the ECO level under the 2% bound. Its figures above come from the runs
-named in the table.
+Release 1.1 is commit 9a5e638, tagged `v1.1`. It keeps the frozen design of
+release 1.0 and brings the ECO level under the 2% bound. Its figures above
+come from the runs named in the table, and `make signoff` on a clean checkout
+of 9a5e638 rebuilt both levels to the same layouts and gave the same figures
+in 56 minutes (run record Release 1.1: both levels from a clean checkout):
+
+* frozen level: SIGNOFF PASS, 29 checks passed, the record among them;
+* ECO level: SIGNOFF PASS, 30 checks passed, the record among them;
+* own checks: all pass, the ECO count check at 1.50%.
+
+`signoff run --release` gives SIGNOFF PASS on the ECO level. The frozen
+level's `--release` run is release 1.0's (SIGNOFF PASS), on the same design,
+layout and configuration. The hand-off views of both levels are built and
+checked by `make handoff`, and `doc/integration.rst` lists them.
 
 What is signed off is the frozen design and the ECO level.
 

@@ -101,7 +101,7 @@ HANDOFF_FAULTS = ats_checker_ss.spef is empty|ats_checker_func_ff.lib is missing
 	ats_checker.gds has top cells {ats_checker_eco}, not ats_checker alone|port reg_addr[1] has no label in ats_checker.gds|\
 	ats_checker_tt.spef pin reg_ack is input, the port is output|ats_checker_ff.spef is of design 'ats_top'|\
 	ats_checker_ff.spef has no parasitics|ats_checker_func.sdc gives clk a period of 10000 ps, not 1111 ps|\
-	ats_checker_func.sdc: get_ports tl_* matches no port|ats_checker_shift.sdc does not hold scan_en at 1|\
+	ats_checker_func.sdc: get_ports tl_* matches no port|ats_checker_shift.sdc holds scan_en at 1, which the mode leaves free|\
 	ats_checker_func_tt.lib is at '0.77' V and '0.0' C, not TT|\
 	ats_checker_shift_tt.lib holds library 'ats_checker_func_tt'|ats_checker_shift_ff.lib pin reg_addr[2] is no port|\
 	ats_checker_shift_ff.lib does not mark clk as a clock|ats_checker_shift_ff.lib has no timing arc on reg_ack|\

@@ -13,9 +13,10 @@ proc fault {text} {
     incr ::faults
 }
 
-# Corners as the kit's libraries state them (V, C), and modes by clock period (ps) and scan_en
+# Corners as the kit's libraries state them (V, C), and modes by clock period (ps) and the
+# value at which scan_en is held, empty where the mode leaves it free
 set corners {ss {0.63 100} tt {0.70 25} ff {0.77 0}}
-set modes {func {1111 0} shift {10000 1}}
+set modes {func {1111 0} shift {10000 {}}}
 
 # Every view
 set views {ats_checker.gds ats_checker.v ats_checker.lef}
@@ -373,7 +374,9 @@ foreach mode [dict keys $modes] {
             }
         }
     }
-    if {$scan_held ne $scan_enable} {
+    if {$scan_enable eq "" && $scan_held ne ""} {
+        fault "$view holds scan_en at $scan_held, which the mode leaves free"
+    } elseif {$scan_held ne $scan_enable} {
         fault "$view does not hold scan_en at $scan_enable"
     }
 

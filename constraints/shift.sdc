@@ -7,9 +7,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Scan enable is held high in shift mode, which selects the scan input of
-# every flop, opens every clock gate and blocks the SRAM chip enables.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is left free, so the shift paths (scan_en high) and the capture
+# paths with the switch of scan_en itself (through its buffer tree to the scan
+# muxes, the clock gates' test enables and the SRAM enable blocks) are all
+# timed at the shift clock.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -261,13 +261,47 @@ level of release 1.1 it is 476 ps at SS, 331 ps at TT and 249 ps at FF.
 The ``shift`` views hold the same arcs as the ``func`` views, the scan
 ports and the functional inputs alike, because the scan flops' Liberty has
 setup and hold checks on the data input that no value of ``scan_en`` turns
-off. On the views of release 1.0 their values differed by at most 0.5 ps,
-except the hold checks of ``mmu_fill_req_ready`` and ``mmu_desc_valid`` (up
-to 5.3 ps at SS on both levels); this comparison was not made again on the
-ECO views of release 1.1. Their registers are clocked through clock gates that the shift mode
-holds open, which moves the clock's arrival there. What sets shift apart is the 10 ns
-period and ``scan_en`` held high, which the root port takes from
-``ats_checker_shift.sdc``. Note that the ``minimum_period`` arc on ``clk``
+off. They add setup and hold checks on ``scan_en`` itself, which the
+``shift`` mode leaves free so that the switch between shift and capture is
+timed. On the frozen level's views of release 1.2 the shared arcs differ
+from the ``func`` views' by at most 0.5 ps, except the hold checks of
+``mmu_fill_req_ready`` and ``mmu_desc_valid`` (up to 5.3 ps at SS), and
+from release 1.1's ``shift`` views by at most 0.5 ps. What sets ``shift``
+apart is the 10 ns period and the arcs on ``scan_en``, which the root port
+takes from ``ats_checker_shift.sdc``. At the table's smallest slews they
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - ``scan_en`` to ``clk``
+     - SS
+     - TT
+     - FF
+   * - setup, frozen level
+     - 721 ps
+     - 511 ps
+     - 406 ps
+   * - hold, frozen level
+     - 203 ps
+     - 144 ps
+     - 113 ps
+   * - setup, ECO level
+     - 731 ps
+     - 519 ps
+     - 415 ps
+   * - hold, ECO level
+     - 211 ps
+     - 149 ps
+     - 116 ps
+
+The hold check is large because the clock reaches the registers about
+340 ps after the port, while the nearest scan flops see ``scan_en`` after
+three buffers. The root port must hold ``scan_en`` that long after each
+rising edge of ``clk`` at the port.
+
+Note that the ``minimum_period`` arc on ``clk``
 comes from the functional register paths in both modes, and says nothing
 about the 10 ns shift clock. It is 1,040.2 ps at SS, 736.6 ps at TT and
 600.8 ps at FF on the frozen level, and 1,072.8 ps, 736.6 ps and 611.3 ps on
@@ -299,7 +333,8 @@ mode's view. Every port has an arc, except those that a mode holds by case
 analysis and the 118 that the netlist leaves without logic: 114 bits of
 ``tl_tx_hdr``, ``tl_tx_prefix`` and ``tl_tx_data`` driven by tie cells, and
 the unused inputs ``reg_wdata[31:28]``. Each SDC must create ``clk`` with its
-mode's period (1,111 ps or 10,000 ps), hold ``scan_en`` at 0 or 1, and name
+mode's period (1,111 ps or 10,000 ps), hold ``scan_en`` low in ``func``
+and leave it free in ``shift``, and name
 only ports that exist. The ECO level's LEF must also have the frozen LEF's
 size and the same shapes for every pin, so that the ECO's views drop into
 the root port in place of the frozen ones. On both levels every one of

@@ -39,7 +39,8 @@ Targets
    * - Clock uncertainty
      - 35 ps for setup, 8 ps for hold
    * - Modes
-     - ``func`` with ``scan_en`` held low, ``shift`` with ``scan_en`` held high
+     - ``func`` with ``scan_en`` held low, and ``shift`` with ``scan_en`` free
+       (see Scan)
    * - Checked hits
      - one translated request per cycle (900 M/s)
    * - Hit latency
@@ -1385,12 +1386,43 @@ netlist has 9,694 scan flops, in six chains of 1,212 and two of 1,211, and
 the two odd chains invert. A load takes 1,212 cycles, about 12.1 us at
 100 MHz.
 
-``scan_en`` gets a buffer tree, and it and the clock gates' test enables are
-held constant by case analysis in both modes. No repair in the flow therefore
-sees their slew, which sign-off still holds to the limit, and placement
-estimates read these long nets about a third faster than the routed wires.
-At the clock tree stage the cone is routed globally on trial and repaired for
-slew with the case analysis lifted and the ``scan_en`` tree's buffers freed.
+``scan_en`` gets a buffer tree. The flow times the ``func`` mode only, where
+case analysis holds ``scan_en`` and the clock gates' test enables low, so no
+repair in the flow sees their slew, which sign-off still holds to the limit,
+and placement estimates read these long nets about a third faster than the
+routed wires. At the clock tree stage the cone is routed globally on trial
+and repaired for slew with the case analysis lifted and the ``scan_en``
+tree's buffers freed.
+
+Sign-off times two modes on the one clock. The ``shift`` mode leaves
+``scan_en`` free, so that a scan test's whole sequence is timed at the shift
+clock: the shift itself, the capture, and the switch of ``scan_en`` between
+them. Its arcs run from the ``scan_en`` port, with the south edge's budget
+of 600 ps, through the buffer tree to the select pin of every scan flop, to
+the test enable of every clock gate, and through the SRAM wrappers' enable
+blocks to the macros' chip enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 22 52
+
+   * - Mode
+     - Period
+     - Held by case analysis
+     - Timed
+   * - ``func``
+     - 1,111 ps
+     - ``scan_en`` low
+     - every functional path, and the scan inputs' own setup and hold
+       checks, which the scan flops' Liberty keeps at any ``scan_en``
+   * - ``shift``
+     - 10,000 ps
+     - nothing
+     - the functional and shift paths, and every path from ``scan_en``
+
+The capture in ``shift`` runs at the shift clock too. A tester that
+captures at the functional clock relies on the ``func`` mode's timing of
+the same paths, and on ``scan_en`` settling within one shift period.
 
 Power
 -----

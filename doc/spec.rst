@@ -946,6 +946,22 @@ under the unmoved victim pointer, a reset while a poisoned response is
 handled, and a read of each log register in the first cycle after reset. It
 ends with random traffic in which 40% of the responses are poisoned.
 
+Its cases across a reset were written from the interface's sections Reset
+and Fills. A poisoned response to a fill with three waiting requests is
+offered first in reset cycle 0, 8 or 19 and held valid through the release,
+or offered in the last cycle before the reset, while the block still holds
+the response before it, so that it stays on the port through the reset. Poisoned responses with no
+fill outstanding are offered first in cycles 0 to 3 after the reset, one
+pair back to back across it, and one unpoisoned response across it for
+contrast. Each case checks that nothing is taken while reset is asserted,
+that the response is taken in the first cycle it is offered after the
+reset, that nothing is installed (the key misses later and asks for exactly
+one fill), that no waiter from before the reset leaves, and that the poison
+count, the dropped-fill count and the three log registers read as the
+interface gives them. ``+test=poison_reset`` runs these cases alone. The
+testbench does not observe a transfer in the last cycle before a reset, so
+no case lets one happen there.
+
 The test must fail on the frozen RTL and netlist and pass on the ECO's.
 ``make eco-test-frozen`` and ``make eco-test-frozen-rtl`` pass only when it
 fails on the frozen design at the waiters of the first poisoned fill, and

@@ -13,7 +13,7 @@ levels: the frozen design, and the ECO level, which takes the late change
 (a poisoned fill response is no longer installed, its waiting requests are
 denied, and its key is logged) as a script on the frozen routed layout.
 
-![Routed layout of the frozen ats_checker (M5 to M7 drawn)](doc/layout.png)
+![Routed layout of the frozen ats_checker (cells by unit, macros named)](doc/layout.png)
 
 Status
 ------

@@ -105,12 +105,16 @@ Known weaknesses
   256-set sweep (about 3,500 cycles in one random run), and writes held by
   one overlapping invalidation each ask for their own fill in turn (20 writes
   of one key took about 800 cycles to drain).
-* Two mutants survive. The reset term of the fill response buffer's clock
-  gate changes only the cache macros' write data while they do not write,
-  and a requeue term of the hold queue has a proof that did not decide in an
-  hour. Two more (an overlap entry's requester-ID reset and one span bit of
-  an overlap compare) are proved equal to the RTL by `make mutant-proofs`,
-  which the sign-off command does not count.
+* Two mutants survive the sign-off draw. A requeue term of the hold queue
+  (98) only rewrites the state of an entry that its replay frees, and
+  `make mutant-proofs` proves it equal to the RTL at both levels, because
+  the lookup reads the replay flag only for a granted head, which is always
+  a valid entry. The reset term of the fill response buffer's clock gate
+  (21) changes only the cache macros' pins while they do not read them, and
+  its proof with those pins masked still ends undecided. Two more (an
+  overlap entry's requester-ID reset and one span bit of an overlap
+  compare) are proved equal as well. The sign-off command counts none of
+  these proofs.
 * The placer does not follow the planned strips. Fences of the way pairs,
   the ingress skid, the hold queue and the fill logic each lost timing or
   routing (run record Placement guides and the ECO room), so placement is guided only by density caps on

@@ -10,7 +10,12 @@ foreach vt {RVT LVT} {
         read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     }
 }
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeregfile_32x46} {
+# UNIT_MACROS names the macros read as Liberty cells, so that an empty list reads their models as RTL
+set macros {fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeregfile_32x46}
+if {[info exists ::env(UNIT_MACROS)]} {
+    set macros $::env(UNIT_MACROS)
+}
+foreach macro $macros {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 
@@ -22,7 +27,19 @@ set_register_policy keep
 set_keep_registers
 set_reset_inputs rst_n
 
-read_rtl -top $top $rtl_files
+# The macro models hold up to 32768 bits, which the check of a proof view builds from registers
+set_memory_limit 32768
+# UNIT_BOXES names modules read as black boxes, whose outputs the proof then takes as free inputs
+set box_options {}
+if {[info exists ::env(UNIT_BOXES)]} {
+    foreach box $::env(UNIT_BOXES) {
+        lappend box_options -blackbox $box
+    }
+}
+if {[llength $box_options] > 0} {
+    lappend box_options -boxes_by_parameters
+}
+read_rtl -top $top {*}$box_options $rtl_files
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 synthesize -stages $out_dir/stages
 write_netlist -flat $out_dir/net.v

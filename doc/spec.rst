@@ -1707,7 +1707,27 @@ RTL's author. The run ``+test=workload`` sustains hits with egress always
 ready and reports ``FIGURE hit_mps`` over at least 1,000 steady cycles. It
 then mixes in misses, fills, replays and sweeps, reports the worst ``FIGURE
 hit_latency_cycles`` over all its hits, and gives the activity for power. Each
-run asserts the 7-cycle bound on every hit. Our scripts cover a scan shift
+run asserts the 7-cycle bound on every hit.
+
+Sign-off takes at most twelve runs, so directed cases are grouped in them.
+``+test=rules`` ends with two that cover what random traffic seldom
+reaches. In the first, all 32 ITags are outstanding at once: one range sweeps
+all 256 sets while four more sweeps queue behind it and the rest wait for a
+full clear, and completions for all 32 arrive before the sweeps end. Each
+range leaves one line in the cache from before its descriptor, and after
+each ``mmu_done`` a write and a read of that line must miss and ask for a
+new fill. An ITag that takes another ITag's sweep report as its own fails
+this case, for every one of the 32. The second holds 11 missing keys against
+the 8 fill tags and replays them one fill at a time, with hits queued behind
+a requeued write and descriptors that overtake held writes. It checks the
+``HOLD_BUSY`` and ``MSHRS_BUSY`` counts exactly after every step, one fill
+for each key, and that the hit and miss counters count each request's first
+pass once, so that replays add nothing. In every run the model checks at
+each read of ``STATUS`` that ``HOLD_BUSY`` is at most 32 and at most the
+number of requests inside the block, and it checks the order in which held
+requests leave against the ordering rules, with none lost or sent twice.
+
+Our scripts cover a scan shift
 through each chain, a four-state simulation in which no control output is
 unknown after reset, the SLVT share, utilization, the keep-out, pin sides,
 macro orientation, skew and insertion.

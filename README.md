@@ -105,16 +105,16 @@ Known weaknesses
   256-set sweep (about 3,500 cycles in one random run), and writes held by
   one overlapping invalidation each ask for their own fill in turn (20 writes
   of one key took about 800 cycles to drain).
-* Two mutants survive the sign-off draw. A requeue term of the hold queue
-  (98) only rewrites the state of an entry that its replay frees, and
-  `make mutant-proofs` proves it equal to the RTL at both levels, because
-  the lookup reads the replay flag only for a granted head, which is always
-  a valid entry. The reset term of the fill response buffer's clock gate
-  (21) changes only the cache macros' pins while they do not read them, and
-  its proof with those pins masked still ends undecided. Two more (an
-  overlap entry's requester-ID reset and one span bit of an overlap
-  compare) are proved equal as well. The sign-off command counts none of
-  these proofs.
+* Two mutants survive every draw and are not answered: the reset term of
+  the fill response buffer's clock gate (21) and, in the ECO draw, the S1
+  tag read held at 1 (91). Each changes only macro pins that the macros'
+  models do not read, and no bench case shows a difference, but the proof of
+  each ended undecided (run record Mutant survivors: directed cases and
+  decided proofs). The hold queue's requeue term (98) and two overlap
+  mutants (an entry's requester-ID reset, one span bit of a compare) are
+  proved equal to the RTL by `make mutant-proofs`, which the sign-off
+  command does not count, so they still show as survivors there. Mutant 91
+  would cost power, as the tag macros then read in every idle cycle.
 * The placer does not follow the planned strips. Fences of the way pairs,
   the ingress skid, the hold queue and the fill logic each lost timing or
   routing (run record Placement guides and the ECO room), so placement is guided only by density caps on
@@ -141,13 +141,19 @@ Known weaknesses
   buffers), not from the change itself.
 * The poisoned-fill log has no reset; a valid flag that the reset clears
   masks it, so the log registers read zero until the first poisoned fill.
-* The ECO level's draw of mutants leaves two survivors in frozen control
-  logic besides 98 of the frozen list: a sweep-done compare of ITag 19 held
-  at 1 (92) and the S1 tag read held at 1 (91). No test was written for
-  either.
 * The poisoned-fill test was written together with the RTL patch, from the
-  interface's text, and not independently of it. A response still offered
-  across a reset has no directed case.
+  interface's text, and not independently of it. Its cases across a reset
+  were added later, from the interface's Reset and Fills sections, and pass
+  on the ECO RTL and netlist. The testbench does not observe a transfer in
+  the last cycle before a reset, so no case lets one happen there, and the
+  interface gives no bound on when the fill port is ready again after a
+  dropped response.
+* The frozen level's reference model lets a poisoned response that the
+  block drops (one with no outstanding fill of its tag and key) go missing
+  from `POISON_COUNT`. The ECO level's model requires every one.
+* The `shift` mode times the capture at the 10 ns shift clock. A tester that
+  captures at the functional clock relies on the `func` mode's timing of the
+  same paths.
 * The hand-off SPEF files of the three corners are equal, because the kit
   has one set of RC rules.
 
@@ -174,7 +180,8 @@ every own check of both levels, with the hand-off views. `make handoff`
 alone writes the views of both levels (GDS, abstract LEF, Liberty at SS, TT
 and FF for the functional and the shift mode, netlist, SPEF of each corner
 and the SDC of each mode) to `build/handoff/frozen` and `build/handoff/eco`,
-and checks them. `make picture` redraws the layout picture. `make model`
+and checks them. `make picture` redraws the layout pictures of both levels and the frozen
+layout's routing usage map from the routed layouts. `make model`
 runs the protocol models (it needs the Debian package `rumur`, and does not
 run in CI).
 

@@ -421,6 +421,37 @@ foreach flop $new_flops {
 }
 puts $report "new flops stitched into the scan chains: [llength $new_flops]"
 
+# The copied logic ties a new clock gate's test enable to the scan_en port
+# itself. It takes the buffered test enable of the nearest frozen clock gate
+# instead, so that the port keeps its buffer and the shift mode times the pin
+# behind the tree as it does the frozen gates.
+set scan_port_net [[$block findBTerm scan_en] getNet]
+set frozen_gates [lmap inst [$block getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] && $inst ni $new_cells ? $inst : [continue]}
+}]
+foreach inst $new_cells {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] ne $scan_port_net} continue
+    set best ""
+    set best_distance inf
+    foreach gate $frozen_gates {
+        set net [[$gate findITerm SE] getNet]
+        if {$net eq "NULL" || $net eq $scan_port_net} continue
+        set gap [distance $inst $gate]
+        if {$gap < $best_distance} {
+            set best $net
+            set best_distance $gap
+        }
+    }
+    if {$best eq ""} {
+        error "no buffered test enable for the new clock gate [$inst getName]"
+    }
+    $test_enable disconnect
+    $test_enable connect $best
+    puts $report "clock gate [$inst getName]: test enable on [$best getName]"
+}
+
 # A new clock gate gets a small tree of its own below it
 set gated {}
 foreach inst $new_cells {

@@ -239,10 +239,10 @@ The views of each level were made as follows.
      - the routed layout of commit ce216c6, whose whole sign-off run is
        given in the README's release section
      - ``make handoff-frozen`` with the hand-off rules of commit 32ca239,
-       constraints as of commit 08874a2
+       constraints as of commit a0497fe
    * - ECO
      - the ECO stage's database in ``build/eco/flow/results`` of commit
-       87e1932 (release 1.1), whose whole sign-off run is ``eco_full2``
+       edddc26 (release 1.2), whose whole sign-off run is ``eco_full4``
      - ``make handoff-eco`` with the same rules and constraints
 
 Each Liberty view is written in a session of its own, with only its own
@@ -256,7 +256,7 @@ is. The clock is propagated through the routed tree, so the arcs include
 this block's insertion delay. As an example, ``reg_ack`` follows the rising
 edge of ``clk`` by 460 ps at SS, 318 ps at TT and 238 ps at FF, at the
 smallest load of the table, in both modes of the frozen level. On the ECO
-level of release 1.1 it is 476 ps at SS, 331 ps at TT and 249 ps at FF.
+level of release 1.2 it is 476 ps at SS, 331 ps at TT and 249 ps at FF.
 
 The ``shift`` views hold the same arcs as the ``func`` views, the scan
 ports and the functional inputs alike, because the scan flops' Liberty has
@@ -288,13 +288,13 @@ are:
      - 144 ps
      - 113 ps
    * - setup, ECO level
-     - 731 ps
-     - 519 ps
-     - 415 ps
+     - 724 ps
+     - 512 ps
+     - 408 ps
    * - hold, ECO level
-     - 211 ps
-     - 149 ps
-     - 116 ps
+     - 216 ps
+     - 154 ps
+     - 121 ps
 
 The hold check is large because the clock reaches the registers about
 340 ps after the port, while the nearest scan flops see ``scan_en`` after
@@ -304,18 +304,18 @@ rising edge of ``clk`` at the port.
 Note that the ``minimum_period`` arc on ``clk``
 comes from the functional register paths in both modes, and says nothing
 about the 10 ns shift clock. It is 1,040.2 ps at SS, 736.6 ps at TT and
-600.8 ps at FF on the frozen level, and 1,072.8 ps, 736.6 ps and 611.3 ps on
-the ECO level of release 1.1 (``func``, estimates, see below).
+600.8 ps at FF on the frozen level, and 1,073.4 ps, 737.0 ps and 611.2 ps on
+the ECO level of release 1.2 (``func``, estimates, see below).
 
 The ASAP7 platform has a single set of RC rules, with no process corners for
 the wires, so the three SPEF files are extracted with the same rules and
 are identical. Only the cell delays change with the corner, and they come
 from the Liberty of each corner. The sign-off run ``full4`` read the same
 wire capacitance (92.12 pF) at SS, TT and FF for the same reason. The SPEF
-files hold all 51,033 nets of the frozen level and 51,765 of the ECO level
-of release 1.1. On release 1.0's views they matched the finishing stage's
+files hold all 51,033 nets of the frozen level and 51,769 of the ECO level
+of release 1.2. On release 1.0's views they matched the finishing stage's
 own ``6_final.spef`` of their level in every net's total capacitance (this
-was not compared again on release 1.1's ECO views). In 48 nets (70 in
+was not compared again on the ECO views of releases 1.1 and 1.2). In 48 nets (70 in
 release 1.0's ECO) the resistance is split
 differently between the branches. The largest change is on the three-pin
 net ``u_lookup._00153_``, whose branch to a scan input has 39 ohm here and

@@ -47,5 +47,17 @@ of hold at the smallest slews). Every other arc of the new ``shift`` views
 is within 0.5 ps of the old ones. The hand-off check now requires
 ``scan_en`` free in ``shift``, and its bad case holds it there.
 
-The whole sign-off runs of both levels with this mode are recorded with
-release 1.2.
+The frozen level's whole run ``full5`` (``--record``) then gave SIGNOFF
+PASS. The ECO level's whole run ``eco_full3`` failed one item, which the held
+enable had hidden::
+
+    FAIL  electrical   12 of 13 items passed, 186 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+
+The ECO's new clock gate (``u_regs.u_log_gate.u_icg``) had its test enable on
+the ``scan_en`` port net itself, because the copied logic ties it to the port
+as the RTL does. The ECO stage now connects it to the buffered test enable of
+the nearest frozen clock gate, as the frozen gates are connected. The ECO
+stage added four more repair cells on that run (740 of 49,140 instances
+touched, 1.51%), its netlist is still proved equal to the patched RTL, and
+the whole run ``eco_full4`` is recorded with release 1.2.

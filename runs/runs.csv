@@ -19,3 +19,6 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 017-release,signoff,0.0306,0,0.0120,0,0,7418,"make signoff on a clean checkout of c127d50 (58 min): frozen SIGNOFF PASS (29 passed), ECO SIGNOFF OPEN (29 passed, goal eco_touched_pct open); own checks all pass but eco-count (3.35%); --release: frozen SIGNOFF PASS, ECO SIGNOFF FAIL on the open goal"
 018-eco-kept-wires,signoff,0.0126,0,0.0085,,0,7511,"ECO level whole run (eco_full2, --record) on the poisoned-fill ECO of the full4 layout, built as gates in front of the frozen register inputs; SIGNOFF PASS (29 passed); 734 added, 2 removed (1.50%); incremental global route 3 tracks over on 3 edges with free tracks; own clock script 37.3 ps skew (registers 33.6, insertion 346.5)"
 019-release,signoff,0.0126,0,0.0085,,0,7511,"make signoff on a clean checkout of 9a5e638 (56 min): frozen SIGNOFF PASS (29 passed), ECO SIGNOFF PASS (30 passed), records compared and equal; own checks all pass (ECO count 1.50%); ECO --release SIGNOFF PASS (30 passed)"
+020-scan-enable-timing,signoff,0.0306,0,0.0120,0,0,7418,"frozen whole run full5 (--record) with scan_en free in shift: SIGNOFF PASS (28 passed); shift setup +8.29 ns at SS on the scan_en tree; mutants 27/30 and 19/20; --release run release12_frozen SIGNOFF PASS (29 passed)"
+020-scan-enable-timing,signoff,0.0126,0,0.0085,,0,7511,"ECO whole run eco_full3 (--record): SIGNOFF FAIL on electrical port_buffers, the ECO's new clock gate had its test enable on the scan_en port net"
+020-scan-enable-timing,signoff,0.0053,0,0.0051,,0,7511,"ECO whole run eco_full4 (--record) after the ECO stage moved the new gate's test enable onto the buffered tree: SIGNOFF PASS (29 passed); 738 added, 2 removed (1.51%); incremental global route 7 tracks over on 7 edges with free tracks; mutants 28/30 and 19/20"

@@ -5,26 +5,26 @@ ats_checker,cell_area_um2,7418.36
 ats_checker,core_area_um2,34778.3
 ats_checker,die_area_um2,36506.5
 ats_checker,excepted_endpoints,0
-ats_checker,exceptions,2
+ats_checker,exceptions,1
 ats_checker,hold_slack_ns,0.011969
 ats_checker,period_ns,1.111
 ats_checker,power_mw,94.5817
 ats_checker,setup_slack_ns,0.030598
 ats_checker,synth_cells,37722
-ats_checker,timed_endpoints,42919
+ats_checker,timed_endpoints,52912
 ats_checker,wire_length_um,550067
 ats_checker_eco,bench_hit_latency_cycles,7
 ats_checker_eco,bench_hit_mps,900
-ats_checker_eco,cell_area_um2,7510.51
+ats_checker_eco,cell_area_um2,7510.7
 ats_checker_eco,core_area_um2,34778.3
 ats_checker_eco,die_area_um2,36506.5
-ats_checker_eco,eco_touched_pct,1.49828
+ats_checker_eco,eco_touched_pct,1.50642
 ats_checker_eco,excepted_endpoints,0
-ats_checker_eco,exceptions,2
-ats_checker_eco,hold_slack_ns,0.008463
+ats_checker_eco,exceptions,1
+ats_checker_eco,hold_slack_ns,0.005095
 ats_checker_eco,period_ns,1.111
-ats_checker_eco,power_mw,94.7044
-ats_checker_eco,setup_slack_ns,0.01256
+ats_checker_eco,power_mw,94.6998
+ats_checker_eco,setup_slack_ns,0.005317
 ats_checker_eco,synth_cells,37742
-ats_checker_eco,timed_endpoints,43333
-ats_checker_eco,wire_length_um,575204
+ats_checker_eco,timed_endpoints,53430
+ats_checker_eco,wire_length_um,574614

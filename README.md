@@ -18,13 +18,13 @@ denied, and its key is logged) as a script on the frozen routed layout.
 Status
 ------
 
-The frozen design is signed off: the whole sign-off run `full4` gives SIGNOFF
+The frozen design is signed off: the whole sign-off run `full5` gives SIGNOFF
 PASS, and every one of our own checks passes on its layout (the routed
 floorplan and ECO room check, clock skew, SLVT share, scan shift through every
 chain, the four-state reset run, the mutant proofs and the hand-off views).
 
-The ECO level is signed off too: its whole sign-off run `eco_full2` gives
-SIGNOFF PASS. The ECO touches 1.50% of the frozen instances (734 added and 2
+The ECO level is signed off too: its whole sign-off run `eco_full4` gives
+SIGNOFF PASS. The ECO touches 1.51% of the frozen instances (738 added and 2
 removed of 49,140) against the specification's 2%, since the patch puts each
 change of a frozen register's input beside the frozen logic in a kept wire
 and the ECO stage adds gates in front of those inputs (run record Poisoned-fill
@@ -38,15 +38,16 @@ Targets and results
 
 Figures through a macro, power and drop rest on the SRAMs' typical-only views
 and are estimates. The frozen level's figures come from the whole sign-off run
-`full4` (commit a096295, layout of commit ce216c6), the ECO level's from the
-whole run `eco_full2` (commit 87e1932, the ECO stage on the full4 layout),
-and the own checks' from the same layouts. `runs/` keeps the record of each run.
+`full5` (commit 31613e4, layout of commit ce216c6), the ECO level's from the
+whole run `eco_full4` (commit edddc26, the ECO stage on the same frozen
+layout), and the own checks' from the same layouts. `runs/` keeps the record
+of each run.
 
-| Target | Limit | Frozen (`full4`) | ECO (`eco_full2`) |
+| Target | Limit | Frozen (`full5`) | ECO (`eco_full4`) |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns | setup WNS +30.6 ps, TNS 0 (TT +160.3, FF +229.4) | setup WNS +12.6 ps, TNS 0 (TT +153.0, FF +222.9) |
-| Hold, every corner, both modes | 0 ps | +12.0 ps at FF (TT +24.2, SS +33.7) | +8.5 ps at FF (TT +19.5, SS +26.9) |
-| Scan shift | 10 ns | setup WNS +8.92 ns at SS | setup WNS +8.90 ns at SS |
+| Core clock, SS 0.63 V 100 C | 1.111 ns | setup WNS +30.6 ps, TNS 0 (TT +160.3, FF +229.4) | setup WNS +5.3 ps, TNS 0 (TT +150.5, FF +222.3) |
+| Hold, every corner, both modes | 0 ps | +12.0 ps at FF (TT +24.2, SS +33.7) | +5.1 ps at FF (TT +14.9, SS +25.5) |
+| Scan shift, with `scan_en` free | 10 ns | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.29 ns at SS, on the `scan_en` tree |
 | Checked hits | at least 900 M/s | 900 M/s | 900 M/s |
 | Hit latency, no overlap | at most 7 cycles | 7 worst in the mixed phase, 5 in the steady window | 7 |
 | Outline | 2:1 at 52% starting utilization, die 36,506 um2 | core 263.952 x 131.76 um, die 36,506 um2, 55.5% routed | same outline, 55.8% routed |
@@ -54,19 +55,43 @@ and the own checks' from the same layouts. `runs/` keeps the record of each run.
 | Layers | signal M1 to M7, power M8 and M9 | no signal wire above M7 | no signal wire above M7 |
 | SLVT share | at most 25% of cells | 0% (38,445 RVT, 10,678 LVT) | 0% (38,963 RVT, 10,892 LVT) |
 | Static IR drop | at most 3% per rail | 2.80% (19.6 mV), estimate | 2.80% (19.6 mV), estimate |
-| Size | about 50,000 cells, ceiling 100,000 | 37,722 synthesized, 49,123 placed | 37,742 synthesized, 49,855 placed |
-| Clock skew and insertion (plan's aims) | 40 ps and 320 ps | 32.8 ps with the SRAM pins (29.7 ps among registers), 343.7 ps (insertion aim not met) | 37.3 ps (33.6 ps among registers), 346.5 ps |
-| Global route overflow | 0 before detailed routing | 0 | 3 tracks over the adjusted capacity on 3 gcell edges after the incremental route, all with free tracks (not zero) |
+| Size | about 50,000 cells, ceiling 100,000 | 37,722 synthesized, 49,123 placed | 37,742 synthesized, 49,859 placed |
+| Clock skew and insertion (plan's aims) | 40 ps and 320 ps | 32.8 ps with the SRAM pins (29.7 ps among registers), 343.7 ps (insertion aim not met) | 36.3 ps (32.5 ps among registers), 346.5 ps |
+| Global route overflow | 0 before detailed routing | 0 | 7 tracks over the adjusted capacity on 7 gcell edges after the incremental route, all with free tracks (not zero) |
 | Router DRC | 0 | 0 violations | 0 violations |
 | ECO room density | below 50% | 22.7% | 24.0% after the ECO |
-| ECO size | at most 2% of instances | | 1.50% (734 added, 2 removed, 0 resized, 0 moved of 49,140) |
+| ECO size | at most 2% of instances | | 1.51% (738 added, 2 removed, 0 resized, 0 moved of 49,140) |
 | Poisoned-fill test | passes on the ECO netlist | fails on the frozen netlist, as it should | passes |
 | Power | recorded | 94.6 mW, 83.4 mW of it in the macros (estimate) | 94.7 mW (estimate) |
 | Coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | 28 of 30, 17 of 20 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 
 Releases
 --------
+
+Release 1.2 is tagged `v1.2`. It keeps the frozen layout of releases 1.0
+and 1.1 and answers a review of release 1.1:
+
+* The `shift` mode leaves `scan_en` free, so the enable's own switch through
+  its buffer tree is timed at the shift clock, and the `shift` Liberty views
+  carry its setup and hold arcs (run record Scan enable timed in the shift
+  mode). That showed the ECO's new clock gate taking its test enable from
+  the port itself, and the ECO stage now gives it the frozen gates' buffered
+  enable.
+* Every survivor of the sign-off mutant check has a bench case or a decided
+  proof, except mutants 21 and 91, whose proofs stay undecided (run record
+  Mutant survivors: directed cases and decided proofs). A directed case with
+  all 32 ITags outstanding while their sweeps run catches a sweep report
+  taken by the wrong ITag, and the hold queue's requeues are counted.
+* The ECO level's bench has directed cases of a poisoned fill response
+  offered across a reset and just after it.
+* The layout pictures show the cells by unit, the macros by name, the
+  keep-out, the ECO room and the pins, for each level, with a map of the
+  frozen layout's routing usage.
+
+Both levels were signed off with `--record` in runs `full5` and `eco_full4`,
+and `signoff run --release` gives SIGNOFF PASS on the frozen level (29
+checks passed, run `release12_frozen`).
 
 Release 1.1 is commit 9a5e638, tagged `v1.1`. It keeps the frozen design of
 release 1.0 and brings the ECO level under the 2% bound. Its figures above
@@ -125,20 +150,23 @@ Known weaknesses
   files' straps were moved onto the core's rows to clear the global route.
 * The post-route clock tuning adds 774 hold buffers, and its hold and setup
   margins are written into its script.
-* The ECO's incremental global route ends 3 tracks over the adjusted
-  capacity on 3 gcell edges, all with free tracks, and its detailed routing
+* The ECO's incremental global route ends 7 tracks over the adjusted
+  capacity on 7 gcell edges, all with free tracks, and its detailed routing
   starts from there (0 violations after it).
-* The ECO's setup slack at SS is +12.6 ps, on a path from `rst_n`, and its
-  hold slack at FF +8.5 ps. Its equivalence proof holds from a reset of two
-  clocks, not from any power-up state.
+* The ECO's setup slack at SS is +5.3 ps, on a path from `rst_n` to a
+  register write-data flop, and its hold slack at FF +5.1 ps, on a scan
+  input. Release 1.1's ECO had +12.6 ps and +8.5 ps. The ECO stage was run
+  again for release 1.2 only to move its new clock gate's test enable onto
+  the buffered tree, and its repair then came out this way. Its equivalence
+  proof holds from a reset of two clocks, not from any power-up state.
 * The ECO stage's per-input proofs take the rest of the layout as it was.
   One trial mend changed a net that another part of the patch had been
   paired with, and only the whole-netlist equivalence check found it. The
   cone copy now rules that case out, but the check of the whole netlist is
   what the ECO rests on.
-* Of the 734 cells that the ECO adds, 377 come from its repair and the new
-  clock gate's tree (176 hold, 120 slew and 73 setup buffers, 7 clock
-  buffers), not from the change itself.
+* Of the 738 cells that the ECO adds, 373 are repair and tree buffers (176
+  hold, 117 slew and 73 setup buffers, 7 clock buffers), not the change
+  itself.
 * The poisoned-fill log has no reset; a valid flag that the reset clears
   masks it, so the log registers read zero until the first poisoned fill.
 * The poisoned-fill test was written together with the RTL patch, from the

@@ -105,7 +105,8 @@ HANDOFF_FAULTS = ats_checker_ss.spef is empty|ats_checker_func_ff.lib is missing
 	ats_checker_func_tt.lib is at '0.77' V and '0.0' C, not TT|\
 	ats_checker_shift_tt.lib holds library 'ats_checker_func_tt'|ats_checker_shift_ff.lib pin reg_addr[2] is no port|\
 	ats_checker_shift_ff.lib does not mark clk as a clock|ats_checker_shift_ff.lib has no timing arc on reg_ack|\
-	ats_checker_shift_ss.lib has the same content as ats_checker_func_ss.lib|\
+	ats_checker_shift_ss.lib has the same content as ats_checker_func_ss.lib|ats_checker_shift_ff.lib has no clock-to-output arc|\
+	ats_checker_shift_tt.lib clock-to-output 453.0 to 453.0 ps is not below ats_checker_shift_ss.lib's 453.0 to 453.0 ps|\
 	ats_checker.lef has size 10 BY 10, the frozen level's 10 BY 12|ats_checker.lef pin reg_ack differs from the frozen level's|\
 	ats_checker.lef lacks the frozen level's pin reg_addr[1]|ats_checker.lef pin reg_ready is not in the frozen level's
 

@@ -406,7 +406,8 @@ proc read_liberty {path} {
     set file [open $path]
     set text [read $file]
     close $file
-    set result [dict create library "" voltage "" temperature "" cell "" pins {} clocks {}]
+    set result [dict create library "" voltage "" temperature "" cell "" pins {} clocks {} clock_to_output {}]
+    set timing_type ""
     set arcs {}
     set types {}
     set buses {}
@@ -426,6 +427,7 @@ proc read_liberty {path} {
                 dict set buses $name {}
             } elseif {$group eq "timing" && [lindex $owner 0] in {pin bus}} {
                 dict incr arcs [lindex $owner 1]
+                set timing_type ""
             }
             lappend stack [list $group $name]
             incr opens -1
@@ -445,6 +447,17 @@ proc read_liberty {path} {
                 dict set result pins $name $value
             } elseif {$kind eq "pin" && $key eq "clock" && $value eq "true"} {
                 dict lappend result clocks $name
+            } elseif {$kind eq "timing" && $key eq "timing_type"} {
+                set timing_type $value
+            }
+        }
+        # Clock-to-output: the first entry of each rising-edge arc's cell_rise table
+        if {$kind eq "cell_rise" && $timing_type eq "rising_edge"
+                && [regexp {^\s*values\s*\(\s*"\s*([^",\s]+)} $line -> first]} {
+            if {![string is double -strict $first]} {
+                dict set result unread "clock-to-output entry '$first' is no number"
+            } else {
+                dict lappend result clock_to_output $first
             }
         }
         set stack [lrange $stack 0 end-$closes]
@@ -477,6 +490,7 @@ proc read_liberty {path} {
 }
 
 set texts {}
+set clock_to_output {}
 foreach mode [dict keys $modes] {
     foreach corner [dict keys $corners] {
         set view ats_checker_${mode}_$corner.lib
@@ -522,8 +536,15 @@ foreach mode [dict keys $modes] {
         if {[llength $without] > 10} {
             fault "... and [expr {[llength $without] - 10}] more pins without an arc in $view"
         }
+        set delays [lsort -real [dict get $liberty clock_to_output]]
+        if {![llength $delays]} {
+            fault "$view has no clock-to-output arc"
+        } else {
+            dict set clock_to_output $view [list [lindex $delays 0] [lindex $delays end]]
+        }
         puts "$view: library [dict get $liberty library], $read_voltage V, $read_temperature C,\
-            [dict size [dict get $liberty pins]] pins, [llength $without] without an arc"
+            [dict size [dict get $liberty pins]] pins, [llength $without] without an arc,\
+            clock-to-output [join [expr {[llength $delays] ? [list [lindex $delays 0] [lindex $delays end]] : {none}}] { to }] ps"
     }
 }
 
@@ -533,6 +554,27 @@ foreach corner [dict keys $corners] {
     if {[llength [lmap view $views {if {![dict exists $texts $view]} continue; set view}]] == 2
             && [dict get $texts [lindex $views 0]] eq [dict get $texts [lindex $views 1]]} {
         fault "[lindex $views 1] has the same content as [lindex $views 0]"
+    }
+}
+
+# Each view is written in a session with only its corner's libraries loaded. A view
+# that took a slower corner's delays would hide hold misses at the top, so the
+# fastest and the slowest clock-to-output must both fall from SS to TT to FF.
+foreach mode [dict keys $modes] {
+    set previous ""
+    foreach corner [dict keys $corners] {
+        set view ats_checker_${mode}_$corner.lib
+        if {![dict exists $clock_to_output $view]} {
+            continue
+        }
+        lassign [dict get $clock_to_output $view] fastest slowest
+        if {$previous ne ""} {
+            lassign [dict get $clock_to_output $previous] previous_fastest previous_slowest
+            if {!($fastest < $previous_fastest) || !($slowest < $previous_slowest)} {
+                fault "$view clock-to-output $fastest to $slowest ps is not below $previous's $previous_fastest to $previous_slowest ps"
+            }
+        }
+        set previous $view
     }
 }
 

@@ -329,7 +329,12 @@ ports, with the same directions, and the GDS must have one top cell named
 mode and corner in its library name and its corner's voltage and
 temperature (0.63 V and 100 C at SS, 0.70 V and 25 C at TT, 0.77 V and 0 C
 at FF), must mark ``clk`` as a clock, and must not be a copy of the other
-mode's view. Every port has an arc, except those that a mode holds by case
+mode's view. Its shortest and its longest clock-to-output (the first entry
+of each rising-edge arc's table) must both fall from SS to TT to FF, so a
+view that took a slower corner's delays fails. In both modes they are 428 to
+678 ps at SS, 299 to 513 ps at TT and 224 to 421 ps at FF on the frozen
+level, and 430 to 698 ps, 300 to 530 ps and 225 to 436 ps on the ECO level
+(views of the clean checkout of release 1.2). Every port has an arc, except those that a mode holds by case
 analysis and the 118 that the netlist leaves without logic: 114 bits of
 ``tl_tx_hdr``, ``tl_tx_prefix`` and ``tl_tx_data`` driven by tie cells, and
 the unused inputs ``reg_wdata[31:28]``. Each SDC must create ``clk`` with its

@@ -1,4 +1,4 @@
-/* Hand-off check case: the shift view at TT holds the library of the func view */
+/* Hand-off check case: the shift view at TT holds the library of the func view, and the SS view's clock-to-output */
 library (ats_checker_func_tt) {
   time_unit : "1ps";
   capacitive_load_unit (1,fF);
@@ -34,7 +34,7 @@ library (ats_checker_func_tt) {
         related_pin : "clk";
         timing_type : rising_edge;
         cell_rise(scalar) {
-          values("313.7");
+          values("453.0");
         }
         cell_fall(scalar) {
           values("460.0");

@@ -22,3 +22,5 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 020-scan-enable-timing,signoff,0.0306,0,0.0120,0,0,7418,"frozen whole run full5 (--record) with scan_en free in shift: SIGNOFF PASS (28 passed); shift setup +8.29 ns at SS on the scan_en tree; mutants 27/30 and 19/20; --release run release12_frozen SIGNOFF PASS (29 passed)"
 020-scan-enable-timing,signoff,0.0126,0,0.0085,,0,7511,"ECO whole run eco_full3 (--record): SIGNOFF FAIL on electrical port_buffers, the ECO's new clock gate had its test enable on the scan_en port net"
 020-scan-enable-timing,signoff,0.0053,0,0.0051,,0,7511,"ECO whole run eco_full4 (--record) after the ECO stage moved the new gate's test enable onto the buffered tree: SIGNOFF PASS (29 passed); 738 added, 2 removed (1.51%); incremental global route 7 tracks over on 7 edges with free tracks; mutants 28/30 and 19/20"
+022-release-1.2,signoff,0.0306,0,0.0120,0,0,7418,"make signoff on a clean checkout of 96f3df5 (101 min, sharing the machine with CI and a release run): frozen SIGNOFF PASS (29 passed), record compared and equal; own checks all pass; frozen --release run release12b_frozen SIGNOFF PASS (29 passed)"
+022-release-1.2,signoff,0.0053,0,0.0051,,0,7511,"same clean checkout: ECO SIGNOFF PASS (30 passed), record compared and equal; ECO count 1.51%; ECO --release run release12_eco SIGNOFF PASS (30 passed); CI 16 of 16 on another clean clone"

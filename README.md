@@ -69,8 +69,8 @@ of each run.
 Releases
 --------
 
-Release 1.2 is tagged `v1.2`. It keeps the frozen layout of releases 1.0
-and 1.1 and answers a review of release 1.1:
+Release 1.2 is commit 96f3df5, tagged `v1.2`. It keeps the frozen layout
+of releases 1.0 and 1.1 and answers a review of release 1.1:
 
 * The `shift` mode leaves `scan_en` free, so the enable's own switch through
   its buffer tree is timed at the shift clock, and the `shift` Liberty views
@@ -89,9 +89,24 @@ and 1.1 and answers a review of release 1.1:
   keep-out, the ECO room and the pins, for each level, with a map of the
   frozen layout's routing usage.
 
-Both levels were signed off with `--record` in runs `full5` and `eco_full4`,
-and `signoff run --release` gives SIGNOFF PASS on the frozen level (29
-checks passed, run `release12_frozen`).
+Both levels were signed off with `--record` in runs `full5` and `eco_full4`.
+`make signoff` on a clean checkout of 96f3df5 rebuilt both levels and gave
+the same figures in 101 minutes, with CI and a release run sharing the
+machine (run record Release 1.2: both levels from a clean checkout):
+
+* frozen level: SIGNOFF PASS, 29 checks passed, the record among them;
+* ECO level: SIGNOFF PASS, 30 checks passed, the record among them;
+* own checks: all pass, the ECO count check at 1.51%.
+
+`signoff run --release` gives SIGNOFF PASS on both levels on the rebuilt
+layouts: 30 checks passed on the ECO level (run `release12_eco`) and 29 on
+the frozen level (run `release12b_frozen`, which repeats `release12_frozen`
+of the machine that built `full5`). CI passed its 16 steps on another clean
+clone of 96f3df5.
+
+After the release, the hand-off check also holds each Liberty view's
+clock-to-output below the next slower corner's, so that a view written with
+another corner's delays fails; the release's views pass it.
 
 Release 1.1 is commit 9a5e638, tagged `v1.1`. It keeps the frozen design of
 release 1.0 and brings the ECO level under the 2% bound. Its figures above

@@ -88,7 +88,12 @@ handoff-check-bad          fails on the bad views, as it should
 CI (``bash .ci/run`` with ``CI=true`` on another clean clone of 96f3df5,
 with an empty home folder and a read-only copy of the locked limits beside
 it) passed its 16 steps in 31 minutes (1,858 s), sharing the cores with
-the sign-off run above.
+the sign-off run above. On a clean clone of commit 2f79018, which adds this
+record and the hand-off check's corner order, it passed its 16 steps again
+in 30 minutes (1,819 s) with the machine to itself; most of that time is in
+the sign-off command's function checks of both levels (about 20 minutes)
+and the mutant proofs, not in the
+layout.
 
 Release runs
 ------------

@@ -16,17 +16,23 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 
-SYNTH_DIR := $(PROJECT_DIR)/build/synth
-FLOW_DIR := $(PROJECT_DIR)/build/flow
+# A level builds in a folder of its own, from its own design description,
+# constraints and layout settings. The defaults are the frozen level's.
+LEVEL_BUILD ?= build
+LEVEL_FLOW_CONFIG ?= flow/config.mk
+LEVEL_FUNC_SDC ?= constraints/func.sdc
+
+SYNTH_DIR := $(PROJECT_DIR)/$(LEVEL_BUILD)/synth
+FLOW_DIR := $(PROJECT_DIR)/$(LEVEL_BUILD)/flow
 EQCHECK_DIR := $(FLOW_DIR)/eqcheck
 RESULTS_DIR := $(FLOW_DIR)/results
 DESIGN_JSON := $(PROJECT_DIR)/design.json
-FUNC_SDC := $(PROJECT_DIR)/constraints/func.sdc
+FUNC_SDC := $(PROJECT_DIR)/$(LEVEL_FUNC_SDC)
 
 RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(patsubst $(PROJECT_DIR)/%,%,$(wildcard $(PROJECT_DIR)/rtl/*.v)))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
+	DESIGN_CONFIG=$(PROJECT_DIR)/$(LEVEL_FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) \
 	RESULTS_DIR=$(RESULTS_DIR) LOG_DIR=$(FLOW_DIR)/logs REPORTS_DIR=$(FLOW_DIR)/reports \
 	OBJECTS_DIR=$(FLOW_DIR)/objects OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
@@ -43,7 +49,7 @@ comma := ,
 .PHONY: synth floorplan place cts route finish layout eqcheck content_hash_check
 
 # Synthesis
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(LEVEL_FUNC_SDC) $(LEVEL_SDC_INPUTS)
 
 $(SYNTH_DIR)/inputs.sha256: content_hash_check
 	$(call content_hash,$@,$(SYNTH_INPUTS),$(shell $(GATESYN) --version) $(RTL_FILES))
@@ -62,9 +68,9 @@ $(SYNTH_DIR)/ats_checker.v: $(SYNTH_DIR)/inputs.sha256
 synth: $(SYNTH_DIR)/ats_checker.v
 
 # Floorplan: macros, keep-out, scan swap, taps and power grid
-FLOORPLAN_INPUTS = build/synth/ats_checker.v constraints/func.sdc flow/config.mk flow/macros.tcl \
+FLOORPLAN_INPUTS = $(LEVEL_BUILD)/synth/ats_checker.v $(LEVEL_FUNC_SDC) $(LEVEL_FLOW_CONFIG) flow/macros.tcl \
 	flow/dont_use.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/check_floorplan.tcl \
-	flow/routing_layers.tcl
+	flow/routing_layers.tcl $(LEVEL_FLOORPLAN_INPUTS)
 
 $(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/ats_checker.v content_hash_check
 	$(call content_hash,$@,$(FLOORPLAN_INPUTS),$(shell $(LAYPNR) -version))
@@ -82,8 +88,8 @@ floorplan: $(FLOW_DIR)/2_floorplan.def
 
 # Placement: first global placement, scan stitch, pins, timing-driven global
 # placement, then repair and detailed placement for a legal placed layout
-PLACE_INPUTS = build/flow/2_floorplan.def constraints/func.sdc flow/config.mk flow/scan_chains.tcl \
-	flow/pins.tcl flow/check_place.tcl flow/placement_guides.tcl flow/placement_release.tcl flow/eco_room.tcl
+PLACE_INPUTS = $(LEVEL_BUILD)/flow/2_floorplan.def $(LEVEL_FUNC_SDC) $(LEVEL_FLOW_CONFIG) flow/scan_chains.tcl \
+	flow/pins.tcl flow/check_place.tcl flow/placement_guides.tcl flow/placement_release.tcl flow/eco_room.tcl $(LEVEL_PLACE_INPUTS)
 
 $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/2_floorplan.def content_hash_check
 	$(call content_hash,$@,$(PLACE_INPUTS),$(shell $(LAYPNR) -version))
@@ -108,7 +114,7 @@ place: $(FLOW_DIR)/3_place.def
 
 # Clock tree: SRAM clock pins off, tree, pins back on the register tree,
 # constraints read again against the tree, then repair and legal placement
-CTS_INPUTS = build/flow/3_place.def constraints/func.sdc flow/config.mk flow/cts.mk flow/clock_tree.tcl flow/clock_repair.tcl
+CTS_INPUTS = $(LEVEL_BUILD)/flow/3_place.def $(LEVEL_FUNC_SDC) $(LEVEL_FLOW_CONFIG) flow/cts.mk flow/clock_tree.tcl flow/clock_repair.tcl $(LEVEL_CTS_INPUTS)
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
 # then balances gated branches only in whole buffer steps. Any bound under
@@ -130,7 +136,7 @@ $(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/cts.sha256
 cts: $(FLOW_DIR)/4_cts.def
 
 # Routing: global route with repair and antenna repair, detailed route, filler cells
-ROUTE_INPUTS = build/flow/4_cts.def flow/config.mk flow/route.mk flow/global_route_constraints.tcl flow/clock_tune.tcl
+ROUTE_INPUTS = $(LEVEL_BUILD)/flow/4_cts.def $(LEVEL_FLOW_CONFIG) flow/route.mk flow/global_route_constraints.tcl flow/clock_tune.tcl $(LEVEL_ROUTE_INPUTS)
 
 $(FLOW_DIR)/route.sha256: $(FLOW_DIR)/4_cts.def content_hash_check
 	$(call content_hash,$@,$(ROUTE_INPUTS),$(shell $(LAYPNR) -version))
@@ -144,7 +150,7 @@ $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/route.sha256
 route: $(FLOW_DIR)/5_route.def
 
 # Finishing: final database, netlist, report and GDS
-FINISH_INPUTS = build/flow/5_route.def flow/config.mk flow/finish.mk flow/final_report.tcl
+FINISH_INPUTS = $(LEVEL_BUILD)/flow/5_route.def $(LEVEL_FLOW_CONFIG) flow/finish.mk flow/final_report.tcl $(LEVEL_FINISH_INPUTS)
 
 $(FLOW_DIR)/finish.sha256: $(FLOW_DIR)/5_route.def content_hash_check
 	$(call content_hash,$@,$(FINISH_INPUTS),$(shell $(LAYPNR) -version))
@@ -173,7 +179,7 @@ include $(TOOLS_DIR)/handoff.mk
 # dont_care.
 SLOW_LIBS = $(foreach vt,RVT LVT,$(foreach group,SEQ AO INVBUF OA SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
 	$(foreach m,fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeregfile_32x46,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
-EQCHECK_INPUTS = build/flow/3_place.def build/synth/ats_checker.v $(addprefix build/synth/rtl/,$(RTL_FILES)) tools/eqcheck_netlist.tcl
+EQCHECK_INPUTS = $(LEVEL_BUILD)/flow/3_place.def $(LEVEL_BUILD)/synth/ats_checker.v $(addprefix $(LEVEL_BUILD)/synth/rtl/,$(RTL_FILES)) tools/eqcheck_netlist.tcl
 
 $(EQCHECK_DIR)/inputs.sha256: $(FLOW_DIR)/3_place.def content_hash_check
 	$(call content_hash,$@,$(EQCHECK_INPUTS),$(shell $(EQCHECK) --version))

@@ -9,6 +9,8 @@ OUT := build/signoff
 
 include tools/tools.mk
 include eco/eco.mk
+include grade/grade.mk
+include tools/grade.mk
 -include murphi/model.mk
 include checks/checks.mk
 
@@ -76,6 +78,9 @@ SIGNOFF_JOBS ?= 8
 
 signoff/ats_checker_bumps.toml: $(FLOW_DIR)/6_final.def signoff/bump_sources.tcl
 	tclsh signoff/bump_sources.tcl $< $@
+
+signoff/ats_checker_1ghz_bumps.toml: build/grade/flow/6_final.def signoff/bump_sources.tcl
+	tclsh signoff/bump_sources.tcl $< $@ build/grade/flow/6_final.def
 
 .PHONY: signoff
 signoff: layout eco-layout signoff/ats_checker_bumps.toml

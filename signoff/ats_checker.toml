@@ -1,6 +1,6 @@
 # ats_checker sign-off configuration (follows the implementation)
 # The bump feed points are generated from the final DEF (signoff/bump_sources.tcl)
-include = ["signoff/ats_checker.limits.toml", "signoff/ats_checker_bumps.toml", "signoff/ats_checker_common.toml"]
+include = ["signoff/ats_checker.limits.toml", "signoff/ats_checker_bumps.toml", "signoff/ats_checker_common.toml", "signoff/ats_checker_models.toml"]
 design = "design.json"
 
 [files]

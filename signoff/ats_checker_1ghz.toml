@@ -1,0 +1,18 @@
+# ats_checker_1ghz sign-off configuration (follows the implementation)
+# The bump feed points are generated from the grade's final DEF (signoff/bump_sources.tcl)
+include = ["signoff/ats_checker_1ghz.limits.toml", "signoff/ats_checker_1ghz_bumps.toml", "signoff/ats_checker_models.toml"]
+design = "grade/design.json"
+patience = 2
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_1ghz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[files]
+synth = "build/grade/synth/ats_checker.v"
+def = "build/grade/flow/6_final.def"
+gds = "build/grade/flow/results/6_final.gds"

@@ -5,6 +5,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 CONFIG := signoff/ats_checker.toml
 ECO_CONFIG := signoff/ats_checker_eco.toml
+GRADE_CONFIG := signoff/ats_checker_1ghz.toml
 OUT := build/signoff
 
 include tools/tools.mk
@@ -34,9 +35,27 @@ floorplan-check: place
 	PLACED_DEF=$(abspath build/flow/3_place.def) FLOW_CONFIG=$(abspath flow/config.mk) \
 		openroad -exit -no_init checks/floorplan_check.tcl
 
-CI_STEPS := function place equivalence early floorplan-check floorplan-check-bad \
+# The speed grade: lock, design, bench, coverage and mutants on its RTL, its
+# flow through placement, equivalence, early sign-off and the floorplan check
+.PHONY: grade-function grade-early grade-floorplan-check grade-xcheck-rtl
+grade-function: grade-src
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/grade_function
+
+grade-early: grade-place
+	$(SIGNOFF) run $(GRADE_CONFIG) --early build/grade/flow/3_place.def --out $(OUT)/grade_early
+
+grade-floorplan-check: grade-place
+	PLACED_DEF=$(abspath build/grade/flow/3_place.def) FLOW_CONFIG=$(abspath flow/config_1ghz.mk) \
+		openroad -exit -no_init checks/floorplan_check.tcl
+
+grade-xcheck-rtl: grade-src
+	$(MAKE) --no-print-directory xcheck-rtl DESIGN_JSON=$(abspath grade/design.json) SIM_DIR=$(abspath build/grade/simchecks)
+
+CI_STEPS := released-check released-check-bad \
+	function place equivalence early floorplan-check floorplan-check-bad \
 	scan-check scan-check-bad xcheck xcheck-bad handoff-check-bad \
-	eco-function eco-test-frozen-rtl eco-count-bad mutant-proofs mutant-proofs-bad
+	eco-function eco-test-frozen-rtl eco-count-bad mutant-proofs mutant-proofs-bad \
+	grade-function grade-place grade-equivalence grade-early grade-floorplan-check grade-xcheck-rtl
 
 ci:
 	@fail=0; for step in $(CI_STEPS); do \
@@ -73,6 +92,16 @@ eco-checks: eco-layout
 		ROUTED_DEF=$(abspath build/eco/flow/6_final.def) CHECKS_BUILD=$(ECO_CHECKS_DIR)
 	$(MAKE) --no-print-directory scan-check xcheck-netlist \
 		FINAL_NETLIST=$(abspath build/eco/flow/results/6_final.v) SIM_DIR=$(abspath build/eco/simchecks)
+
+# The same layout checks on the speed grade
+GRADE_CHECKS_DIR := $(abspath build/grade/checks)
+.PHONY: grade-checks
+grade-checks: grade-layout
+	$(MAKE) --no-print-directory routed-check clock-tree-check slvt-check \
+		ROUTED_DEF=$(abspath build/grade/flow/6_final.def) ROUTED_FLOW_CONFIG=$(abspath flow/config_1ghz.mk) \
+		CHECKS_BUILD=$(GRADE_CHECKS_DIR)
+	$(MAKE) --no-print-directory scan-check xcheck-netlist \
+		FINAL_NETLIST=$(abspath build/grade/flow/results/6_final.v) SIM_DIR=$(abspath build/grade/simchecks)
 
 SIGNOFF_JOBS ?= 8
 

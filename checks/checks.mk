@@ -29,11 +29,12 @@ floorplan-check-bad:
 # Routed layout: keep-out, pins, macros, chains and routing layers
 .PHONY: routed-check routed-check-bad clock-tree-check clock-tree-check-bad slvt-check slvt-check-bad
 ROUTED_DEF := $(CHECKS_PROJECT_DIR)/build/flow/6_final.def
+ROUTED_FLOW_CONFIG := $(CHECKS_PROJECT_DIR)/flow/config.mk
 CHECKS_BUILD := $(CHECKS_PROJECT_DIR)/build/checks
 
 routed-check: layout
 	@mkdir -p $(CHECKS_BUILD)
-	PLACED_DEF=$(ROUTED_DEF) ROUTED=1 FLOW_CONFIG=$(CHECKS_PROJECT_DIR)/flow/config.mk \
+	PLACED_DEF=$(ROUTED_DEF) ROUTED=1 FLOW_CONFIG=$(ROUTED_FLOW_CONFIG) \
 		$(OPENROAD) -exit -no_init $(CHECKS_DIR)/floorplan_check.tcl > $(CHECKS_BUILD)/routed.log 2>&1; \
 		status=$$?; grep -E 'FAULT|utilization|ECO room|channel of|scan chain|floorplan check' $(CHECKS_BUILD)/routed.log; exit $$status
 
@@ -124,3 +125,21 @@ handoff-check-bad:
 		grep -qF "FAULT: $$fault" $(CHECKS_BUILD)/handoff_bad.log || { echo "not reported: $$fault"; missing=1; }; \
 	done; test $$missing -eq 0; }
 	@echo "hand-off check fails on the bad views, as it should"
+
+# The released levels' RTL, patches, constraints and layout scripts keep release 1.2's content
+.PHONY: released-check released-check-bad
+RELEASED_BAD_DIR := $(CHECKS_PROJECT_DIR)/build/checks/released_bad
+
+released-check:
+	$(CHECKS_DIR)/released_check.sh $(CHECKS_PROJECT_DIR)
+
+# A copy of the released files with one constant of the register unit changed
+released-check-bad:
+	@rm -rf $(RELEASED_BAD_DIR) && mkdir -p $(RELEASED_BAD_DIR)
+	@cd $(CHECKS_PROJECT_DIR) && grep -v '^#' checks/released_inputs.sha256 | cut -c67- | xargs cp --parents -t $(RELEASED_BAD_DIR)
+	@sed -i 's/ADDR_ID = 6.h00;/ADDR_ID = 6'"'"'h3F;/' $(RELEASED_BAD_DIR)/rtl/ats_regs.v
+	@cmp -s $(RELEASED_BAD_DIR)/rtl/ats_regs.v $(CHECKS_PROJECT_DIR)/rtl/ats_regs.v && { echo "the bad copy is unchanged"; exit 1; } || true
+	@$(CHECKS_DIR)/released_check.sh $(RELEASED_BAD_DIR) > $(RELEASED_BAD_DIR).log 2>&1; status=$$?; cat $(RELEASED_BAD_DIR).log; \
+		if [ $$status -eq 0 ]; then echo "released inputs check passed a changed file"; exit 1; fi; \
+		grep -q 'rtl/ats_regs.v: FAILED' $(RELEASED_BAD_DIR).log || { echo "not reported: rtl/ats_regs.v"; exit 1; }
+	@echo "released inputs check fails on the changed copy, as it should"

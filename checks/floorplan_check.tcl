@@ -31,14 +31,21 @@ proc fault {text} {
 }
 
 # Flow settings
-set settings {}
-set config [open $config_file]
-foreach line [split [read $config] \n] {
-    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+# A level's settings may include another file of the same folder, whose settings come first
+proc read_settings {file} {
+    global settings
+    set config [open $file]
+    foreach line [split [read $config] \n] {
+        if {[regexp {^\s*include\s+.*?([\w.]+\.mk)\s*$} $line -> included]} {
+            read_settings [file join [file dirname $file] $included]
+        } elseif {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $config
 }
-close $config
+set settings {}
+read_settings $config_file
 foreach name {MAX_ROUTING_LAYER KEEPOUT_WIDTH KEEPOUT_HEIGHT SCAN_CHAINS IO_PLACER_H IO_PLACER_V} {
     if {![dict exists $settings $name]} {
         fault "the flow settings lack $name"

@@ -10,6 +10,27 @@ HANDOFF_RESULTS_frozen := build/flow/results
 HANDOFF_DATABASE_frozen := $(FLOW_DIR)/6_final.def
 HANDOFF_RESULTS_eco := build/eco/flow/results
 HANDOFF_DATABASE_eco := handoff-eco-database $(wildcard $(PROJECT_DIR)/build/eco/flow/6_final.def)
+HANDOFF_RESULTS_grade := build/grade/flow/results
+HANDOFF_DATABASE_grade := grade-layout
+
+# Constraints of each level and mode. The grade's functional view is the released
+# file with the grade's clock in place of the released one, written as one file
+# so that it reads without the project beside it.
+HANDOFF_SDC_frozen_func := constraints/func.sdc
+HANDOFF_SDC_frozen_shift := constraints/shift.sdc
+HANDOFF_SDC_eco_func := constraints/func.sdc
+HANDOFF_SDC_eco_shift := constraints/shift.sdc
+HANDOFF_SDC_grade_func := build/handoff/grade/work/func_1ghz.sdc
+HANDOFF_SDC_grade_shift := constraints/shift.sdc
+HANDOFF_SDC_INPUTS_grade := constraints/func_1ghz.sdc
+
+$(HANDOFF_DIR)/grade/work/func_1ghz.sdc: $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/func_1ghz.sdc
+	@mkdir -p $(dir $@)
+	grep -q '^create_clock -name clk ' $(PROJECT_DIR)/constraints/func.sdc
+	grep '^create_clock -name clk ' $(PROJECT_DIR)/constraints/func_1ghz.sdc > $@.clock
+	test "$$(wc -l < $@.clock)" -eq 1
+	sed -e '/^create_clock -name clk /{r $@.clock' -e 'd}' -e 's/^# Core clock, 0.9 GHz$$/# Core clock, 1.0 GHz/' \
+		$(PROJECT_DIR)/constraints/func.sdc > $@.new && mv $@.new $@
 
 # make handoff builds no ECO database, but brings an existing one up to date.
 # Without one it stops with the missing file's name rather than skip the level.
@@ -48,7 +69,7 @@ HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/ats_checker,.gds .v .lef \
 	$(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=_$(mode)_%.lib)))
 HANDOFF_INPUTS_$(1) := $(addprefix $(HANDOFF_RESULTS_$(1))/6_final,.odb .gds .v) \
-	flow/handoff.tcl constraints/func.sdc constraints/shift.sdc
+	flow/handoff.tcl constraints/func.sdc constraints/shift.sdc $(HANDOFF_SDC_INPUTS_$(1))
 
 $(HANDOFF_DIR)/$(1)/work/inputs.sha256: $(HANDOFF_DATABASE_$(1)) content_hash_check
 	$$(call content_hash,$$@,$$(HANDOFF_INPUTS_$(1)),$$(shell $(LAYPNR) -version) \
@@ -60,13 +81,13 @@ $(HANDOFF_DIR)/$(1)/ats_checker.gds: $(HANDOFF_DIR)/$(1)/work/inputs.sha256
 $(HANDOFF_DIR)/$(1)/ats_checker.v: $(HANDOFF_DIR)/$(1)/work/inputs.sha256
 	cp $(PROJECT_DIR)/$(HANDOFF_RESULTS_$(1))/6_final.v $$@
 
-$(HANDOFF_DIR)/$(1)/ats_checker_%.sdc: $(HANDOFF_DIR)/$(1)/work/inputs.sha256
-	cp $(PROJECT_DIR)/constraints/$$*.sdc $$@
+$(HANDOFF_DIR)/$(1)/ats_checker_%.sdc: $(HANDOFF_DIR)/$(1)/work/inputs.sha256 $(PROJECT_DIR)/$(HANDOFF_SDC_$(1)_func)
+	cp $(PROJECT_DIR)/$$(HANDOFF_SDC_$(1)_$$*) $$@
 
 # The timing views read the mode's constraints without set_driving_cell,
 # because write_timing_model would count the clock port's driver into every arc.
-$(HANDOFF_DIR)/$(1)/work/%_views.sdc: $(HANDOFF_DIR)/$(1)/work/inputs.sha256
-	grep -v '^ *set_driving_cell' $(PROJECT_DIR)/constraints/$$*.sdc > $$@
+$(HANDOFF_DIR)/$(1)/work/%_views.sdc: $(HANDOFF_DIR)/$(1)/work/inputs.sha256 $(PROJECT_DIR)/$(HANDOFF_SDC_$(1)_func)
+	grep -v '^ *set_driving_cell' $(PROJECT_DIR)/$$(HANDOFF_SDC_$(1)_$$*) > $$@
 
 $(HANDOFF_DIR)/$(1)/ats_checker.lef: $(HANDOFF_DIR)/$(1)/work/inputs.sha256
 	rm -f $$@
@@ -104,4 +125,4 @@ define handoff_liberty
 		|| { rm -f $@; tail -20 $(HANDOFF_DIR)/$(1)/work/lib_$(2)_$(3).log; exit 1; }
 endef
 
-$(foreach level,frozen eco,$(eval $(call handoff_rules,$(level))))
+$(foreach level,frozen eco grade,$(eval $(call handoff_rules,$(level))))

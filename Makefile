@@ -64,10 +64,10 @@ ci:
 
 # Hand-off views of the frozen and ECO layouts, each level then checked.
 # The ECO level stops with a message while its database is missing.
-.PHONY: handoff handoff-frozen handoff-eco
-handoff: handoff-frozen handoff-eco
+.PHONY: handoff handoff-frozen handoff-eco handoff-grade
+handoff: handoff-frozen handoff-eco handoff-grade
 
-handoff-frozen handoff-eco: handoff-%: handoff-views-%
+handoff-frozen handoff-eco handoff-grade: handoff-%: handoff-views-%
 	$(MAKE) --no-print-directory handoff-check-$*
 
 # Sign-off: both levels from a clean checkout to GDS (the frozen layout, then

@@ -86,15 +86,19 @@ slvt-check-bad:
 	@echo "SLVT check fails on the bad layout, as it should"
 
 # Hand-off views of each level: every view there, pins, corners and modes consistent
-.PHONY: handoff-check handoff-check-frozen handoff-check-eco handoff-check-bad
-handoff-check: handoff-check-frozen handoff-check-eco
+.PHONY: handoff-check handoff-check-frozen handoff-check-eco handoff-check-grade handoff-check-bad
+handoff-check: handoff-check-frozen handoff-check-eco handoff-check-grade
 
-# The ECO's abstract is also held to the frozen one
+# The ECO's and the grade's abstracts are also held to the frozen one
 HANDOFF_REFERENCE_eco := $(CHECKS_PROJECT_DIR)/build/handoff/frozen
+HANDOFF_REFERENCE_grade := $(CHECKS_PROJECT_DIR)/build/handoff/frozen
+HANDOFF_PERIOD_frozen := 1111
+HANDOFF_PERIOD_eco := 1111
+HANDOFF_PERIOD_grade := 1000
 
-handoff-check-frozen handoff-check-eco: handoff-check-%:
+handoff-check-frozen handoff-check-eco handoff-check-grade: handoff-check-%:
 	@mkdir -p $(CHECKS_BUILD)
-	tclsh $(CHECKS_DIR)/handoff_check.tcl $(CHECKS_PROJECT_DIR)/build/handoff/$* $(HANDOFF_REFERENCE_$*) > $(CHECKS_BUILD)/handoff_$*.log 2>&1; \
+	HANDOFF_FUNC_PERIOD_PS=$(HANDOFF_PERIOD_$*) tclsh $(CHECKS_DIR)/handoff_check.tcl $(CHECKS_PROJECT_DIR)/build/handoff/$* $(HANDOFF_REFERENCE_$*) > $(CHECKS_BUILD)/handoff_$*.log 2>&1; \
 		status=$$?; grep -v ' bytes$$' $(CHECKS_BUILD)/handoff_$*.log; exit $$status
 
 HANDOFF_FAULTS = ats_checker_ss.spef is empty|ats_checker_func_ff.lib is missing|ats_checker.lef has no ground pin|\

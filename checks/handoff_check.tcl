@@ -1,4 +1,5 @@
 # Hand-off views of one level: tclsh checks/handoff_check.tcl VIEW_DIR [FROZEN_VIEW_DIR]
+# The functional clock period is 1,111 ps unless HANDOFF_FUNC_PERIOD_PS names another.
 
 lassign $argv view_dir frozen_dir
 if {$view_dir eq "" || ![file isdirectory $view_dir]} {
@@ -16,7 +17,11 @@ proc fault {text} {
 # Corners as the kit's libraries state them (V, C), and modes by clock period (ps) and the
 # value at which scan_en is held, empty where the mode leaves it free
 set corners {ss {0.63 100} tt {0.70 25} ff {0.77 0}}
-set modes {func {1111 0} shift {10000 {}}}
+set func_period 1111
+if {[info exists ::env(HANDOFF_FUNC_PERIOD_PS)]} {
+    set func_period $::env(HANDOFF_FUNC_PERIOD_PS)
+}
+set modes [list func [list $func_period 0] shift {10000 {}}]
 
 # Every view
 set views {ats_checker.gds ats_checker.v ats_checker.lef}

@@ -70,12 +70,15 @@ handoff: handoff-frozen handoff-eco handoff-grade
 handoff-frozen handoff-eco handoff-grade: handoff-%: handoff-views-%
 	$(MAKE) --no-print-directory handoff-check-$*
 
-# Sign-off: both levels from a clean checkout to GDS (the frozen layout, then
-# the ECO on it), the whole sign-off run of each, then the project's own
-# checks. Every step runs, and any failure fails the target.
-OWN_CHECKS ?= routed-check routed-check-bad clock-tree-check clock-tree-check-bad slvt-check slvt-check-bad \
+# Sign-off: all three levels from a clean checkout to GDS (the frozen layout,
+# the ECO on it, and the speed grade laid out afresh), the whole sign-off run
+# of each, then the project's own checks. Every step runs, and any failure
+# fails the target.
+OWN_CHECKS ?= released-check released-check-bad \
+	routed-check routed-check-bad clock-tree-check clock-tree-check-bad slvt-check slvt-check-bad \
 	final-scan-check xcheck-bad mutant-proofs mutant-proofs-bad \
 	eco-count eco-count-bad eco-test-frozen eco-test-eco eco-equivalence eco-checks \
+	grade-checks grade-xcheck-rtl grade-equivalence \
 	handoff handoff-check-bad
 
 # Scan shift and four-state reset runs on the routed netlist
@@ -108,14 +111,17 @@ SIGNOFF_JOBS ?= 8
 signoff/ats_checker_bumps.toml: $(FLOW_DIR)/6_final.def signoff/bump_sources.tcl
 	tclsh signoff/bump_sources.tcl $< $@
 
-signoff/ats_checker_1ghz_bumps.toml: build/grade/flow/6_final.def signoff/bump_sources.tcl
-	tclsh signoff/bump_sources.tcl $< $@ build/grade/flow/6_final.def
+# The grade's feed points follow its own grid, written again after each layout
+.PHONY: grade-bumps
+grade-bumps: grade-layout
+	tclsh signoff/bump_sources.tcl build/grade/flow/6_final.def signoff/ats_checker_1ghz_bumps.toml build/grade/flow/6_final.def
 
 .PHONY: signoff
-signoff: layout eco-layout signoff/ats_checker_bumps.toml
+signoff: layout eco-layout grade-layout signoff/ats_checker_bumps.toml grade-bumps
 	@fail=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/full || fail=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/eco_full || fail=1; \
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/grade_full || fail=1; \
 	for step in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$step; then echo "OWN PASS $$step"; else echo "OWN FAIL $$step"; fail=1; fi; \
 	done; exit $$fail

@@ -36,8 +36,10 @@ MUTANT_PROOF_WALL ?= 1800
 MUTANT_SOURCE_DIR ?= $(PROJECT_DIR)
 MUTANT_LEVEL ?=
 
-# The ECO level's survivors, proved on the patched copy of the RTL
+# The ECO level's survivors, proved on the patched copy of the RTL, and the
+# speed grade's on its own copy
 ECO_MUTANT_PROOFS := overlap_rid_reset requeue
+GRADE_MUTANT_PROOFS := requeue
 
 # Units and their files
 MUTANT_UNIT_span_bit := ats_overlap
@@ -233,12 +235,17 @@ $(MUTANT_PROOF_DIR)/%/pass: $(PROJECT_DIR)/tests/cases/mutant_%.patch $(addprefi
 	touch $@
 
 mutant-proofs: $(VIEW_PASSES) $(foreach name,$(MUTANT_PROOFS),$(MUTANT_PROOF_DIR)/$(name)/pass) \
-		$(if $(MUTANT_LEVEL),,eco-mutant-proofs)
+		$(if $(MUTANT_LEVEL),,eco-mutant-proofs grade-mutant-proofs)
 
 .PHONY: eco-mutant-proofs
 eco-mutant-proofs: eco-src
 	$(MAKE) --no-print-directory mutant-proofs MUTANT_LEVEL=eco MUTANT_SOURCE_DIR=$(ECO_SRC) \
 		MUTANT_PROOF_DIR=$(PROJECT_DIR)/build/eco/mutant_proofs MUTANT_PROOFS="$(ECO_MUTANT_PROOFS)"
+
+.PHONY: grade-mutant-proofs
+grade-mutant-proofs: grade-src
+	$(MAKE) --no-print-directory mutant-proofs MUTANT_LEVEL=grade MUTANT_SOURCE_DIR=$(GRADE_SRC) \
+		MUTANT_PROOF_DIR=$(PROJECT_DIR)/build/grade/mutant_proofs MUTANT_PROOFS="$(GRADE_MUTANT_PROOFS)"
 
 # $(call proof_bad,NAME,DIR,WHAT) records in bad.failed a proof in DIR that did
 # not end in a difference

@@ -328,6 +328,90 @@ testbench yet.
        the held entries, as for R1.
      - case in +test=review; cycle model and its broken copy
 
+Speed grade
+-----------
+
+The plan of the 1.0 GHz speed grade was reviewed in the same way before its
+work began, in one reading of the requirements, the block's plan and the
+grade's plan that hunted every kind of fault. The plan was corrected as
+below. The grade's rows of the Seashore-ATS specification, section Speed
+grade at 1.0 GHz, follow the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 33 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Reset copies put on the register write data: a write in the first
+       cycle after reset is acknowledged on ``rst_n`` and then cleared by the
+       late copy, so a read returns the reset value. A port out of reset
+       before its unit puts a pre-reset TLP on egress. A clock gate whose
+       enable keeps ``rst_n`` while its flops take a copy resets them on
+       fewer edges.
+     - serious
+     - The reset is shortened by taking it off data flops that a valid flag
+       qualifies, not by delaying it. The registers, the fill response port
+       and every port valid and ready keep ``rst_n``. Only units that nothing
+       sees before the 256-set clear ends take a copy, the ports stay quiet
+       until it releases, and each clock gate takes the reset of its flops.
+     - ``+test=reset`` and ``+test=registers`` of the locked bench on the
+       grade's RTL (``make grade-function``) and netlists (the grade's whole
+       sign-off run, gatesim); the four-state reset check on the grade's RTL
+       and routed netlist (``make grade-xcheck-rtl``, ``grade-checks``)
+   * - G2
+     - The grade as first planned had the frozen function: a poisoned fill
+       response for a held write is installed, the write leaves without UR,
+       and the log reads zero. A 1.0 GHz part would undo the late change.
+     - serious
+     - The grade starts from the ECO level's RTL and is judged by the ECO
+       level's bench and model, locked.
+     - ``+test=poison`` of the locked ECO bench on the grade's RTL and
+       routed netlist (``make grade-function``, the grade's whole sign-off
+       run)
+   * - G3
+     - The grade's changes edited shared RTL and the frozen constraints. A
+       clean ``make signoff`` then synthesizes the frozen level from changed
+       text, the ECO patch meets text it was not made against, and the ECO
+       script's queries find another database.
+     - serious
+     - The released RTL, patches, constraints and layout scripts keep
+       release 1.2's content. The grade's RTL change is a patch of its own
+       after the ECO's, and its constraints and settings read the released
+       files and set what differs. A shared script that takes a variable
+       keeps the released default.
+     - ``make released-check`` and ``released-check-bad`` in CI; the
+       release run's comparison of the rebuilt released netlists and final
+       DEFs with release 1.2's
+   * - G4
+     - The way pairs abut at their backs and fill the bank's width, so there
+       is no room between them for the eight-way merge, which needs the
+       overlap and requester ID results from the south band anyway.
+     - minor
+     - The per-way compare stays in the pair channels, and the merge and
+       the hold decision sit at the top of the south band under the middle
+       of the bank.
+     - the grade's layout picture and the worst paths of its placement
+       (run record Speed grade placement by data flow)
+   * - G5
+     - Judged by the frozen limits, a grade that loses one slot in ten
+       passes at 900 M/s with the unscaled macro powers.
+     - minor
+     - The grade has its own locked limits: 1.000 ns, at least 1,000 M/s and
+       the macro powers scaled to 1.0 GHz.
+     - the grade's whole sign-off run, ``bench_hit_mps`` and ``ir``
+
+The reading recomputed and found to hold the time inside the block after the
+port budgets (565, 405 and 365 ps), the expected slacks at 1.0 ns of the
+released layout's worst classes (-80, -28 and -7 ps), 33.4 mW of macro power
+and about 3.1% of static drop on the released grid. The released layout timed
+at 1.0 ns missed by -105.7, -27.0 and -4.2 ps on those classes (run record
+ECO level's layout timed at 1.0 GHz).
+
 Budgets rechecked
 -----------------
 

@@ -1649,6 +1649,117 @@ from the descriptor port through its acceptance logic to the sweep unit, and
 met elsewhere. These figures come from before the layout, and the routed
 block's slack is given in Results.
 
+Speed grade at 1.0 GHz
+----------------------
+
+The speed grade ``ats_checker_1ghz`` is the ECO level at a 1,000 ps core
+clock. Its ports, pins, outline, keep-out, layers, port budgets,
+uncertainty and derates are the released ones, and its function at the ports
+is the ECO level's, cycle for cycle, ID revision 8'h02 included. It is laid
+out afresh from its own copy of the RTL: the frozen RTL with the ECO's patch
+and then the grade's own patch. The two released levels keep their RTL,
+patches, constraints and layout scripts.
+
+Budgets
+~~~~~~~
+
+Only the period moves, so each stage loses 111 ps. The port budgets stay in
+picoseconds, because the neighbours' logic does not get faster with our
+clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 20 38
+
+   * - Edge
+     - Ports
+     - Outside (ps)
+     - Inside, from the mean clock arrival (ps)
+   * - west
+     - ``tl_*``
+     - 400
+     - 1,000 - 400 - 35 = 565
+   * - east
+     - ``mmu_*``
+     - 560
+     - 1,000 - 560 - 35 = 405
+   * - south
+     - ``reg_*``, ``rst_n``, ``scan_*``
+     - 600
+     - 1,000 - 600 - 35 = 365
+
+A register-to-register path has 1,000 - 35 = 965 ps, and with the 40 ps of
+skew aimed at and about 25 ps of late derate, about 900 ps. The cache path
+of Timing budgets, 735 ps with the macro's read at 240 ps, then keeps about
+165 ps. The grade takes two of its steps out of the S2 cycle: each way pair
+registers its own copy of the key and a decoded page select in S1, so the
+compare and the page select start at flops in the pair's channel rather than
+at the lookup's S2 registers and the install key's select. The overlap path,
+605 ps, keeps about 295 ps, and the table also registers its own copy of the
+query in S1, beside its entries. The compare and the hold decision still
+close in the one S2 cycle.
+
+Reset in the grade
+~~~~~~~~~~~~~~~~~~
+
+At 0.9 GHz ``rst_n`` reached 9,726 flops directly, through 12 to 16 cells
+with hold buffers, and at 1.0 GHz it left only 365 ps for that. The grade
+shortens the reset by taking it off flops, never by delaying it where the
+ports can see the difference:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Flops
+   * - ``rst_n``
+     - the registers and their port sampling flags, the fill response port,
+       its buffer's flags and the drop count, every port valid and ready,
+       the lookup's operation and read flags, the MSHRs' state, the sweep's
+       clear of the 256 sets, the ITags' timeout prescaler, and the egress
+       prefix valid and UR, the fill request's PASID valid and the done
+       status, which the four-state reset check reads. The registered
+       ``in_reset`` of the tracker, the overlap table and the registers
+       stays as released (see Clock gates in reset).
+   * - registered copy
+     - units that no port or register can tell from reset until the
+       256-set clear ends: the hold queue, the sequence numbers, the
+       sweep's job queue, jobs, flush bookkeeping and done reports, and the
+       tracker's ITags, completion vector, counts and retirement
+   * - none
+     - payloads that a valid flag qualifies: the register port's direction,
+       address and write data, the ingress skid entries, the lookup's TLP
+       data in S1 to S3 and the key copies of the way pairs and the overlap
+       table, the read-modify-write words, the fill response's key and
+       permissions, the MSHR keys, the fill request's key, the egress slots
+       and output word, the invalidation range registers and queue words,
+       the overlap entries' ranges and the ITags' requester IDs
+
+A unit on the copy is held in reset one cycle longer, at the edge that
+starts cycle 0, and it enters reset one edge late. Its next state at that
+edge would be its reset state anyway, because every input it sees in the
+last cycle in reset comes from units in reset. Every port valid and ready
+stays on ``rst_n``, so nothing of such a unit reaches a port before its copy
+has released. Each clock gate takes the reset of the flops behind it, and a
+gate whose flops take no reset has no reset term. Ports still count as in
+the released levels: a register write served in cycle 0 is written on
+``rst_n`` flops and reads back in the next request, and ``tl_rx_ready``
+first rises in cycle 256.
+
+The descriptor port's valid now meets only a few flops: the ready, the
+``tl_tx`` valid, the overlap staging valid, the sweep's start flag, the
+pending side-state write, and the busy count, where it selects between two
+counts worked out ahead. The accepted ITag turns busy in the next cycle from
+the request register and is kept from allocation until then. The ingress
+ready is worked out for both outcomes of the cycle's transfer, and the
+transfer selects one. In the fill unit, the S3 compares of the TLP's key
+against the fill buffer and the MSHR keys move into S2 and are registered.
+The buffer loads only in the idle phase, and the cycle after a load is idle
+too, so whenever the buffer's line is fresh in S3 it still holds the key
+that S2 saw. An MSHR that loads S3's key in that cycle is matched against
+S3's key instead.
+
 Protocol model findings
 -----------------------
 

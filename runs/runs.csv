@@ -25,3 +25,5 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 022-release-1.2,signoff,0.0306,0,0.0120,0,0,7418,"make signoff on a clean checkout of 96f3df5 (101 min, sharing the machine with CI and a release run): frozen SIGNOFF PASS (29 passed), record compared and equal; own checks all pass; frozen --release run release12b_frozen SIGNOFF PASS (29 passed)"
 022-release-1.2,signoff,0.0053,0,0.0051,,0,7511,"same clean checkout: ECO SIGNOFF PASS (30 passed), record compared and equal; ECO count 1.51%; ECO --release run release12_eco SIGNOFF PASS (30 passed); CI 16 of 16 on another clean clone"
 023-grade-measure,signoff,-0.1057,-63.54,0.0051,,,,"ECO level's routed layout of release 1.2 timed at 1.0 ns (eco_at_1ghz, --only slack): 2789 of 21264 endpoints fail at SS, 2780 of them from rst_n; 7 register to register from the fill buffer's key, worst -54.7 ps; TT +39.5 ps, FF +111.3 ps"
+024-grade-rtl,place,-0.1337,-5.873,,,,,"grade placement with the ECO level's RTL at 1.0 ns (ideal clocks, released guides): worst -133.7 ps, s2_address_page to s3_denied"
+024-grade-rtl,place,0.0033,0,,,,,"grade placement with the first grade RTL patch: +3.3 ps, TNS 0; rst_n reaches 231 loads and mmu_desc_valid 11 with the final patch; function checks pass, mutants 28/30 and 18/20, coverage 100% and 99.7%"

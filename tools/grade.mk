@@ -27,3 +27,6 @@ GRADE_LEVEL = LEVEL_BUILD=$(GRADE_BUILD) \
 .PHONY: $(addprefix grade-,$(GRADE_STAGES))
 $(addprefix grade-,$(GRADE_STAGES)): grade-src
 	$(MAKE) --no-print-directory $(patsubst grade-%,%,$@) $(GRADE_LEVEL)
+
+# The grade's pins take the frozen layout's places, read from its placed DEF
+$(addprefix grade-,place cts route finish layout eqcheck equivalence): place

@@ -8,3 +8,15 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func_1ghz.sdc
 
 # Floorplan
 export PDN_TCL = $(DESIGN_DIR)/pdn_1ghz.tcl
+
+# Placement
+# Pins stand where the frozen layout has them, so the grade fits the
+# released slot. They are read from the frozen level's placed DEF.
+export FROZEN_PLACE_DEF = $(PROJECT_DIR)/build/flow/3_place.def
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins_1ghz.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/placement_guides_1ghz.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/placement_release_1ghz.tcl
+# The placer makes room for wires where global routes would fill 90% of the
+# tracks, not 100%, because the edges of the register files end up one or
+# two tracks over at 100%.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9

@@ -26,7 +26,8 @@ grade-src:
 
 # The grade's own layout settings and scripts, by the stage that first reads them
 GRADE_FLOORPLAN_INPUTS := flow/config_1ghz.mk flow/pdn_1ghz.tcl
-GRADE_PLACE_INPUTS := flow/config_1ghz.mk
+GRADE_PLACE_INPUTS := flow/config_1ghz.mk flow/frozen_pins_1ghz.tcl flow/pins_1ghz.tcl build/flow/3_place.def \
+	flow/placement_guides_1ghz.tcl flow/placement_release_1ghz.tcl
 GRADE_CTS_INPUTS := flow/config_1ghz.mk
 GRADE_ROUTE_INPUTS := flow/config_1ghz.mk
 GRADE_FINISH_INPUTS := flow/config_1ghz.mk

@@ -27,3 +27,7 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 023-grade-measure,signoff,-0.1057,-63.54,0.0051,,,,"ECO level's routed layout of release 1.2 timed at 1.0 ns (eco_at_1ghz, --only slack): 2789 of 21264 endpoints fail at SS, 2780 of them from rst_n; 7 register to register from the fill buffer's key, worst -54.7 ps; TT +39.5 ps, FF +111.3 ps"
 024-grade-rtl,place,-0.1337,-5.873,,,,,"grade placement with the ECO level's RTL at 1.0 ns (ideal clocks, released guides): worst -133.7 ps, s2_address_page to s3_denied"
 024-grade-rtl,place,0.0033,0,,,,,"grade placement with the first grade RTL patch: +3.3 ps, TNS 0; rst_n reaches 231 loads and mmu_desc_valid 11 with the final patch; function checks pass, mutants 28/30 and 18/20, coverage 100% and 99.7%"
+025-grade-pins,route,0.0206,0,,3,0,,"first grade layout with the pins at the frozen places (build/grade_phys, first RTL patch, released guides): +3.3 ps placed, +21.4 after the tree, +20.6 routed (flow, SS); 1,022 pins equal to the frozen DEF's"
+026-grade-placement-boxes,place,-0.0272,-0.0516,,,,,"stage register boxes judged at placement (trials t_a to t_h, guides1): fenced units lost 64 to 359 ps; boxes of the stage registers released after global placement kept"
+027-grade-guides-overflow,route,0.0266,0,,0,0,,"boxes set before the first placement, allocation east of the register files, routability target 0.9 (run a2): first global route 0 overflow, 2 tracks over after the repairs; wire 703,983 um"
+028-grade-routed,signoff,0.0217,0,0.0119,0,0,,"grade routed (build/grade_phys, confirmed in grade_t_confirm): signoff --only slack,electrical,clocks,placement,routing all pass; setup +21.7 ps SS, hold +11.9 ps FF; 49,377 cells, 0 SLVT; skew 24.2 ps"

@@ -127,14 +127,14 @@ signoff: layout eco-layout grade-layout signoff/ats_checker_bumps.toml grade-bum
 	done; exit $$fail
 
 # Pictures of the routed layouts: cells by unit, macros, keep-out, ECO room
-# and pins of each level, and the routing usage of the frozen level
+# and pins of each level, and the routing usage of the frozen level and the grade
 PICTURE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_MACRO_LEFS := $(foreach master,fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeregfile_32x46,$(PICTURE_LEF_DIR)/$(master).lef)
 PICTURE_CELL_LEFS := $(foreach vt,R L SL,$(PICTURE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 PICTURE_ECO_ROOM = $(shell echo 'source flow/eco_room.tcl; puts $$::eco_room' | tclsh)
 
 .PHONY: picture
-picture: doc/layout.png doc/layout_eco.png doc/congestion.png
+picture: doc/layout.png doc/layout_eco.png doc/congestion.png doc/layout_1ghz.png doc/congestion_1ghz.png
 
 doc/layout.png: $(FLOW_DIR)/6_final.def doc/layout_picture.py flow/eco_room.tcl
 	$(PYTHON_EXE) doc/layout_picture.py --def $< --lef $(PICTURE_CELL_LEFS) $(PICTURE_MACRO_LEFS) \
@@ -143,6 +143,14 @@ doc/layout.png: $(FLOW_DIR)/6_final.def doc/layout_picture.py flow/eco_room.tcl
 doc/layout_eco.png: $(ECO_FLOW_DIR)/6_final.def doc/layout_picture.py flow/eco_room.tcl
 	$(PYTHON_EXE) doc/layout_picture.py --def $< --lef $(PICTURE_CELL_LEFS) $(PICTURE_MACRO_LEFS) \
 		--eco-room "$(PICTURE_ECO_ROOM)" --title "ECO level, routed" --out $@
+
+doc/layout_1ghz.png: build/grade/flow/6_final.def doc/layout_picture.py flow/eco_room.tcl
+	$(PYTHON_EXE) doc/layout_picture.py --def $< --lef $(PICTURE_CELL_LEFS) $(PICTURE_MACRO_LEFS) \
+		--eco-room "$(PICTURE_ECO_ROOM)" --title "1.0 GHz grade, routed" --out $@
+
+doc/congestion_1ghz.png: build/grade/flow/5_route.def doc/congestion_picture.py
+	$(PYTHON_EXE) doc/congestion_picture.py --def $< --lef $(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef \
+		$(PICTURE_MACRO_LEFS) --title "1.0 GHz grade, routed" --out $@
 
 # The routed DEF before fill still carries the keep-out's routing obstructions
 doc/congestion.png: $(FLOW_DIR)/5_route.def doc/congestion_picture.py

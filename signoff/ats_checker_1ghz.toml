@@ -16,3 +16,10 @@ sdc = ["constraints/shift.sdc"]
 synth = "build/grade/synth/ats_checker.v"
 def = "build/grade/flow/6_final.def"
 gds = "build/grade/flow/results/6_final.gds"
+
+# The grade drops into the released slot, so its ports, pin places and order and
+# its outline are held to the frozen layout's. Its cells are placed afresh.
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.0 GHz grade is laid out afresh within the frozen outline and pins, so that it fits the released slot"

@@ -8,6 +8,7 @@ every inv line before it uses it.
 
 entries: hold queue entries that are not valid may differ in their flag,
 verdict state and MSHR number, and agree while valid.
+entry_waits: the same, and the entries' order wait flags too.
 replay: in the block, the replay head and the picked candidate are valid
 entries that are not in flight, and every replay in S1 to S3 belongs to a
 valid entry in flight, one stage per entry.
@@ -37,14 +38,14 @@ def register_net(outputs, name):
     return nets[0]
 
 
-def entries(netlist):
+def entries(netlist, registers=(('flag_q', 1), ('state_q', 2), ('mshr_q', 3))):
     outputs = flop_outputs(netlist)
     lines = []
     for entry in range(ENTRIES):
         prefix = f'g_entry[{entry}]'
         lines.append(f'word valid{entry} = A:{prefix}.valid_q')
         terms = []
-        for register, width in (('flag_q', 1), ('state_q', 2), ('mshr_q', 3)):
+        for register, width in registers:
             for bit in range(width):
                 name = f'{prefix}.{register}' + (f'[{bit}]' if width > 1 else '')
                 word = f'{register}{entry}_{bit}'
@@ -85,9 +86,13 @@ def replay(netlist):
     return lines
 
 
-KINDS = {'entries': entries, 'replay': replay}
+def entry_waits(netlist):
+    return entries(netlist, (('flag_q', 1), ('state_q', 2), ('mshr_q', 3), ('wait_posted_q', 1), ('wait_completion_q', 1)))
+
+
+KINDS = {'entries': entries, 'entry_waits': entry_waits, 'replay': replay}
 
 if __name__ == '__main__':
     if len(sys.argv) != 3 or sys.argv[1] not in KINDS:
-        sys.exit('usage: proof_hints.py entries|replay NETLIST')
+        sys.exit('usage: proof_hints.py entries|entry_waits|replay NETLIST')
     print('\n'.join(KINDS[sys.argv[1]](sys.argv[2])))

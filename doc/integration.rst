@@ -10,7 +10,8 @@ budgets in the Seashore-ATS specification.
 
 The RTL is frozen at commit 7838a80, and the outline with it. The views
 that we hand over are built from the routed layout, as described in
-Hand-off views below.
+Hand-off views below. The 1.0 GHz speed grade drops into the same slot, and
+the part of Hand-off views on it says what differs.
 
 Placement in the root port
 --------------------------
@@ -167,8 +168,8 @@ arrays are placed and the drop that the analysis reads, which is an estimate.
 Hand-off views
 --------------
 
-We hand over one set of views for the frozen database and one for the ECO
-database. The ECO keeps the outline, the pins and the targets, so its views
+We hand over one set of views for the frozen database, one for the ECO
+database and one for the 1.0 GHz speed grade. The ECO keeps the outline, the pins and the targets, so its views
 replace the frozen ones without changes in the root port. Every view of a
 level comes from that level's routed database: ``build/flow/results`` for
 the frozen layout and ``build/eco/flow/results`` for the ECO.
@@ -244,6 +245,48 @@ The views of each level were made as follows.
      - the ECO stage's database in ``build/eco/flow/results`` of commit
        edddc26 (release 1.2), whose whole sign-off run is ``eco_full4``
      - ``make handoff-eco`` with the same rules and constraints
+
+The 1.0 GHz speed grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade ``ats_checker_1ghz`` has the ECO level's function, ports and
+reset behaviour at the ports, cycle for cycle, and the frozen outline,
+keep-out, layers and pins. Its abstract is held to the frozen level's, with
+the same size and all 1,022 pins equal, and its sign-off holds its ports,
+pin places and order and outline to the frozen layout. A root port built for
+the released levels takes it without changes but for the clock.
+
+``make handoff-grade`` writes its views into ``build/handoff/grade`` from
+``build/grade/flow/results`` and checks them at the 1,000 ps period. They
+differ from the ECO level's as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Difference from the ECO level's
+   * - ``ats_checker_func.sdc``
+     - the released functional constraints with ``clk`` at 1,000 ps. The
+       port budgets stay 400, 560 and 600 ps, counted from the mean clock
+       arrival at the registers, so the root port's logic keeps its
+       released budget.
+   * - Liberty views
+     - arcs of the grade's own layout. ``reg_ack`` follows the rising edge
+       of ``clk`` by 506 ps at SS, 350 ps at TT and 263 ps at FF at the
+       table's first point, against 476, 331 and 249 ps on the ECO level,
+       because the grade's tree reaches its registers later (339 ps of
+       insertion at SS).
+   * - GDS, netlist, SPEF
+     - the grade's own layout, with more M5 and M7 straps over the hold
+       queue's register files. The M8 and M9 mesh, and so the bump feed
+       points, are the released ones.
+
+The root port must hold the grade to the same reset rules (``rst_n`` low for
+at least 16 cycles, the IOMMU told of each reset). Inside, the grade takes
+the reset off payload flops and gives units that nothing sees before the
+256-set clear a registered copy (the Seashore-ATS specification, section
+Speed grade at 1.0 GHz). None of it shows at the ports.
 
 Each Liberty view is written in a session of its own, with only its own
 corner's libraries (the RVT and LVT cells and the SRAMs) and its own SPEF

@@ -8,12 +8,17 @@ Request, and turns the IOMMU's invalidation descriptors into Invalidate
 Requests whose completions it tracks, so that no write proceeds on a
 permission that an invalidation in flight has withdrawn. The block
 `ats_checker` is one flat ASAP7 design on one 0.9 GHz clock, with about
-38,000 synthesized cells (49,100 placed) and 17 SRAM macros. It comes at two
-levels: the frozen design, and the ECO level, which takes the late change
+38,000 synthesized cells (49,100 placed) and 17 SRAM macros. It comes at
+three levels: the frozen design; the ECO level, which takes the late change
 (a poisoned fill response is no longer installed, its waiting requests are
-denied, and its key is logged) as a script on the frozen routed layout.
+denied, and its key is logged) as a script on the frozen routed layout; and
+the 1.0 GHz speed grade `ats_checker_1ghz`, which has the ECO level's
+function, ports, pins and outline and is laid out afresh for a 1,000 ps
+clock.
 
 ![Routed layout of the frozen ats_checker (cells by unit, macros named)](doc/layout.png)
+
+![Routed layout of the 1.0 GHz grade (cells by unit, macros named)](doc/layout_1ghz.png)
 
 Status
 ------
@@ -31,7 +36,23 @@ and the ECO stage adds gates in front of those inputs (run record Poisoned-fill
 ECO as gates in front of the frozen register inputs). The poisoned-fill test
 passes on its routed netlist and fails on the frozen one, the equivalence
 checker proves its netlist equal to the patched RTL, and every own check
-passes on its layout. `signoff/pending` is empty.
+passes on its layout.
+
+The 1.0 GHz speed grade is signed off: its whole sign-off run `grade_full1`
+gives SIGNOFF PASS with its own locked limits (1.000 ns, at least 1,000 M/s,
+the macro powers scaled to 1.0 GHz), and every own check passes on its
+layout. Its RTL is the ECO level's with a patch of its own
+(`grade/rtl.patch`): the reset is taken off payload flops that a valid flag
+qualifies, units that nothing sees before the 256-set clear take a
+registered reset, the descriptor's valid meets only a few flops, and the way
+pairs and the overlap table register their own copy of the S2 key (run
+record Speed grade RTL: reset and input paths). It is placed by data flow
+within the frozen pins, and its grid has more straps over the register
+files. Its global route is clean at the first route but ends 2 tracks over
+the adjusted capacity after the repairs, and its insertion misses the plan's
+320 ps aim (see Known weaknesses). The released levels keep release 1.2's
+RTL, patches, constraints and layout scripts, which CI checks.
+`signoff/pending` is empty.
 
 Targets and results
 -------------------
@@ -40,31 +61,32 @@ Figures through a macro, power and drop rest on the SRAMs' typical-only views
 and are estimates. The frozen level's figures come from the whole sign-off run
 `full5` (commit 31613e4, layout of commit ce216c6), the ECO level's from the
 whole run `eco_full4` (commit edddc26, the ECO stage on the same frozen
-layout), and the own checks' from the same layouts. `runs/` keeps the record
-of each run.
+layout), the grade's from the whole run `grade_full1` (commit 29d2724), and
+the own checks' from the same layouts. The grade's limits differ where its
+column says so. `runs/` keeps the record of each run.
 
-| Target | Limit | Frozen (`full5`) | ECO (`eco_full4`) |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns | setup WNS +30.6 ps, TNS 0 (TT +160.3, FF +229.4) | setup WNS +5.3 ps, TNS 0 (TT +150.5, FF +222.3) |
-| Hold, every corner, both modes | 0 ps | +12.0 ps at FF (TT +24.2, SS +33.7) | +5.1 ps at FF (TT +14.9, SS +25.5) |
-| Scan shift, with `scan_en` free | 10 ns | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.29 ns at SS, on the `scan_en` tree |
-| Checked hits | at least 900 M/s | 900 M/s | 900 M/s |
-| Hit latency, no overlap | at most 7 cycles | 7 worst in the mixed phase, 5 in the steady window | 7 |
-| Outline | 2:1 at 52% starting utilization, die 36,506 um2 | core 263.952 x 131.76 um, die 36,506 um2, 55.5% routed | same outline, 55.8% routed |
-| Keep-out | 24 x 20 um, no cells, macros or M1 to M5 signal | none inside | none inside |
-| Layers | signal M1 to M7, power M8 and M9 | no signal wire above M7 | no signal wire above M7 |
-| SLVT share | at most 25% of cells | 0% (38,445 RVT, 10,678 LVT) | 0% (38,963 RVT, 10,892 LVT) |
-| Static IR drop | at most 3% per rail | 2.80% (19.6 mV), estimate | 2.80% (19.6 mV), estimate |
-| Size | about 50,000 cells, ceiling 100,000 | 37,722 synthesized, 49,123 placed | 37,742 synthesized, 49,859 placed |
-| Clock skew and insertion (plan's aims) | 40 ps and 320 ps | 32.8 ps with the SRAM pins (29.7 ps among registers), 343.7 ps (insertion aim not met) | 36.3 ps (32.5 ps among registers), 346.5 ps |
-| Global route overflow | 0 before detailed routing | 0 | 7 tracks over the adjusted capacity on 7 gcell edges after the incremental route, all with free tracks (not zero) |
-| Router DRC | 0 | 0 violations | 0 violations |
-| ECO room density | below 50% | 22.7% | 24.0% after the ECO |
-| ECO size | at most 2% of instances | | 1.51% (738 added, 2 removed, 0 resized, 0 moved of 49,140) |
-| Poisoned-fill test | passes on the ECO netlist | fails on the frozen netlist, as it should | passes |
-| Power | recorded | 94.6 mW, 83.4 mW of it in the macros (estimate) | 94.7 mW (estimate) |
-| Coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| Target | Limit | Frozen (`full5`) | ECO (`eco_full4`) | 1.0 GHz grade (`grade_full1`) |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.111 ns (grade 1.000 ns) | setup WNS +30.6 ps, TNS 0 (TT +160.3, FF +229.4) | setup WNS +5.3 ps, TNS 0 (TT +150.5, FF +222.3) | setup WNS +21.7 ps, TNS 0 (TT +123.5, FF +178.1) |
+| Hold, every corner, both modes | 0 ps | +12.0 ps at FF (TT +24.2, SS +33.7) | +5.1 ps at FF (TT +14.9, SS +25.5) | +11.9 ps at FF (TT +21.8, SS +28.6) |
+| Scan shift, with `scan_en` free | 10 ns | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.45 ns at SS, on the `scan_en` tree |
+| Checked hits | at least 900 M/s (grade 1,000 M/s) | 900 M/s | 900 M/s | 1,000 M/s |
+| Hit latency, no overlap | at most 7 cycles | 7 worst in the mixed phase, 5 in the steady window | 7 | 7 |
+| Outline | 2:1 at 52% starting utilization, die 36,506 um2 | core 263.952 x 131.76 um, die 36,506 um2, 55.5% routed | same outline, 55.8% routed | same outline and pins as frozen, 55.9% routed |
+| Keep-out | 24 x 20 um, no cells, macros or M1 to M5 signal | none inside | none inside | none inside |
+| Layers | signal M1 to M7, power M8 and M9 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 |
+| SLVT share | at most 25% of cells | 0% (38,445 RVT, 10,678 LVT) | 0% (38,963 RVT, 10,892 LVT) | 0% (44,574 RVT, 4,803 LVT) |
+| Static IR drop | at most 3% per rail | 2.80% (19.6 mV), estimate | 2.80% (19.6 mV), estimate | 2.31% on VSS (16.2 mV), 2.00% on VDD, at the grade's macro powers, estimate |
+| Size | about 50,000 cells, ceiling 100,000 | 37,722 synthesized, 49,123 placed | 37,742 synthesized, 49,859 placed | 37,361 synthesized, 49,377 placed |
+| Clock skew and insertion (plan's aims) | 40 ps and 320 ps | 32.8 ps with the SRAM pins (29.7 ps among registers), 343.7 ps (insertion aim not met) | 36.3 ps (32.5 ps among registers), 346.5 ps | 29.1 ps (24.2 ps among registers), 339.4 ps (insertion aim not met) |
+| Global route overflow | 0 before detailed routing | 0 | 7 tracks over the adjusted capacity on 7 gcell edges after the incremental route, all with free tracks (not zero) | 0 at the first route, 2 tracks over the adjusted capacity on 2 gcell edges after the repairs' incremental route, with free tracks (not zero) |
+| Router DRC | 0 | 0 violations | 0 violations | 0 violations |
+| ECO room density | below 50% | 22.7% | 24.0% after the ECO | 23.5% |
+| ECO size | at most 2% of instances | | 1.51% (738 added, 2 removed, 0 resized, 0 moved of 49,140) | |
+| Poisoned-fill test | passes on the ECO netlist | fails on the frozen netlist, as it should | passes | passes in the locked bench on its RTL and routed netlist |
+| Power | recorded | 94.6 mW, 83.4 mW of it in the macros (estimate) | 94.7 mW (estimate) | 106.0 mW, 92.5 mW of it in the macros (estimate) |
+| Coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 |
 
 Releases
 --------
@@ -200,6 +222,39 @@ Known weaknesses
 * The hand-off SPEF files of the three corners are equal, because the kit
   has one set of RC rules.
 
+The 1.0 GHz grade has these of its own:
+
+* Its global route is clean at the first route, but the incremental routes
+  after the repairs at global route leave 2 gcell edges 2 tracks over the
+  adjusted capacity, at the west column of the hold queue's register files,
+  where tracks are still free. Detailed routing then has 0 violations. The
+  plan asks for no overflow before detailed routing. The repairs there insert
+  1,432 hold buffers, most of them on scan inputs (run record Guides from the
+  first placement, and the route overflow).
+* Its clock insertion is 339.4 ps against the plan's aim of 320 ps.
+* Four mutants survive the grade's draw and are not answered: the fill
+  buffer gate's reset term (17) and the S1 tag read held at 1 (91), as in
+  release 1.2, the requeue term (102), which is proved on the released levels,
+  and entry 28's completion wait flag reset to 1 (21), which allocation
+  overwrites before anything reads it. `make grade-mutant-proofs` runs the
+  proofs of 102 and 21 and does not pass: the replay view's proof in the
+  block ends undecided, because the lookup's S2 address register takes no
+  reset in the grade and finds no partner.
+* Units on the registered reset enter reset one edge after `rst_n` falls and
+  leave it one edge after it rises. The specification argues that no port
+  can tell, and the locked bench's reset cases and the four-state check pass
+  on the RTL and netlists, but no proof compares the grade with the ECO level
+  at the ports.
+* The placement guides hold the stage registers by name and stop the flow on
+  a name that matches nothing. The hold queue's entries still lie in the
+  east strip, away from its register files; only its allocation is beside
+  them. Part of way pair 3's read-modify-write word and tag write mux sits in
+  pair 2's channel.
+* The grade's pins are read from the frozen level's placed DEF, so the
+  frozen placement is built first.
+* The sign-off rtl check rests 5 of 32,828 compare points
+  (`u_regs.stray_q`) on 20,000 random cycles rather than a proof.
+
 Building and testing
 --------------------
 
@@ -215,16 +270,25 @@ the scan shift through every chain and the four-state reset check.
 
 CI also runs the ECO level's design and bench on the patched copy, the
 poisoned-fill test on the frozen RTL (which must fail), the ECO count
-check's bad case and the mutant proofs.
+check's bad case and the mutant proofs. For the 1.0 GHz grade it runs the
+lock, design, bench, coverage and mutant checks on the grade's RTL, its flow
+through placement, the equivalence of its placed netlist, its early
+sign-off, its floorplan check and its four-state reset check on the RTL.
+First of all, CI checks that the released levels' RTL, patches, constraints
+and layout scripts keep release 1.2's content (`make released-check`, which
+fails on a changed copy in `released-check-bad`).
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (the frozen
-layout, then the ECO on it), runs the whole sign-off of each level and then
-every own check of both levels, with the hand-off views. `make handoff`
-alone writes the views of both levels (GDS, abstract LEF, Liberty at SS, TT
-and FF for the functional and the shift mode, netlist, SPEF of each corner
-and the SDC of each mode) to `build/handoff/frozen` and `build/handoff/eco`,
-and checks them. `make picture` redraws the layout pictures of both levels and the frozen
-layout's routing usage map from the routed layouts. `make model`
+`make signoff` rebuilds all three levels from a clean checkout to GDS (the
+frozen layout, the ECO on it, and the grade laid out afresh), runs the whole
+sign-off of each level and then every own check of the three levels, with
+the hand-off views. `make handoff` alone writes the views of each level
+(GDS, abstract LEF, Liberty at SS, TT and FF for the functional and the
+shift mode, netlist, SPEF of each corner and the SDC of each mode) to
+`build/handoff/frozen`, `build/handoff/eco` and `build/handoff/grade`, and
+checks them. The grade's stages are `make grade-synth` to `grade-layout`,
+in `build/grade`. `make picture` redraws the layout pictures of the three
+levels and the routing usage maps of the frozen level and the grade from the
+routed layouts. `make model`
 runs the protocol models (it needs the Debian package `rumur`, and does not
 run in CI).
 
@@ -249,10 +313,11 @@ Where things are
 | `tb/` | the self-checking top-level bench |
 | `tests/` | the scan shift and reset benches, and bad inputs in `tests/cases/` |
 | `murphi/` | the protocol models |
-| `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | layout settings and scripts, by stage |
+| `constraints/` | `func.sdc` and `shift.sdc`, and the grade's `func_1ghz.sdc`, which reads `func.sdc` |
+| `flow/` | layout settings and scripts, by stage; the grade's (`*_1ghz.*`) read the released ones |
 | `checks/` | the project's own layout, clock and Vt checks |
 | `tools/` | tool rules, the synthesis script and tool notes |
 | `eco/` | the late change: RTL, model and bench patches, its design description and the ECO stage's scripts |
-| `signoff/` | sign-off configuration of both levels, locked limits and the pending list |
+| `grade/` | the 1.0 GHz speed grade: its RTL patch, applied after the ECO's, its design description and copy rule |
+| `signoff/` | sign-off configuration of the three levels, locked limits and the pending list |
 | `runs/` | the run table and records of the runs that decided something |

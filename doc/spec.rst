@@ -1760,6 +1760,45 @@ too, so whenever the buffer's line is fresh in S3 it still holds the key
 that S2 saw. An MSHR that loads S3's key in that cycle is matched against
 S3's key instead.
 
+Placement and power grid of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros, pins, keep-out, ECO room and density caps are the frozen
+floorplan's, and every pin takes its place from the frozen layout. The cells
+are placed by data flow: only the registers that start or end a stage are
+held, each group in a box during global placement, and the placer lays the
+logic between them. The boxes are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Registers
+     - Box
+   * - ingress skid entries, valid and wait flags
+     - the west corner, 14 um wide, up to the top of the ``tl_rx`` pins
+   * - each way pair's S2 key and page select
+     - a 4 um column down the middle of the pair's channel
+   * - the lookup's S3 verdict and hold decision
+     - 16 x 4 um at the top of the south band, under the middle of the bank
+   * - the hold queue's allocation pointer and free count
+     - just east of the register files' east column
+
+A box keeps every other cell out, repair buffers included, so whole units
+are not boxed: fenced way pairs left the install write data no room for its
+buffers (run record Placement by data flow with stage registers in boxes).
+The boxes are set before the first placement, so that the scan chains are
+stitched among the registers' final neighbours, and released after the
+second. The placer also makes room for wires where global routes would fill
+90% of the tracks.
+
+At 1.0 GHz each register file draws about 6.4 mW, and the released grid gave
+3.08% of static drop there. The grade's grid adds, over the register files
+only, M7 straps 0.544 um wide every 2.7 um and a second M5 pair between the
+released ones, both north to south, so the M6 rows that cross the hold queue
+stay free. The drop falls to 2.00% on VDD and 2.31% on VSS (run record
+Register file straps of the 1.0 GHz grade).
+
 Protocol model findings
 -----------------------
 
@@ -1849,8 +1888,9 @@ Results
 The figures below come from the whole sign-off run full5 on the routed
 frozen layout, and the skew, ECO room and SLVT share from our own scripts on
 the same layout. Figures through a macro, power and drop rest on the SRAMs'
-typical-only views and are estimates. The ECO level's figures are in the
-README and in its run record.
+typical-only views and are estimates. The ECO level's and the 1.0 GHz
+grade's figures are in the README and in their run records (Speed grade
+signed off for the grade's whole run ``grade_full1``).
 
 .. list-table::
    :header-rows: 1

@@ -521,7 +521,8 @@ The ECO level of the block differs from the frozen design only in what a
 poisoned fill response does and in the registers 0x10 to 0x12. Everything
 else in this document holds at both levels. Software tells the levels apart by
 the revision field of ID, which reads 8'h01 in the frozen design and 8'h02 at
-the ECO level.
+the ECO level. The 1.0 GHz speed grade has the ECO level's interface exactly,
+revision 8'h02 included, and runs its core clock at 1,000 ps.
 
 Poisoned responses
 ~~~~~~~~~~~~~~~~~~

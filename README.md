@@ -91,6 +91,22 @@ column says so. `runs/` keeps the record of each run.
 Releases
 --------
 
+Release 1.3 is tagged `v1.3`. It adds the 1.0 GHz
+speed grade and keeps the frozen and ECO levels of release 1.2, whose
+rebuilt netlists and final DEFs equal release 1.2's. `make signoff` on a
+clean checkout of 29d2724 (whose build inputs the release keeps) rebuilt the
+three levels (run record Release 1.3: three levels from a clean checkout):
+
+* frozen level: SIGNOFF PASS, 29 checks passed, the record among them;
+* ECO level: SIGNOFF PASS, 30 checks passed, the record among them;
+* 1.0 GHz grade: SIGNOFF PASS, 30 checks passed, the record among them
+  (run `grade_clean` on the same clone);
+* own checks: all 23 pass.
+
+`signoff run --release` gives SIGNOFF PASS on the grade (run
+`release13_grade`, 30 checks passed). CI passed its 24 steps on another
+clean clone in 52 minutes.
+
 Release 1.2 is commit 96f3df5, tagged `v1.2`. It keeps the frozen layout
 of releases 1.0 and 1.1 and answers a review of release 1.1:
 
@@ -145,7 +161,7 @@ level's `--release` run is release 1.0's (SIGNOFF PASS), on the same design,
 layout and configuration. The hand-off views of both levels are built and
 checked by `make handoff`, and `doc/integration.rst` lists them.
 
-What is signed off is the frozen design and the ECO level.
+What release 1.1 signed off is the frozen design and the ECO level.
 
 Release 1.0 is commit c127d50. Its ECO level touched 3.35% of the frozen
 instances and missed the 2% bound, so it was released with that target open

@@ -91,7 +91,7 @@ column says so. `runs/` keeps the record of each run.
 Releases
 --------
 
-Release 1.3 is tagged `v1.3`. It adds the 1.0 GHz
+Release 1.3 is commit 5a3c52c, tagged `v1.3`. It adds the 1.0 GHz
 speed grade and keeps the frozen and ECO levels of release 1.2, whose
 rebuilt netlists and final DEFs equal release 1.2's. `make signoff` on a
 clean checkout of 29d2724 (whose build inputs the release keeps) rebuilt the

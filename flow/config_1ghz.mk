@@ -7,6 +7,7 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(or $(LEVEL_BUILD),build/grade)/syn
 export SDC_FILE = $(PROJECT_DIR)/constraints/func_1ghz.sdc
 
 # Floorplan
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros_1ghz.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn_1ghz.tcl
 
 # Placement

@@ -1,11 +1,27 @@
 # Placement guides of the 1.0 GHz grade
 
-# Released guides: ECO room and the passages by the register files
+# Released guides
+# The ECO room stays. The released passages and channel guard the register
+# files' released place, which the grade moves, so they are taken off.
 source $::env(DESIGN_DIR)/placement_guides.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set room_box [lmap value $::eco_room {expr {round($value * $dbu)}}]
+set partial 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] == 0} continue
+    set box [$blockage getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $room_box} {
+        incr partial
+    } else {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+if {$partial != 1} {
+    error "expected one partial blockage on the ECO room, found $partial"
+}
 
 # Only the registers that start or end a stage are held, each group in a box
 # of its own where the data flow puts it, and the placer lays the logic
@@ -103,11 +119,7 @@ set middle [expr {($bank_left + $bank_right) / 2.0}]
 hold_in_box decision [stage_registers u_lookup {s3_order_hold s3_held s3_fill s3_denied s3_lookup s3_hit}] \
     [list [expr {$middle - 8.0}] [expr {$bank_bottom - $halo - 4.0}] [expr {$middle + 8.0}] [expr {$bank_bottom - $halo}]]
 
-# Hold queue allocation beside its register files
-# The entry pointer and free count drive the files' write addresses. They sit
-# just east of the east column rather than in the channel between the
-# columns, which already holds the files' pins and was the last spot of
-# overflow in the released layout.
+# Hold queue register files
 set files {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
@@ -117,8 +129,29 @@ foreach inst [$block getInsts] {
 if {[llength $files] != 4} {
     error "expected 4 hold queue register files, found [llength $files]"
 }
+set files_left [tcl::mathfunc::min {*}[lmap box $files {lindex $box 0}]]
 set files_right [tcl::mathfunc::max {*}[lmap box $files {lindex $box 2}]]
 set files_bottom [tcl::mathfunc::min {*}[lmap box $files {lindex $box 1}]]
 set files_top [tcl::mathfunc::max {*}[lmap box $files {lindex $box 3}]]
+set channel_left [tcl::mathfunc::min {*}[lmap box $files {expr {[lindex $box 2] < $files_right ? [lindex $box 2] : Inf}}]]
+set channel_right [tcl::mathfunc::max {*}[lmap box $files {expr {[lindex $box 0] > $files_left ? [lindex $box 0] : -Inf}}]]
+
+# Route passages under and over the register files
+# Wires from the channel leave round the ends of the columns, where M2 and
+# M4 are free, so the rows just below and above them are kept almost empty.
+foreach passage [list [list $files_left [expr {$files_bottom - 6.0}] $files_right $files_bottom] \
+        [list $files_left $files_top $files_right [expr {$files_top + 6.0}]]] {
+    set blockage [odb::dbBlockage_create $block {*}[lmap value $passage {expr {round($value * $dbu)}}]]
+    $blockage setMaxDensity 10.0
+}
+
+# Register file channel
+# The channel holds the files' pins on M4, so other logic is held to 40%.
+set blockage [odb::dbBlockage_create $block {*}[lmap value [list $channel_left $files_bottom $channel_right $files_top] {expr {round($value * $dbu)}}]]
+$blockage setMaxDensity 40.0
+
+# Hold queue allocation
+# The entry pointer and free count drive the files' write addresses, so they
+# sit in the channel, at the foot of the files' pins.
 hold_in_box allocation [stage_registers u_hold_queue {allocation_entry last_allocation free_count}] \
-    [list [expr {$files_right + $halo}] [expr {$files_bottom + $halo}] [expr {$files_right + $halo + 8.0}] [expr {$files_top - $halo}]]
+    [list [expr {$channel_left + $halo}] [expr {$files_bottom + $halo}] [expr {$channel_right - $halo}] [expr {$files_bottom + $halo + 6.0}]]

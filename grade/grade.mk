@@ -25,7 +25,7 @@ grade-src:
 	@echo "grade-src: $(GRADE_SRC) holds the grade's RTL, model and bench"
 
 # The grade's own layout settings and scripts, by the stage that first reads them
-GRADE_FLOORPLAN_INPUTS := flow/config_1ghz.mk flow/pdn_1ghz.tcl
+GRADE_FLOORPLAN_INPUTS := flow/config_1ghz.mk flow/macros_1ghz.tcl flow/pdn_1ghz.tcl
 GRADE_PLACE_INPUTS := flow/config_1ghz.mk flow/frozen_pins_1ghz.tcl flow/pins_1ghz.tcl build/flow/3_place.def \
 	flow/placement_guides_1ghz.tcl flow/placement_release_1ghz.tcl
 GRADE_CTS_INPUTS := flow/config_1ghz.mk

@@ -55,7 +55,8 @@ CI_STEPS := released-check released-check-bad \
 	function place equivalence early floorplan-check floorplan-check-bad \
 	scan-check scan-check-bad xcheck xcheck-bad handoff-check-bad \
 	eco-function eco-test-frozen-rtl eco-count-bad mutant-proofs mutant-proofs-bad \
-	grade-function grade-place grade-equivalence grade-early grade-floorplan-check grade-xcheck-rtl
+	grade-function grade-place grade-equivalence grade-early grade-floorplan-check grade-xcheck-rtl \
+	route-overflow-bad
 
 ci:
 	@fail=0; for step in $(CI_STEPS); do \
@@ -78,7 +79,7 @@ OWN_CHECKS ?= released-check released-check-bad \
 	routed-check routed-check-bad clock-tree-check clock-tree-check-bad slvt-check slvt-check-bad \
 	final-scan-check xcheck-bad mutant-proofs mutant-proofs-bad \
 	eco-count eco-count-bad eco-test-frozen eco-test-eco eco-equivalence eco-checks \
-	grade-checks grade-xcheck-rtl grade-equivalence \
+	grade-checks route-overflow-bad grade-xcheck-rtl grade-equivalence \
 	handoff handoff-check-bad
 
 # Scan shift and four-state reset runs on the routed netlist
@@ -105,6 +106,16 @@ grade-checks: grade-layout
 		CHECKS_BUILD=$(GRADE_CHECKS_DIR)
 	$(MAKE) --no-print-directory scan-check xcheck-netlist \
 		FINAL_NETLIST=$(abspath build/grade/flow/results/6_final.v) SIM_DIR=$(abspath build/grade/simchecks)
+	$(MAKE) --no-print-directory grade-route-overflow
+
+# No global route overflow may be left for detailed routing. The bad case is
+# the grade's route with its register files in the south band.
+.PHONY: grade-route-overflow route-overflow-bad
+grade-route-overflow: grade-layout
+	python3 tools/route_overflow.py build/grade/flow/logs/5_1_grt.log
+
+route-overflow-bad:
+	python3 tools/route_overflow.py tools/logs/global_route_overflow.log; test $$? -eq 1
 
 SIGNOFF_JOBS ?= 8
 

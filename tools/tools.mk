@@ -120,8 +120,9 @@ CTS_INPUTS = $(LEVEL_BUILD)/flow/3_place.def $(LEVEL_FUNC_SDC) $(LEVEL_FLOW_CONF
 # then balances gated branches only in whole buffer steps. Any bound under
 # the 50 ps that it keeps back for routing (CTS-0911) gives the plain
 # balanced tree. CTS_ARGS takes the place of all the flow's arguments, so
-# the buffer list of flow/cts.mk is passed with it.
-CTS_BUFFERS := $(shell sed -n 's/^export CTS_BUF_LIST = //p' $(PROJECT_DIR)/flow/cts.mk)
+# the buffer list of flow/cts.mk, or the one that the level's settings put
+# after it, is passed with it.
+CTS_BUFFERS := $(shell sed -n 's/^export CTS_BUF_LIST = //p' $(PROJECT_DIR)/flow/cts.mk $(PROJECT_DIR)/$(LEVEL_FLOW_CONFIG) | tail -n 1)
 CTS_ARGS_LAYPNR = -buf_list "$(CTS_BUFFERS)" -max_skew 20
 
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/3_place.def content_hash_check

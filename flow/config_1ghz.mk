@@ -21,3 +21,9 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/placement_release_1ghz.tcl
 # tracks, not 100%, because the edges of the register files end up one or
 # two tracks over at 100%.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+
+# Clock tree
+# The grade's tree is built of LVT buffers. With the released RVT ones its
+# insertion was 350 ps against the 320 ps aimed at, and LVT takes it to
+# about 280 ps, with the skew still under its 40 ps aim.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L

@@ -15,7 +15,7 @@
 # the golden and the mutant alike, which masks an output where its readers do
 # not look. Every view is proved to change nothing before a proof uses it:
 # the macro pin view against the macro models, and the replay flag view in
-# the block, both as it stands and with the mutant.
+# the block, both as it stands and with each mutant that takes it.
 #
 # The requeue mutant (98) changes only the flag, verdict state and MSHR number
 # of an entry that its replay frees. Under the replay flag view the hold queue
@@ -25,18 +25,29 @@
 # writes these invariants, and eqcheck proves them before it uses them.
 #
 # The speed grade's view also masks the head's blocked mark, which the lookup
-# reads only on a grant too, and its entry wait mutant (entry 28's completion
-# wait flag reset to 1) would be proved with the invariant that valid entries
-# also agree in their wait flags. make grade-mutant-proofs runs the grade's
-# proofs by name and does not pass: the view's proof in the block ends
-# undecided, with the lookup's S2 address register, which takes no reset in
-# the grade, left without a partner.
+# reads only on a grant too. The grade's hold queue takes its reset from a
+# registered copy of rst_n, one cycle late, and its hints (the _grade values
+# below) allow for it. A reset of one cycle can leave a replay in the lookup
+# whose entry the queue has cleared since, so the block invariants let a
+# replay be stale while the queue holds no valid entry, no head and no pick
+# and no TLP is ahead of it. The queue's first cycle of reset can run from the
+# power-up state, so the hold queue proofs add start lines, which let each
+# design start from the other's power-up values of the registers in which a
+# free entry may differ. make grade-mutant-proofs proves the view in the block
+# as it stands and with each of the grade's two mutants, then the requeue
+# mutant (102) and the entry wait mutant (21, entry 28's completion wait flag
+# reset to 1) at the hold queue alone, the latter with the invariant that
+# valid entries also agree in their wait flags. All of these end in exit 0.
+# grade-mutant-proofs-bad runs the grade's bad cases, and mutant-proofs-bad
+# runs it too.
 #
-# The fill buffer mutant (21) can be run by name (MUTANT_PROOFS=
-# fill_buffer_gate) and does not pass. Under the macro pin view, with the
-# fill, lookup, hold queue and way pairs live, eqcheck ends undecided. The
-# latch inside the buffer's clock gate takes another value while rst_n is
-# low, it finds no partner for it, and a hint line cannot name it.
+# Not proved: the fill buffer mutant (21 of the frozen level) can be run by
+# name (MUTANT_PROOFS=fill_buffer_gate) and does not pass. Under the macro pin
+# view, with the fill, lookup, hold queue and way pairs live, eqcheck ends
+# undecided. The latch inside the buffer's clock gate takes another value
+# while rst_n is low, it finds no partner for it, and a hint line cannot name
+# it. No proof covers runs without the two cycles of reset, or glitches and
+# clock crossings, which the control rule guards only at best effort.
 
 MUTANT_PROOF_DIR ?= $(PROJECT_DIR)/build/mutant_proofs
 MUTANT_PROOFS ?= span_bit overlap_rid_reset requeue
@@ -56,6 +67,7 @@ MUTANT_UNIT_overlap_rid_reset := ats_overlap
 MUTANT_UNIT_requeue := ats_hold_queue
 MUTANT_UNIT_requeue_bad := ats_hold_queue
 MUTANT_UNIT_entry_wait_reset := ats_hold_queue
+MUTANT_UNIT_entry_wait_reset_bad := ats_hold_queue
 MUTANT_UNIT_fill_buffer_gate := ats_checker
 MUTANT_UNIT_fill_buffer_gate_bad := ats_checker
 UNIT_FILES_ats_overlap := rtl/ats_overlap.v rtl/ats_clock_gate.v
@@ -73,19 +85,30 @@ MUTANT_BOXES_fill_buffer_gate_bad := $(MUTANT_BOXES_fill_buffer_gate)
 MUTANT_VIEW_requeue := replay_flag
 MUTANT_VIEW_requeue_bad := replay_flag
 MUTANT_VIEW_entry_wait_reset := replay_flag
+MUTANT_VIEW_entry_wait_reset_bad := replay_flag
 MUTANT_VIEW_fill_buffer_gate := macro_pins
 MUTANT_VIEW_fill_buffer_gate_bad := macro_pins
 
-# A view's patch, or its own patch for the level where the frozen one does not
-# apply
+# A view's or a mutant's patch, or its own patch for the level where the
+# frozen one does not apply
 view_patch = $(firstword $(wildcard $(PROJECT_DIR)/tests/cases/proof_view_$(1)_$(MUTANT_LEVEL).patch) \
 	$(PROJECT_DIR)/tests/cases/proof_view_$(1).patch)
+mutant_patch = $(firstword $(wildcard $(PROJECT_DIR)/tests/cases/mutant_$(1)_$(MUTANT_LEVEL).patch) \
+	$(PROJECT_DIR)/tests/cases/mutant_$(1).patch)
+
+# A variable's value for the level (NAME_LEVEL), or else its frozen value
+level_value = $(or $($(1)_$(MUTANT_LEVEL)),$($(1)))
 
 # Invariants that eqcheck proves and then uses, written by tools/proof_hints.py
 # from the netlist's register names
 MUTANT_HINTS_requeue := entries
 MUTANT_HINTS_requeue_bad := entries
 MUTANT_HINTS_entry_wait_reset := entry_waits
+MUTANT_HINTS_entry_wait_reset_bad := entry_waits
+
+# The grade's hold queue resets one cycle after rst_n, and its hints say so
+MUTANT_HINTS_requeue_grade := entries_reset_copy
+MUTANT_HINTS_requeue_bad_grade := entries_reset_copy
 
 # Each wrapper that a view changes, with the model of its macro, which the
 # check of the view reads as RTL
@@ -102,11 +125,13 @@ CELL_LIBS = $(filter-out %/fakeram_256x128.lib %/fakeram_256x64.lib %/fakeram_32
 # reads that output only when the view lets it through. It is proved on the
 # block as it stands and on the block with each mutant that uses it, with the
 # units that play no part read as black boxes.
-VIEW_BLOCK_replay_flag := original requeue
+VIEW_BLOCK_replay_flag = original $(foreach name,$(MUTANT_PROOFS),$(if $(filter replay_flag,$(MUTANT_VIEW_$(name))),$(name)))
 VIEW_BOXES_replay_flag := ats_ingress ats_fill ats_sweep ats_egress ats_drain ats_inv_tracker ats_regs ats_way_pair
 VIEW_HINTS_replay_flag := replay
+VIEW_HINTS_replay_flag_grade := replay_reset_copy
 VIEW_BOXES_replay_flag_bad := $(VIEW_BOXES_replay_flag)
 VIEW_HINTS_replay_flag_bad := replay
+VIEW_HINTS_replay_flag_bad_grade := replay_reset_copy
 PYTHON ?= python3
 
 # $(call mutant_job,JOB,GOLDEN,TOP,MODE,HINTS) writes an eqcheck job against in/net
@@ -136,7 +161,7 @@ define mutant_proof
 	mkdir -p $(MUTANT_PROOF_DIR)/$(1)/in/gold $(MUTANT_PROOF_DIR)/$(1)/in/mutant $(MUTANT_PROOF_DIR)/$(1)/in/net
 	cd $(MUTANT_SOURCE_DIR) && cp --parents $(UNIT_FILES_$(MUTANT_UNIT_$(1))) $(MUTANT_PROOF_DIR)/$(1)/in/gold/ \
 		&& cp --parents $(UNIT_FILES_$(MUTANT_UNIT_$(1))) $(MUTANT_PROOF_DIR)/$(1)/in/mutant/
-	patch --silent -p1 -d $(MUTANT_PROOF_DIR)/$(1)/in/mutant < $(PROJECT_DIR)/tests/cases/mutant_$(1).patch
+	patch --silent -p1 -d $(MUTANT_PROOF_DIR)/$(1)/in/mutant < $(call mutant_patch,$(1))
 	$(foreach view,$(MUTANT_VIEW_$(1)),for side in gold mutant; do patch --silent -p1 -d $(MUTANT_PROOF_DIR)/$(1)/in/$$side \
 		< $(call view_patch,$(view)) || exit 1; done;)
 	cd $(MUTANT_PROOF_DIR)/$(1)/in/gold && $(GATESYN) ref --top $(MUTANT_UNIT_$(1)) $(addprefix --lib ,$(SLOW_LIBS)) \
@@ -146,9 +171,9 @@ define mutant_proof
 	cd $(MUTANT_PROOF_DIR)/$(1)/in/mutant && UNIT_BOXES="$(MUTANT_BOXES_$(1))" $(GATESYN) $(TOOLS_DIR)/unit_synth.tcl $(MUTANT_UNIT_$(1)) ../net \
 		$(UNIT_FILES_$(MUTANT_UNIT_$(1))) > ../../synth.log 2>&1 || { tail -20 ../../synth.log; exit 1; }
 	$(call mutant_job,$(MUTANT_PROOF_DIR)/$(1)/own.yaml,in/mutant.v,$(MUTANT_UNIT_$(1)),replace)
-	$(if $(MUTANT_HINTS_$(1)),$(PYTHON) $(TOOLS_DIR)/proof_hints.py $(MUTANT_HINTS_$(1)) $(MUTANT_PROOF_DIR)/$(1)/in/net/net.v \
-		> $(MUTANT_PROOF_DIR)/$(1)/in/invariants.lec)
-	$(call mutant_job,$(MUTANT_PROOF_DIR)/$(1)/proof.yaml,in/gold.v,$(MUTANT_UNIT_$(1)),reset,$(if $(MUTANT_HINTS_$(1)),in/invariants.lec))
+	$(if $(call level_value,MUTANT_HINTS_$(1)),$(PYTHON) $(TOOLS_DIR)/proof_hints.py $(call level_value,MUTANT_HINTS_$(1)) \
+		$(MUTANT_PROOF_DIR)/$(1)/in/net/net.v > $(MUTANT_PROOF_DIR)/$(1)/in/invariants.lec)
+	$(call mutant_job,$(MUTANT_PROOF_DIR)/$(1)/proof.yaml,in/gold.v,$(MUTANT_UNIT_$(1)),reset,$(if $(call level_value,MUTANT_HINTS_$(1)),in/invariants.lec))
 	cd $$(realpath $(MUTANT_PROOF_DIR)/$(1)) && { $(EQCHECK) --config own.yaml > own.log 2>&1; echo $$? > own.status; }
 	cd $$(realpath $(MUTANT_PROOF_DIR)/$(1)) && { $(EQCHECK) --config proof.yaml > proof.log 2>&1; echo $$? > proof.status; }
 	@echo "mutant $(1): netlist against its own RTL exit $$(cat $(MUTANT_PROOF_DIR)/$(1)/own.status)," \
@@ -189,7 +214,7 @@ define block_view_proof
 	cd $(MUTANT_SOURCE_DIR) && cp --parents $(RTL_FILES) $(MUTANT_PROOF_DIR)/view_$(1)/$(2)/in/gold/ \
 		&& cp --parents $(RTL_FILES) $(MUTANT_PROOF_DIR)/view_$(1)/$(2)/in/mutant/
 	$(if $(filter-out original,$(2)),for side in gold mutant; do patch --silent -p1 -d $(MUTANT_PROOF_DIR)/view_$(1)/$(2)/in/$$side \
-		< $(PROJECT_DIR)/tests/cases/mutant_$(2).patch || exit 1; done)
+		< $(call mutant_patch,$(2)) || exit 1; done)
 	patch --silent -p1 -d $(MUTANT_PROOF_DIR)/view_$(1)/$(2)/in/mutant < $(call view_patch,$(1))
 	cd $(MUTANT_PROOF_DIR)/view_$(1)/$(2)/in/gold && $(GATESYN) ref --top ats_checker $(addprefix --lib ,$(SLOW_LIBS)) \
 		$(addprefix --blackbox ,$(VIEW_BOXES_$(1))) --boxes-by-parameters -o ../gold.v $(RTL_FILES) \
@@ -199,7 +224,7 @@ define block_view_proof
 		> ../../ref_mutant.log 2>&1 || { tail -20 ../../ref_mutant.log; exit 1; }
 	cd $(MUTANT_PROOF_DIR)/view_$(1)/$(2)/in/mutant && UNIT_BOXES="$(VIEW_BOXES_$(1))" $(GATESYN) $(TOOLS_DIR)/unit_synth.tcl \
 		ats_checker ../net $(RTL_FILES) > ../../synth.log 2>&1 || { tail -20 ../../synth.log; exit 1; }
-	$(PYTHON) $(TOOLS_DIR)/proof_hints.py $(VIEW_HINTS_$(1)) $(MUTANT_PROOF_DIR)/view_$(1)/$(2)/in/net/net.v \
+	$(PYTHON) $(TOOLS_DIR)/proof_hints.py $(call level_value,VIEW_HINTS_$(1)) $(MUTANT_PROOF_DIR)/view_$(1)/$(2)/in/net/net.v \
 		> $(MUTANT_PROOF_DIR)/view_$(1)/$(2)/in/invariants.lec
 	$(call mutant_job,$(MUTANT_PROOF_DIR)/view_$(1)/$(2)/own.yaml,in/mutant.v,ats_checker,replace)
 	$(call mutant_job,$(MUTANT_PROOF_DIR)/view_$(1)/$(2)/proof.yaml,in/gold.v,ats_checker,reset,in/invariants.lec)
@@ -267,8 +292,8 @@ define proof_bad
 endef
 
 # Each mutation must end in a difference, and so must a view that hides a
-# pin that its macro reads
-mutant-proofs-bad:
+# pin that its macro reads. The grade's hints get bad cases of their own.
+mutant-proofs-bad: $(if $(MUTANT_LEVEL),,grade-mutant-proofs-bad)
 	@mkdir -p $(MUTANT_PROOF_DIR) && rm -f $(MUTANT_PROOF_DIR)/bad.failed
 	$(call mutant_proof,span_bit_bad)
 	$(call proof_bad,span_bit_bad,$(MUTANT_PROOF_DIR)/span_bit_bad,mutation of an output)
@@ -278,6 +303,22 @@ mutant-proofs-bad:
 	$(call proof_bad,requeue_bad,$(MUTANT_PROOF_DIR)/requeue_bad,mutation of an output under the replay flag view)
 	$(call view_proof,macro_pins_bad,ats_sram_32x46)
 	$(call proof_bad,macro_pins_bad,$(MUTANT_PROOF_DIR)/view_macro_pins_bad/ats_sram_32x46,view that hides a read address)
+	$(call block_view_proof,replay_flag_bad,original)
+	$(call proof_bad,replay_flag_bad,$(MUTANT_PROOF_DIR)/view_replay_flag_bad/original,view that hides a flag the lookup reads)
+	@test ! -e $(MUTANT_PROOF_DIR)/bad.failed
+
+# The grade's bad cases, with the hints that its hold queue's reset copy needs
+.PHONY: grade-mutant-proofs-bad level-mutant-proofs-bad
+grade-mutant-proofs-bad: grade-src
+	$(MAKE) --no-print-directory level-mutant-proofs-bad MUTANT_LEVEL=grade MUTANT_SOURCE_DIR=$(GRADE_SRC) \
+		MUTANT_PROOF_DIR=$(PROJECT_DIR)/build/grade/mutant_proofs
+
+level-mutant-proofs-bad:
+	@mkdir -p $(MUTANT_PROOF_DIR) && rm -f $(MUTANT_PROOF_DIR)/bad.failed
+	$(call mutant_proof,requeue_bad)
+	$(call proof_bad,requeue_bad,$(MUTANT_PROOF_DIR)/requeue_bad,mutation of an output under the replay flag view)
+	$(call mutant_proof,entry_wait_reset_bad)
+	$(call proof_bad,entry_wait_reset_bad,$(MUTANT_PROOF_DIR)/entry_wait_reset_bad,mutation of a valid entry's wait flag)
 	$(call block_view_proof,replay_flag_bad,original)
 	$(call proof_bad,replay_flag_bad,$(MUTANT_PROOF_DIR)/view_replay_flag_bad/original,view that hides a flag the lookup reads)
 	@test ! -e $(MUTANT_PROOF_DIR)/bad.failed

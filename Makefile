@@ -56,7 +56,7 @@ CI_STEPS := released-check released-check-bad \
 	scan-check scan-check-bad xcheck xcheck-bad handoff-check-bad \
 	eco-function eco-test-frozen-rtl eco-count-bad mutant-proofs mutant-proofs-bad \
 	grade-function grade-place grade-equivalence grade-early grade-floorplan-check grade-xcheck-rtl \
-	route-overflow-bad
+	grade-mutant-proofs route-overflow-bad
 
 ci:
 	@fail=0; for step in $(CI_STEPS); do \
@@ -77,7 +77,7 @@ handoff-frozen handoff-eco handoff-grade: handoff-%: handoff-views-%
 # fails the target.
 OWN_CHECKS ?= released-check released-check-bad \
 	routed-check routed-check-bad clock-tree-check clock-tree-check-bad slvt-check slvt-check-bad \
-	final-scan-check xcheck-bad mutant-proofs mutant-proofs-bad \
+	final-scan-check xcheck-bad mutant-proofs mutant-proofs-bad grade-mutant-proofs \
 	eco-count eco-count-bad eco-test-frozen eco-test-eco eco-equivalence eco-checks \
 	grade-checks route-overflow-bad grade-xcheck-rtl grade-equivalence \
 	handoff handoff-check-bad

@@ -261,8 +261,11 @@ if banks:
     left = min(box[0] for box in banks)
     right = max(box[2] for box in banks)
     bottom = min(box[1] for box in banks)
-    text(label, "u_hold_queue.g_bank[N].u_rf.u_rf", (left + right) // 2, bottom - um(2.6), um(2.4), "centre",
-         background=background)
+    # Centred under the banks, but kept inside the die
+    name = "u_hold_queue.g_bank[N].u_rf.u_rf"
+    half_width = round(len(name) * TEXT_ADVANCE * um(2.4)) // 2
+    centre = min((left + right) // 2, die_right - half_width - um(0.5))
+    text(label, name, centre, bottom - um(2.6), um(2.4), "centre", background=background)
 
 # Pins, one lane a group outside their edge
 lane = um(1.6)

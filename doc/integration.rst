@@ -273,14 +273,15 @@ differ from the ECO level's as follows:
        released budget.
    * - Liberty views
      - arcs of the grade's own layout. ``reg_ack`` follows the rising edge
-       of ``clk`` by 506 ps at SS, 350 ps at TT and 263 ps at FF at the
-       table's first point, against 476, 331 and 249 ps on the ECO level,
-       because the grade's tree reaches its registers later (339 ps of
-       insertion at SS).
+       of ``clk`` by 474 ps at SS, 337 ps at TT and 260 ps at FF at the
+       table's first point, against 476, 331 and 249 ps on the ECO level.
+       The grade's clock tree is built of LVT buffers and reaches its
+       registers in 280.5 ps at SS, against 346.5 ps on the ECO level.
    * - GDS, netlist, SPEF
-     - the grade's own layout, with more M5 and M7 straps over the hold
-       queue's register files. The M8 and M9 mesh, and so the bump feed
-       points, are the released ones.
+     - the grade's own layout. The hold queue's register files stand in the
+       east strip, between the last way pair and the east edge at y 60 to
+       93.6 um, with more M5 and M7 straps over them. The M8 and M9 mesh,
+       and so the bump feed points, are the released ones.
 
 The root port must hold the grade to the same reset rules (``rst_n`` low for
 at least 16 cycles, the IOMMU told of each reset). Inside, the grade takes

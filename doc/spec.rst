@@ -1763,11 +1763,20 @@ S3's key instead.
 Placement and power grid of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The macros, pins, keep-out, ECO room and density caps are the frozen
-floorplan's, and every pin takes its place from the frozen layout. The cells
-are placed by data flow: only the registers that start or end a stage are
-held, each group in a box during global placement, and the placer lays the
-logic between them. The boxes are:
+The pins, keep-out, ECO room, cache bank and tracker macro are the frozen
+floorplan's, and every pin takes its place from the frozen layout. The hold
+queue's register files move. In the frozen place, across the south band at
+x 182 to 213 um, they stood in the rows where the east pins' nets (y 0.8 to
+53.1 um) and the lookup's nets to the hold queue run east and west, and M6,
+the only horizontal layer over them, filled up. The grade puts the two
+facing columns, with the same 19 um channel, between way pair 3 and the east
+core edge at y 60 to 93.6 um, above the highest east pin below the keep-out.
+The passages under and over the files and the channel's density cap follow
+them (run record Register files in the east strip, and an LVT clock tree).
+
+The cells are placed by data flow: only the registers that start or end a
+stage are held, each group in a box during global placement, and the placer
+lays the logic between them. The boxes are:
 
 .. list-table::
    :header-rows: 1
@@ -1782,7 +1791,7 @@ logic between them. The boxes are:
    * - the lookup's S3 verdict and hold decision
      - 16 x 4 um at the top of the south band, under the middle of the bank
    * - the hold queue's allocation pointer and free count
-     - just east of the register files' east column
+     - the channel between the register files, at the foot of their pins
 
 A box keeps every other cell out, repair buffers included, so whole units
 are not boxed: fenced way pairs left the install write data no room for its
@@ -1796,8 +1805,16 @@ At 1.0 GHz each register file draws about 6.4 mW, and the released grid gave
 3.08% of static drop there. The grade's grid adds, over the register files
 only, M7 straps 0.544 um wide every 2.7 um and a second M5 pair between the
 released ones, both north to south, so the M6 rows that cross the hold queue
-stay free. The drop falls to 2.00% on VDD and 2.31% on VSS (run record
-Register file straps of the 1.0 GHz grade).
+stay free. In the frozen place of the files the drop fell to 2.00% on VDD
+and 2.31% on VSS (run record Register file straps of the 1.0 GHz grade). In
+the east strip it is 2.64% on VDD and 1.88% on VSS (run grade_full3), since
+the east column stands about 29 um from the nearest column of VDD bumps and
+right beside one of VSS bumps.
+
+The grade's clock tree is built of LVT buffers, where the released levels
+use RVT. With RVT buffers the tree reached the files in the east strip
+with 349.8 ps of mean insertion at SS, over the 320 ps aimed at, and LVT
+buffers take it to 280.5 ps, with 33.7 ps of skew.
 
 Protocol model findings
 -----------------------
@@ -1889,8 +1906,9 @@ The figures below come from the whole sign-off run full5 on the routed
 frozen layout, and the skew, ECO room and SLVT share from our own scripts on
 the same layout. Figures through a macro, power and drop rest on the SRAMs'
 typical-only views and are estimates. The ECO level's and the 1.0 GHz
-grade's figures are in the README and in their run records (Speed grade
-signed off for the grade's whole run ``grade_full1``).
+grade's figures are in the README and in their run records (Register files
+in the east strip, and an LVT clock tree, for the grade's whole run
+``grade_full3``).
 
 .. list-table::
    :header-rows: 1

@@ -34,3 +34,4 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 029-grade-grid,signoff,,,,15,0,,"grid of the grade: released grid 3.08% VDD and 3.07% VSS at the register files (grade_grid_rel, --only power,ir); with M7 straps every 2.7 um and a second M5 pair over the register files 2.00% and 2.32% (grade_grid_v2); first global route overflow 15 with either grid on those trial placements"
 030-grade-signoff,signoff,0.0217,0,0.0119,0,0,7550,"whole run grade_full1 (--record): SIGNOFF PASS (29 passed); drop 2.00% VDD and 2.31% VSS; 106.0 mW; skew 24.2 ps; mutants 28/30 and 18/20; own checks all pass; incremental global route 2 tracks over the adjusted capacity with free tracks"
 031-release-1.3,signoff,0.0217,0,0.0119,0,0,7550,"make signoff on a clean checkout of 29d2724: frozen SIGNOFF PASS (29), ECO SIGNOFF PASS (30), released netlists and final DEFs equal to release 1.2; grade_clean SIGNOFF PASS (30) on the same clone; own checks 23 of 23; grade --release release13_grade SIGNOFF PASS (30); CI 24 of 24 in 52 min"
+032-grade-register-files-east,signoff,0.0424,0,0.0116,0,0,7466,"register files moved to the east strip (macros_1ghz.tcl) and LVT clock buffers: overflow after the repairs 0 (was 2; a full reroute and 100 congestion iterations left 2); insertion 280.5 ps (RVT 349.8); whole run grade_full3 (--record): SIGNOFF PASS (29 passed); drop 2.64% VDD, 1.88% VSS; 105.9 mW; own checks pass; grade-mutant-proofs pass"

@@ -15,18 +15,18 @@ ats_checker,timed_endpoints,52912
 ats_checker,wire_length_um,550067
 ats_checker_1ghz,bench_hit_latency_cycles,7
 ats_checker_1ghz,bench_hit_mps,1000
-ats_checker_1ghz,cell_area_um2,7550.17
+ats_checker_1ghz,cell_area_um2,7465.76
 ats_checker_1ghz,core_area_um2,34778.3
 ats_checker_1ghz,die_area_um2,36506.5
 ats_checker_1ghz,excepted_endpoints,0
 ats_checker_1ghz,exceptions,1
-ats_checker_1ghz,hold_slack_ns,0.011921
+ats_checker_1ghz,hold_slack_ns,0.011569
 ats_checker_1ghz,period_ns,1
-ats_checker_1ghz,power_mw,105.966
-ats_checker_1ghz,setup_slack_ns,0.02167
+ats_checker_1ghz,power_mw,105.912
+ats_checker_1ghz,setup_slack_ns,0.042432
 ats_checker_1ghz,synth_cells,37361
 ats_checker_1ghz,timed_endpoints,55618
-ats_checker_1ghz,wire_length_um,592772
+ats_checker_1ghz,wire_length_um,602309
 ats_checker_eco,bench_hit_latency_cycles,7
 ats_checker_eco,bench_hit_mps,900
 ats_checker_eco,cell_area_um2,7510.7

@@ -38,7 +38,7 @@ passes on its routed netlist and fails on the frozen one, the equivalence
 checker proves its netlist equal to the patched RTL, and every own check
 passes on its layout.
 
-The 1.0 GHz speed grade is signed off: its whole sign-off run `grade_full1`
+The 1.0 GHz speed grade is signed off: its whole sign-off run `grade_full3`
 gives SIGNOFF PASS with its own locked limits (1.000 ns, at least 1,000 M/s,
 the macro powers scaled to 1.0 GHz), and every own check passes on its
 layout. Its RTL is the ECO level's with a patch of its own
@@ -47,10 +47,14 @@ qualifies, units that nothing sees before the 256-set clear take a
 registered reset, the descriptor's valid meets only a few flops, and the way
 pairs and the overlap table register their own copy of the S2 key (run
 record Speed grade RTL: reset and input paths). It is placed by data flow
-within the frozen pins, and its grid has more straps over the register
-files. Its global route is clean at the first route but ends 2 tracks over
-the adjusted capacity after the repairs, and its insertion misses the plan's
-320 ps aim (see Known weaknesses). The released levels keep release 1.2's
+within the frozen pins, with the hold queue's register files moved to the
+east strip, out of the rows that the east pins' nets cross, so that no
+global route overflow is left for detailed routing. Its clock tree is built
+of LVT buffers and meets the plan's 320 ps insertion aim, and its grid has
+more straps over the register files (run record Register files in the east
+strip, and an LVT clock tree). Its mutant survivors 21 and 102 are proved
+equal to its RTL by `make grade-mutant-proofs`. The layout of release 1.3
+is described in the run records before that one. The released levels keep release 1.2's
 RTL, patches, constraints and layout scripts, which CI checks.
 `signoff/pending` is empty.
 
@@ -61,32 +65,32 @@ Figures through a macro, power and drop rest on the SRAMs' typical-only views
 and are estimates. The frozen level's figures come from the whole sign-off run
 `full5` (commit 31613e4, layout of commit ce216c6), the ECO level's from the
 whole run `eco_full4` (commit edddc26, the ECO stage on the same frozen
-layout), the grade's from the whole run `grade_full1` (commit 29d2724), and
+layout), the grade's from the whole run `grade_full3` (commit 1bfc237), and
 the own checks' from the same layouts. The grade's limits differ where its
 column says so. `runs/` keeps the record of each run.
 
-| Target | Limit | Frozen (`full5`) | ECO (`eco_full4`) | 1.0 GHz grade (`grade_full1`) |
+| Target | Limit | Frozen (`full5`) | ECO (`eco_full4`) | 1.0 GHz grade (`grade_full3`) |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns (grade 1.000 ns) | setup WNS +30.6 ps, TNS 0 (TT +160.3, FF +229.4) | setup WNS +5.3 ps, TNS 0 (TT +150.5, FF +222.3) | setup WNS +21.7 ps, TNS 0 (TT +123.5, FF +178.1) |
-| Hold, every corner, both modes | 0 ps | +12.0 ps at FF (TT +24.2, SS +33.7) | +5.1 ps at FF (TT +14.9, SS +25.5) | +11.9 ps at FF (TT +21.8, SS +28.6) |
-| Scan shift, with `scan_en` free | 10 ns | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.45 ns at SS, on the `scan_en` tree |
+| Core clock, SS 0.63 V 100 C | 1.111 ns (grade 1.000 ns) | setup WNS +30.6 ps, TNS 0 (TT +160.3, FF +229.4) | setup WNS +5.3 ps, TNS 0 (TT +150.5, FF +222.3) | setup WNS +42.4 ps, TNS 0 (TT +134.9, FF +183.8) |
+| Hold, every corner, both modes | 0 ps | +12.0 ps at FF (TT +24.2, SS +33.7) | +5.1 ps at FF (TT +14.9, SS +25.5) | +11.6 ps at FF (TT +17.3, SS +27.2) |
+| Scan shift, with `scan_en` free | 10 ns | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.68 ns at SS, on the `scan_en` tree |
 | Checked hits | at least 900 M/s (grade 1,000 M/s) | 900 M/s | 900 M/s | 1,000 M/s |
 | Hit latency, no overlap | at most 7 cycles | 7 worst in the mixed phase, 5 in the steady window | 7 | 7 |
-| Outline | 2:1 at 52% starting utilization, die 36,506 um2 | core 263.952 x 131.76 um, die 36,506 um2, 55.5% routed | same outline, 55.8% routed | same outline and pins as frozen, 55.9% routed |
+| Outline | 2:1 at 52% starting utilization, die 36,506 um2 | core 263.952 x 131.76 um, die 36,506 um2, 55.5% routed | same outline, 55.8% routed | same outline and pins as frozen, 55.6% routed |
 | Keep-out | 24 x 20 um, no cells, macros or M1 to M5 signal | none inside | none inside | none inside |
 | Layers | signal M1 to M7, power M8 and M9 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 |
-| SLVT share | at most 25% of cells | 0% (38,445 RVT, 10,678 LVT) | 0% (38,963 RVT, 10,892 LVT) | 0% (44,574 RVT, 4,803 LVT) |
-| Static IR drop | at most 3% per rail | 2.80% (19.6 mV), estimate | 2.80% (19.6 mV), estimate | 2.31% on VSS (16.2 mV), 2.00% on VDD, at the grade's macro powers, estimate |
-| Size | about 50,000 cells, ceiling 100,000 | 37,722 synthesized, 49,123 placed | 37,742 synthesized, 49,859 placed | 37,361 synthesized, 49,377 placed |
-| Clock skew and insertion (plan's aims) | 40 ps and 320 ps | 32.8 ps with the SRAM pins (29.7 ps among registers), 343.7 ps (insertion aim not met) | 36.3 ps (32.5 ps among registers), 346.5 ps | 29.1 ps (24.2 ps among registers), 339.4 ps (insertion aim not met) |
-| Global route overflow | 0 before detailed routing | 0 | 7 tracks over the adjusted capacity on 7 gcell edges after the incremental route, all with free tracks (not zero) | 0 at the first route, 2 tracks over the adjusted capacity on 2 gcell edges after the repairs' incremental route, with free tracks (not zero) |
+| SLVT share | at most 25% of cells | 0% (38,445 RVT, 10,678 LVT) | 0% (38,963 RVT, 10,892 LVT) | 0% (43,275 RVT, 5,140 LVT) |
+| Static IR drop | at most 3% per rail | 2.80% (19.6 mV), estimate | 2.80% (19.6 mV), estimate | 2.64% on VDD (18.5 mV), 1.88% on VSS, at the grade's macro powers, estimate |
+| Size | about 50,000 cells, ceiling 100,000 | 37,722 synthesized, 49,123 placed | 37,742 synthesized, 49,859 placed | 37,361 synthesized, 48,415 placed |
+| Clock skew and insertion (plan's aims) | 40 ps and 320 ps | 32.8 ps with the SRAM pins (29.7 ps among registers), 343.7 ps (insertion aim not met) | 36.3 ps (32.5 ps among registers), 346.5 ps | 33.7 ps (30.1 ps among registers), 280.5 ps |
+| Global route overflow | 0 before detailed routing | 0 | 7 tracks over the adjusted capacity on 7 gcell edges after the incremental route, all with free tracks (not zero) | 0 at the first route and after the repairs |
 | Router DRC | 0 | 0 violations | 0 violations | 0 violations |
-| ECO room density | below 50% | 22.7% | 24.0% after the ECO | 23.5% |
+| ECO room density | below 50% | 22.7% | 24.0% after the ECO | 21.8% |
 | ECO size | at most 2% of instances | | 1.51% (738 added, 2 removed, 0 resized, 0 moved of 49,140) | |
 | Poisoned-fill test | passes on the ECO netlist | fails on the frozen netlist, as it should | passes | passes in the locked bench on its RTL and routed netlist |
-| Power | recorded | 94.6 mW, 83.4 mW of it in the macros (estimate) | 94.7 mW (estimate) | 106.0 mW, 92.5 mW of it in the macros (estimate) |
+| Power | recorded | 94.6 mW, 83.4 mW of it in the macros (estimate) | 94.7 mW (estimate) | 105.9 mW, 92.5 mW of it in the macros (estimate) |
 | Coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (one set aside by the sign-off's rule) |
 
 Releases
 --------
@@ -240,32 +244,30 @@ Known weaknesses
 
 The 1.0 GHz grade has these of its own:
 
-* Its global route is clean at the first route, but the incremental routes
-  after the repairs at global route leave 2 gcell edges 2 tracks over the
-  adjusted capacity, at the west column of the hold queue's register files,
-  where tracks are still free. Detailed routing then has 0 violations. The
-  plan asks for no overflow before detailed routing. The repairs there insert
-  1,432 hold buffers, most of them on scan inputs (run record Guides from the
-  first placement, and the route overflow).
-* Its clock insertion is 339.4 ps against the plan's aim of 320 ps.
-* Four mutants survive the grade's draw and are not answered: the fill
-  buffer gate's reset term (17) and the S1 tag read held at 1 (91), as in
-  release 1.2, the requeue term (102), which is proved on the released levels,
-  and entry 28's completion wait flag reset to 1 (21), which allocation
-  overwrites before anything reads it. `make grade-mutant-proofs` runs the
-  proofs of 102 and 21 and does not pass: the replay view's proof in the
-  block ends undecided, because the lookup's S2 address register takes no
-  reset in the grade and finds no partner.
+* Two mutants of the grade's draw are not answered: the fill buffer gate's
+  reset term (17), as in every release, and the S1 tag read held at 1 (91),
+  which the sign-off command set aside by its rule, without proof, in run
+  `grade_full3`. The requeue term (102) and entry 28's completion wait flag
+  reset to 1 (21) are proved equal to the RTL by `make grade-mutant-proofs`,
+  which the sign-off command does not count. Those proofs hold from a reset
+  of two cycles. After a reset of one cycle, far under the interface's 16,
+  a replay in flight can outlive its entry, and its release would take the
+  queue's free count to 33; the proofs allow for such a replay but no bench
+  case makes one.
+* The static drop on VDD is 2.64% against 2.00% before the register files
+  moved, because the east column stands about 29 um from the nearest VDD
+  bumps. The grid over the files was not changed for their new place.
+* The register files were tried at one place in the east strip, and the RVT
+  and LVT clock trees were compared on one placement.
 * Units on the registered reset enter reset one edge after `rst_n` falls and
   leave it one edge after it rises. The specification argues that no port
   can tell, and the locked bench's reset cases and the four-state check pass
   on the RTL and netlists, but no proof compares the grade with the ECO level
   at the ports.
 * The placement guides hold the stage registers by name and stop the flow on
-  a name that matches nothing. The hold queue's entries still lie in the
-  east strip, away from its register files; only its allocation is beside
-  them. Part of way pair 3's read-modify-write word and tag write mux sits in
-  pair 2's channel.
+  a name that matches nothing. The hold queue's logic lies south-west of its
+  register files, with only its allocation in their channel. Part of way
+  pair 3's read-modify-write word and tag write mux sits in pair 2's channel.
 * The grade's pins are read from the frozen level's placed DEF, so the
   frozen placement is built first.
 * The sign-off rtl check rests 5 of 32,828 compare points
@@ -289,7 +291,8 @@ poisoned-fill test on the frozen RTL (which must fail), the ECO count
 check's bad case and the mutant proofs. For the 1.0 GHz grade it runs the
 lock, design, bench, coverage and mutant checks on the grade's RTL, its flow
 through placement, the equivalence of its placed netlist, its early
-sign-off, its floorplan check and its four-state reset check on the RTL.
+sign-off, its floorplan check, its four-state reset check on the RTL, its
+mutant proofs and the bad case of the route overflow check.
 First of all, CI checks that the released levels' RTL, patches, constraints
 and layout scripts keep release 1.2's content (`make released-check`, which
 fails on a changed copy in `released-check-bad`).

@@ -99,6 +99,14 @@ block never makes a valid depend on a ready in the same cycle, and takes no
 transfer on a port while it is in reset. The block's own readies may rise and
 fall at any time and are registered.
 
+An output's data lines carry meaning only while its valid is high. The
+released levels drive zeros on them from reset until the first transfer.
+The 1.0 GHz grade takes the reset off the egress slots and the fill
+request's key, so after power-up its ``mmu_eg_hdr``, ``mmu_eg_prefix``,
+``mmu_eg_handle`` and ``mmu_fill_req_tag``, ``_rid``, ``_pasid`` and
+``_region`` are unknown until the first transfer, and after a reset in
+mid-traffic they keep what they held.
+
 The register port is a four-phase handshake. The master raises ``reg_req``
 with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the block answers
 with ``reg_ack`` (and ``reg_rdata`` for a read), the master lowers

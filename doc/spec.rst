@@ -1655,7 +1655,10 @@ Speed grade at 1.0 GHz
 The speed grade ``ats_checker_1ghz`` is the ECO level at a 1,000 ps core
 clock. Its ports, pins, outline, keep-out, layers, port budgets,
 uncertainty and derates are the released ones, and its function at the ports
-is the ECO level's, cycle for cycle, ID revision 8'h02 included. It is laid
+is the ECO level's, cycle for cycle, ID revision 8'h02 included, for every
+valid and ready and for every data line while its valid is high. Data lines
+whose valid is low may differ, since the grade takes the reset off the egress
+slots and the fill request's key (interface, section Handshakes). It is laid
 out afresh from its own copy of the RTL: the frozen RTL with the ECO's patch
 and then the grade's own patch. The two released levels keep their RTL,
 patches, constraints and layout scripts.

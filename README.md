@@ -53,9 +53,8 @@ global route overflow is left for detailed routing. Its clock tree is built
 of LVT buffers and meets the plan's 320 ps insertion aim, and its grid has
 more straps over the register files (run record Register files in the east
 strip, and an LVT clock tree). Its mutant survivors 21 and 102 are proved
-equal to its RTL by `make grade-mutant-proofs`. The layout of release 1.3
-is described in the run records before that one. The released levels keep release 1.2's
-RTL, patches, constraints and layout scripts, which CI checks.
+equal to its RTL by `make grade-mutant-proofs`. The released levels keep
+release 1.2's RTL, patches, constraints and layout scripts, which CI checks.
 `signoff/pending` is empty.
 
 Targets and results
@@ -262,14 +261,26 @@ The 1.0 GHz grade has these of its own:
 * Units on the registered reset enter reset one edge after `rst_n` falls and
   leave it one edge after it rises. The specification argues that no port
   can tell, and the locked bench's reset cases and the four-state check pass
-  on the RTL and netlists, but no proof compares the grade with the ECO level
-  at the ports.
+  on the RTL and netlists, but no proof compares the whole grade with the ECO
+  level at the ports: that proof ended undecided (run record Port comparison
+  of the grade with the ECO level). It found that the grade's egress and fill
+  request data lines are unknown after power-up while their valids are low,
+  where the ECO level drives zeros. The interface now says that such lines
+  carry meaning only while their valid is high. In the first cycles of a reset
+  the hold queue's register files may still be read, and nothing uses the
+  data. The register unit and the ingress were proved equal to the ECO
+  level's at their own ports, the ingress with its head masked by its valid,
+  a view that was not proved in the block.
 * The placement guides hold the stage registers by name and stop the flow on
   a name that matches nothing. The hold queue's logic lies south-west of its
   register files, with only its allocation in their channel. Part of way
   pair 3's read-modify-write word and tag write mux sits in pair 2's channel.
 * The grade's pins are read from the frozen level's placed DEF, so the
-  frozen placement is built first.
+  frozen placement is built first, and the grade's sign-off holds them to
+  the frozen final DEF, so `make layout` must have run before it. A
+  `--release` run on a clean clone that had built only the frozen placement
+  failed its frozen check for want of that file, and passed once the
+  frozen layout was built (see Releases).
 * The sign-off rtl check rests 5 of 32,828 compare points
   (`u_regs.stray_q`) on 20,000 random cycles rather than a proof.
 

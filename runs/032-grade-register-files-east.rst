@@ -169,6 +169,24 @@ Placed cells                           49,377              48,415
 Wire                                   592,772 um          602,309 um
 =====================================  ==================  ==================
 
+Clean clone
+-----------
+
+On a clean clone of e1fc246 (commit of this record), ``make grade-layout``
+rebuilt the grade's final DEF equal to the one of ``grade_full3``, and
+``make layout`` rebuilt the frozen final DEF equal to main's. ``signoff run
+--release`` on the grade then gave::
+
+    SIGNOFF PASS ats_checker_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the record check equal on 16 items (run ``release_grade``, 43 minutes).
+A first ``--release`` run on the same clone, made before the frozen layout
+was built, stopped its frozen check with ``frozen.start: there is no file
+build/flow/6_final.def``, since the grade's pins are held to the frozen
+final DEF, and passed its other 29 checks. CI (``.ci/run``, empty HOME,
+read-only shared folder beside it) passed 26 of 26 steps on another clean
+clone of e1fc246 in 45 minutes, alongside the release run.
+
 What was not checked
 --------------------
 

@@ -94,6 +94,18 @@ column says so. `runs/` keeps the record of each run.
 Releases
 --------
 
+Since release 1.3 the grade on main has a new layout: its register files
+stand in the east strip and its clock tree is built of LVT buffers (run
+record Register files in the east strip, and an LVT clock tree). The frozen
+and ECO levels are those of release 1.3. On a clean clone of e1fc246 the
+grade's rebuilt final DEF equals that of run `grade_full3`, and
+`signoff run --release` on it gives SIGNOFF PASS with 30 checks passed, the
+record among them (run `release_grade`). A first `--release` run on that
+clone, made before its frozen layout was built, failed the frozen check for
+want of the frozen final DEF. CI passed its 26 steps on another clean clone
+of e1fc246 in 45 minutes. No release has been tagged since 1.3, and `make
+signoff` was not run again over the three levels.
+
 Release 1.3 is commit 5a3c52c, tagged `v1.3`. It adds the 1.0 GHz
 speed grade and keeps the frozen and ECO levels of release 1.2, whose
 rebuilt netlists and final DEFs equal release 1.2's. `make signoff` on a

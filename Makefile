@@ -127,6 +127,12 @@ signoff/ats_checker_bumps.toml: $(FLOW_DIR)/6_final.def signoff/bump_sources.tcl
 grade-bumps: grade-layout
 	tclsh signoff/bump_sources.tcl build/grade/flow/6_final.def signoff/ats_checker_1ghz_bumps.toml build/grade/flow/6_final.def
 
+# The grade's whole sign-off alone. Its frozen check holds the pins to the
+# frozen final DEF, so the frozen layout is built first.
+.PHONY: grade-signoff
+grade-signoff: layout grade-layout grade-bumps
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/grade_full
+
 .PHONY: signoff
 signoff: layout eco-layout grade-layout signoff/ats_checker_bumps.toml grade-bumps
 	@fail=0; \

@@ -289,7 +289,8 @@ The 1.0 GHz grade has these of its own:
   pair 3's read-modify-write word and tag write mux sits in pair 2's channel.
 * The grade's pins are read from the frozen level's placed DEF, so the
   frozen placement is built first, and the grade's sign-off holds them to
-  the frozen final DEF, so `make layout` must have run before it. A
+  the frozen final DEF, so `make layout` must have run before it (`make
+  grade-signoff` builds both). A
   `--release` run on a clean clone that had built only the frozen placement
   failed its frozen check for want of that file, and passed once the
   frozen layout was built (see Releases).

@@ -45,9 +45,21 @@
 # name (MUTANT_PROOFS=fill_buffer_gate) and does not pass. Under the macro pin
 # view, with the fill, lookup, hold queue and way pairs live, eqcheck ends
 # undecided. The latch inside the buffer's clock gate takes another value
-# while rst_n is low, it finds no partner for it, and a hint line cannot name
-# it. No proof covers runs without the two cycles of reset, or glitches and
-# clock crossings, which the control rule guards only at best effort.
+# while rst_n is low, and it finds no partner for it.
+#
+# Not proved either: the grade's fill buffer mutant (17, the same change as
+# 21 of the frozen level) can be run by name with make grade-mutant-proofs
+# GRADE_MUTANT_PROOFS=buffer_gate_reset. It takes the fill unit alone under
+# the fill buffer view, which holds the buffer's outputs at zero until the
+# first response after a reset is taken, and checks the view in the block
+# first. The unit proof ends undecided (exit 2) with the fill_buffer hints,
+# with and without a line for the latch of the buffer's clock gate, and the
+# check of the view in the block was stopped after 15 minutes with no
+# verdict, so neither the view nor the mutant counts as proved. The tag read mutant (91 of the ECO
+# level and the grade) has no proof here.
+#
+# No proof covers runs without the two cycles of reset, or glitches and clock
+# crossings, which the control rule guards only at best effort.
 
 MUTANT_PROOF_DIR ?= $(PROJECT_DIR)/build/mutant_proofs
 MUTANT_PROOFS ?= span_bit overlap_rid_reset requeue
@@ -70,8 +82,10 @@ MUTANT_UNIT_entry_wait_reset := ats_hold_queue
 MUTANT_UNIT_entry_wait_reset_bad := ats_hold_queue
 MUTANT_UNIT_fill_buffer_gate := ats_checker
 MUTANT_UNIT_fill_buffer_gate_bad := ats_checker
+MUTANT_UNIT_buffer_gate_reset := ats_fill
 UNIT_FILES_ats_overlap := rtl/ats_overlap.v rtl/ats_clock_gate.v
 UNIT_FILES_ats_hold_queue := rtl/ats_hold_queue.v rtl/ats_rf_32x46.v rtl/ats_clock_gate.v
+UNIT_FILES_ats_fill := rtl/ats_fill.v rtl/ats_clock_gate.v
 UNIT_FILES_ats_checker = $(RTL_FILES)
 
 # Units read as black boxes on both sides. Their outputs become free inputs and
@@ -88,6 +102,7 @@ MUTANT_VIEW_entry_wait_reset := replay_flag
 MUTANT_VIEW_entry_wait_reset_bad := replay_flag
 MUTANT_VIEW_fill_buffer_gate := macro_pins
 MUTANT_VIEW_fill_buffer_gate_bad := macro_pins
+MUTANT_VIEW_buffer_gate_reset := fill_buffer
 
 # A view's or a mutant's patch, or its own patch for the level where the
 # frozen one does not apply
@@ -105,6 +120,7 @@ MUTANT_HINTS_requeue := entries
 MUTANT_HINTS_requeue_bad := entries
 MUTANT_HINTS_entry_wait_reset := entry_waits
 MUTANT_HINTS_entry_wait_reset_bad := entry_waits
+MUTANT_HINTS_buffer_gate_reset := fill_buffer
 
 # The grade's hold queue resets one cycle after rst_n, and its hints say so
 MUTANT_HINTS_requeue_grade := entries_reset_copy
@@ -132,6 +148,13 @@ VIEW_HINTS_replay_flag_grade := replay_reset_copy
 VIEW_BOXES_replay_flag_bad := $(VIEW_BOXES_replay_flag)
 VIEW_HINTS_replay_flag_bad := replay
 VIEW_HINTS_replay_flag_bad_grade := replay_reset_copy
+
+# The fill buffer view is checked in the block with the macro pin view on both
+# sides, since the buffer reaches the macros' write data
+VIEW_BLOCK_fill_buffer = original $(foreach name,$(MUTANT_PROOFS),$(if $(filter fill_buffer,$(MUTANT_VIEW_$(name))),$(name)))
+VIEW_BOXES_fill_buffer := ats_ingress ats_sweep ats_egress ats_drain ats_inv_tracker
+VIEW_BASE_fill_buffer := macro_pins
+VIEW_HINTS_fill_buffer := fill_buffer_block
 PYTHON ?= python3
 
 # $(call mutant_job,JOB,GOLDEN,TOP,MODE,HINTS) writes an eqcheck job against in/net
@@ -215,6 +238,8 @@ define block_view_proof
 		&& cp --parents $(RTL_FILES) $(MUTANT_PROOF_DIR)/view_$(1)/$(2)/in/mutant/
 	$(if $(filter-out original,$(2)),for side in gold mutant; do patch --silent -p1 -d $(MUTANT_PROOF_DIR)/view_$(1)/$(2)/in/$$side \
 		< $(call mutant_patch,$(2)) || exit 1; done)
+	$(foreach view,$(VIEW_BASE_$(1)),for side in gold mutant; do patch --silent -p1 -d $(MUTANT_PROOF_DIR)/view_$(1)/$(2)/in/$$side \
+		< $(call view_patch,$(view)) || exit 1; done;)
 	patch --silent -p1 -d $(MUTANT_PROOF_DIR)/view_$(1)/$(2)/in/mutant < $(call view_patch,$(1))
 	cd $(MUTANT_PROOF_DIR)/view_$(1)/$(2)/in/gold && $(GATESYN) ref --top ats_checker $(addprefix --lib ,$(SLOW_LIBS)) \
 		$(addprefix --blackbox ,$(VIEW_BOXES_$(1))) --boxes-by-parameters -o ../gold.v $(RTL_FILES) \
@@ -237,7 +262,7 @@ endef
 
 .PHONY: mutant-proofs mutant-proofs-bad
 
-VIEW_PASSES := $(foreach view,$(sort $(foreach name,$(MUTANT_PROOFS),$(MUTANT_VIEW_$(name)))), \
+VIEW_PASSES := $(foreach view,$(sort $(foreach name,$(MUTANT_PROOFS),$(MUTANT_VIEW_$(name)) $(foreach view,$(MUTANT_VIEW_$(name)),$(VIEW_BASE_$(view))))), \
 	$(foreach unit,$(VIEW_UNITS_$(view)) $(VIEW_BLOCK_$(view)),$(MUTANT_PROOF_DIR)/view_$(view)/$(unit)/pass))
 
 $(MUTANT_PROOF_DIR)/view_replay_flag/%/pass: $(wildcard $(PROJECT_DIR)/tests/cases/proof_view_replay_flag*.patch) \
@@ -248,6 +273,17 @@ $(MUTANT_PROOF_DIR)/view_replay_flag/%/pass: $(wildcard $(PROJECT_DIR)/tests/cas
 	@test "$$(cat $(MUTANT_PROOF_DIR)/view_replay_flag/$*/own.status)" -eq 0 \
 		&& test "$$(cat $(MUTANT_PROOF_DIR)/view_replay_flag/$*/proof.status)" -eq 0 \
 		|| { echo "view replay_flag in the block ($*): not proved equal"; exit 1; }
+	touch $@
+
+$(MUTANT_PROOF_DIR)/view_fill_buffer/%/pass: $(wildcard $(PROJECT_DIR)/tests/cases/proof_view_*.patch) \
+		$(wildcard $(PROJECT_DIR)/tests/cases/mutant_*.patch) $(addprefix $(MUTANT_SOURCE_DIR)/,$(RTL_FILES)) \
+		$(TOOLS_DIR)/proof_hints.py $(TOOLS_DIR)/unit_synth.tcl $(TOOLS_DIR)/mutant_proofs.mk \
+		| $(foreach unit,$(VIEW_UNITS_macro_pins),$(MUTANT_PROOF_DIR)/view_macro_pins/$(unit)/pass)
+	rm -f $@
+	$(call block_view_proof,fill_buffer,$*)
+	@test "$$(cat $(MUTANT_PROOF_DIR)/view_fill_buffer/$*/own.status)" -eq 0 \
+		&& test "$$(cat $(MUTANT_PROOF_DIR)/view_fill_buffer/$*/proof.status)" -eq 0 \
+		|| { echo "view fill_buffer in the block ($*): not proved equal"; exit 1; }
 	touch $@
 
 $(MUTANT_PROOF_DIR)/view_macro_pins/%/pass: $(PROJECT_DIR)/tests/cases/proof_view_macro_pins.patch \

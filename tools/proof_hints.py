@@ -18,6 +18,17 @@ flags too.
 replay: in the block, the replay head and the picked candidate are valid
 entries that are not in flight, and every replay in S1 to S3 belongs to a
 valid entry in flight, one stage per entry.
+fill_buffer: the speed grade's fill unit under the fill buffer view. Once a
+response has been taken the buffers agree. Before that the install sequence
+is idle, no buffer is valid and the victim mark is clear. The mark after a
+key compare agrees while an install is under way. The latches of the two
+buffer clock gates differ only after a cycle of reset, in which the buffer
+is empty and the response port not ready. Every other register and clock
+gate latch agrees with its namesake.
+fill_buffer_block: the same view in the block. Until the view's design has
+taken a response, the fill unit is idle with no valid buffer, and no reader
+of the buffer's outputs is at work: no install in S1, no install write of a
+tag or line macro, and no poisoned response to log.
 replay_reset_copy: the same for the speed grade, whose hold queue resets one
 cycle after the lookup. A reset of one cycle can leave a replay in flight
 whose entry the queue has cleared since. Such a stale replay is allowed
@@ -31,6 +42,10 @@ import sys
 
 ENTRIES = 32
 OP_TLP = 1
+OP_INSTALL_READ = 2
+OP_INSTALL_WRITE = 4
+WRITE_SWEEP = 2
+WRITE_CLEAR = 3
 
 
 def flop_outputs(netlist):
@@ -131,8 +146,89 @@ def replay_reset_copy(netlist):
     return replay(netlist, reset_copy=True)
 
 
+def clock_gates(netlist):
+    return [match.group(1).lstrip('\\') for match in re.finditer(r'ICG\w+\s+(\\\S+|\S+)\s*\(', open(netlist).read())]
+
+
+def fill_buffer(netlist):
+    outputs = flop_outputs(netlist)
+    registers = (('buffer_tag', 3), ('buffer_poison', 1), ('buffer_rid', 16), ('buffer_pasid_valid', 1),
+                 ('buffer_pasid', 20), ('buffer_region', 31), ('buffer_perm', 64))
+    lines = []
+    for name, width in (('buffer_loaded', 1), ('buffer_valid', 1), ('target_victim', 1), ('line_key_match', 1),
+                        ('mmu_fill_rsp_ready', 1), ('phase', 3)):
+        for bit in range(width):
+            register = name + (f'[{bit}]' if width > 1 else '')
+            word = name + (f'_{bit}' if width > 1 else '')
+            lines.append(f'word a_{word} = A:{register}')
+            lines.append(f'word b_{word} = B:{register_net(outputs, register)}')
+    terms = []
+    for name, width in registers:
+        for bit in range(width):
+            register = name + (f'[{bit}]' if width > 1 else '')
+            word = f'{name}_{bit}'
+            lines.append(f'word a_{word} = A:{register}')
+            lines.append(f'word b_{word} = B:{register_net(outputs, register)}')
+            terms.append(f'(a_{word} == ~b_{word})')
+    a_idle = '(~a_phase_0 & ~a_phase_1 & ~a_phase_2)'
+    b_idle = '(b_phase_0 & b_phase_1 & b_phase_2)'
+    lines += [
+        'inv a_buffer_loaded == ~b_buffer_loaded',
+        'inv a_buffer_valid == ~b_buffer_valid',
+        'inv (a_phase_0 == ~b_phase_0) & (a_phase_1 == ~b_phase_1) & (a_phase_2 == ~b_phase_2)',
+        'inv a_target_victim == ~b_target_victim',
+        'inv ~a_buffer_loaded | (' + ' & '.join(terms) + ')',
+        f'inv a_buffer_loaded | ({a_idle} & ~a_buffer_valid & ~a_target_victim)',
+        f'inv ~b_buffer_loaded | ({b_idle} & b_buffer_valid & b_target_victim)',
+        f'inv {a_idle} | a_buffer_valid',
+        'inv ~a_buffer_valid | a_buffer_loaded',
+        f'inv {a_idle} | (a_line_key_match == ~b_line_key_match)',
+        'inv a_mmu_fill_rsp_ready == ~b_mmu_fill_rsp_ready',
+        'word a_gate = A:@q:u_buffer_gate.u_icg',
+        'word b_gate = B:@q:u_buffer_gate.u_icg',
+        'inv (a_gate == b_gate) | (~a_buffer_loaded & ~a_mmu_fill_rsp_ready)',
+    ]
+
+    # Every other register and clock gate agrees with its namesake
+    named = {name for name, width in registers} | {'buffer_loaded', 'buffer_valid', 'target_victim', 'line_key_match',
+                                                     'mmu_fill_rsp_ready', 'phase'}
+    for index, instance in enumerate(sorted(outputs)):
+        register = instance.split('$')[0]
+        if re.sub(r'\[\d+\]$', '', register) in named:
+            continue
+        lines.append(f'word a_same{index} = A:{register}')
+        lines.append(f'word b_same{index} = B:{outputs[instance]}')
+        lines.append(f'inv a_same{index} == ~b_same{index}')
+    for index, gate in enumerate(clock_gates(netlist)):
+        if gate != 'u_buffer_gate.u_icg':
+            lines.append(f'word a_gate{index} = A:@q:{gate}')
+            lines.append(f'word b_gate{index} = B:@q:{gate}')
+            lines.append(f'inv a_gate{index} == b_gate{index}')
+    return lines
+
+
+def fill_buffer_block(netlist):
+    outputs = flop_outputs(netlist)
+    lines = [
+        f"word loaded = B:{register_net(outputs, 'u_fill.buffer_loaded')}",
+        'word phase = A:u_fill.phase[2:0]',
+        'word buffer_valid = A:u_fill.buffer_valid',
+        'word op = A:u_lookup.s1_op[2:0]',
+        'word line_write = A:u_lookup.s1_line_write[7:0]',
+        'word tag_write = A:u_lookup.s1_tag_write[3:0]',
+        'word write_mode = A:u_lookup.s1_write_mode[1:0]',
+        'word poison = A:u_regs.poison_q',
+    ]
+    idle = ["(phase == 3'd0)", '~buffer_valid', f"(op != 3'd{OP_INSTALL_READ})", f"(op != 3'd{OP_INSTALL_WRITE})",
+            "(line_write == 8'd0)", f"((tag_write == 4'd0) | (write_mode == 2'd{WRITE_SWEEP}) | (write_mode == 2'd{WRITE_CLEAR}))",
+            '~poison']
+    lines.append('inv ~loaded | (' + ' & '.join(idle) + ')')
+    return lines
+
+
 KINDS = {'entries': entries, 'entries_reset_copy': entries_reset_copy, 'entry_waits': entry_waits, 'replay': replay,
-         'replay_reset_copy': replay_reset_copy}
+         'replay_reset_copy': replay_reset_copy, 'fill_buffer': fill_buffer,
+         'fill_buffer_block': fill_buffer_block}
 
 if __name__ == '__main__':
     if len(sys.argv) != 3 or sys.argv[1] not in KINDS:

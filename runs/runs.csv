@@ -37,3 +37,4 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 032-grade-register-files-east,signoff,0.0424,0,0.0116,0,0,7466,"register files moved to the east strip (macros_1ghz.tcl) and LVT clock buffers: overflow after the repairs 0 (was 2; a full reroute and 100 congestion iterations left 2); insertion 280.5 ps (RVT 349.8); whole run grade_full3 (--record): SIGNOFF PASS (29 passed); drop 2.64% VDD, 1.88% VSS; 105.9 mW; own checks pass; grade-mutant-proofs pass"
 033-grade-port-comparison,equivalence,,,,,,,"grade RTL against the ECO RTL at the ports from 16 reset cycles: whole block differs on egress and fill request data lines while their valids are low (unknown after power-up in the grade, zero in the ECO level); with those masked undecided at 1,412 s; ats_regs and ats_ingress (head masked by valid) proved equal; ats_egress undecided"
 032-grade-register-files-east,release,0.0424,0,0.0116,0,0,7466,"clean clone of e1fc246: grade DEF and frozen DEF equal to main's; signoff --release release_grade SIGNOFF PASS (30 passed, record equal); CI 26 of 26 in 45 min"
+034-grade-mutant-proofs,equivalence,,,,,,,"grade mutants 102 and 21 proved equal (hints for the registered reset of the hold queue; five proofs 11 to 18 s, three bad cases differ); mutant 17 undecided in five set-ups (fill unit under a fill buffer view); 91 not run"

@@ -258,7 +258,7 @@ The 1.0 GHz grade has these of its own:
 * Two mutants of the grade's draw are not answered: the fill buffer gate's
   reset term (17), as in every release, and the S1 tag read held at 1 (91),
   which the sign-off command set aside by its rule, without proof, in run
-  `grade_full3`. A split proof of 17 ended undecided in five set-ups (run
+  `grade_full3`. A split proof of 17 gave no verdict in any of five set-ups (run
   record Mutant proofs of the grade). The requeue term (102) and entry 28's
   completion wait flag reset to 1 (21) are proved equal to the RTL by `make
   grade-mutant-proofs`, which the sign-off command does not count. Those proofs hold from a reset

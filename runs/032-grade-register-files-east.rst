@@ -10,12 +10,9 @@ Cause of the overflow
 ---------------------
 
 Both edges lay on M6 over the west column of the hold queue's register
-files, at x 187.0 to 187.5 um, and M6 is the only horizontal layer there::
-
-    violation type: Horizontal congestion
-        srcs: net:_08940_ net:net1365 net:net1366 net:net512 net:net5155 ...
-        comment: capacity:8 usage:9 congestion:1
-        bbox = (186.9600, 19.9500) - (187.5300, 20.5200) on Layer -
+files, at x 187.0 to 187.5 um, where M6 is the only horizontal layer. The
+global route's congestion report gives each of them a capacity of 8 tracks
+and a usage of 9.
 
 The two columns stood in the south band at x 182 to 213 um and y 8 to
 41.6 um. The east pins of the fill, descriptor and egress ports span y 0.8
@@ -35,9 +32,8 @@ on this design.
   repairs, with the stage's own settings. The full route ended the same,
   2 tracks over on 2 edges, at x 187 um (trial ``grade_t_rr``).
 * The same with 100 congestion iterations in place of 30. The router ended
-  at its 24th iteration in both, with GRT-9010 saying that every edge left
-  over has free tracks, and the result was the same (trial
-  ``grade_t_rr2``).
+  at its 24th iteration in both, reporting that every edge left over has
+  free tracks, and the result was the same (trial ``grade_t_rr2``).
 * Move the register files out of the band that the east pins' nets cross.
   ``flow/macros_1ghz.tcl`` places the released bank and tracker and then
   puts the two facing columns of register files between way pair 3 and the
@@ -45,15 +41,12 @@ on this design.
   keep-out, with the 19 um channel between them. The passages, the
   channel's density cap and the allocation box follow the files, and the
   released passages at their old place are taken off. Trial
-  ``grade_t_east``: first route 0, and after the repairs 0::
-
-      global_route -end_incremental -congestion_report_file .../congestion_post_repair_timing.rpt
-      [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 49. Rerouting them with the nets around the congestion, in up to 3 passes.
-      global_route -start_incremental
-      global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
-
-  The last incremental route reports no overflow, where the release 1.3
-  stage reported ``left an overflow of 2`` and GRT-9010 at the same step.
+  ``grade_t_east``: first route 0, and after the repairs 0. The
+  incremental route after the timing repair started with 49 tracks over
+  and cleared them, and the last incremental route of the stage reports no
+  overflow, where the release 1.3 stage reported 2 tracks over on 2 edges
+  at the same step. An excerpt of the release 1.3 stage log is kept in
+  ``tools/logs/`` as the bad case of the check below.
 
 The first two attempts changed nothing and were not kept. The third was
 kept, and ``make grade-route-overflow`` (``tools/route_overflow.py``) now

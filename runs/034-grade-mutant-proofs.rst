@@ -23,9 +23,9 @@ The grade has hint kinds of its own in ``tools/proof_hints.py``:
 * ``replay_reset_copy`` allows a stale replay while the queue holds no
   valid entry, no head and no pick and no TLP is ahead of it, and holds the
   lookup's stages free of TLPs while the reset copy is low;
-* ``entries_reset_copy`` and ``entry_waits`` add start lines, which let each
-  design start from the other's power-up values of the registers in which a
-  free entry may differ. The checker still proves that every power-up leads
+* ``entries_reset_copy`` and ``entry_waits`` let each design start from
+  the other's power-up values of the registers in which a free entry may
+  differ. The checker still proves that every power-up leads
   into the relation.
 
 The view is now proved in the block with each mutant that takes it; the

@@ -103,7 +103,8 @@ grade's rebuilt final DEF equals that of run `grade_full3`, and
 record among them (run `release_grade`). A first `--release` run on that
 clone, made before its frozen layout was built, failed the frozen check for
 want of the frozen final DEF. CI passed its 26 steps on another clean clone
-of e1fc246 in 45 minutes. No release has been tagged since 1.3, and `make
+of e1fc246 in 45 minutes, and again on one of 2ec83cb, after the mutant
+proof changes, in 43 minutes. No release has been tagged since 1.3, and `make
 signoff` was not run again over the three levels.
 
 Release 1.3 is commit 5a3c52c, tagged `v1.3`. It adds the 1.0 GHz

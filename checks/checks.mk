@@ -130,20 +130,27 @@ handoff-check-bad:
 	done; test $$missing -eq 0; }
 	@echo "hand-off check fails on the bad views, as it should"
 
-# The released levels' RTL, patches, constraints and layout scripts keep release 1.2's content
+# The released levels' RTL, patches, constraints and layout scripts keep their released content
 .PHONY: released-check released-check-bad
 RELEASED_BAD_DIR := $(CHECKS_PROJECT_DIR)/build/checks/released_bad
 
 released-check:
 	$(CHECKS_DIR)/released_check.sh $(CHECKS_PROJECT_DIR)
 
-# A copy of the released files with one constant of the register unit changed
+# Two copies of the released files: one with a constant of the register unit
+# changed, and one with the grade's pin script changed
 released-check-bad:
-	@rm -rf $(RELEASED_BAD_DIR) && mkdir -p $(RELEASED_BAD_DIR)
-	@cd $(CHECKS_PROJECT_DIR) && grep -v '^#' checks/released_inputs.sha256 | cut -c67- | xargs cp --parents -t $(RELEASED_BAD_DIR)
-	@sed -i 's/ADDR_ID = 6.h00;/ADDR_ID = 6'"'"'h3F;/' $(RELEASED_BAD_DIR)/rtl/ats_regs.v
-	@cmp -s $(RELEASED_BAD_DIR)/rtl/ats_regs.v $(CHECKS_PROJECT_DIR)/rtl/ats_regs.v && { echo "the bad copy is unchanged"; exit 1; } || true
-	@$(CHECKS_DIR)/released_check.sh $(RELEASED_BAD_DIR) > $(RELEASED_BAD_DIR).log 2>&1; status=$$?; cat $(RELEASED_BAD_DIR).log; \
-		if [ $$status -eq 0 ]; then echo "released inputs check passed a changed file"; exit 1; fi; \
-		grep -q 'rtl/ats_regs.v: FAILED' $(RELEASED_BAD_DIR).log || { echo "not reported: rtl/ats_regs.v"; exit 1; }
-	@echo "released inputs check fails on the changed copy, as it should"
+	@for case in frozen grade; do \
+		rm -rf $(RELEASED_BAD_DIR)_$$case && mkdir -p $(RELEASED_BAD_DIR)_$$case; \
+		(cd $(CHECKS_PROJECT_DIR) && grep -v '^#' checks/released_inputs.sha256 | cut -c67- | xargs cp --parents -t $(RELEASED_BAD_DIR)_$$case) || exit 1; \
+	done
+	@sed -i 's/ADDR_ID = 6.h00;/ADDR_ID = 6'"'"'h3F;/' $(RELEASED_BAD_DIR)_frozen/rtl/ats_regs.v
+	@sed -i 's/^set placed 0$$/set placed 1/' $(RELEASED_BAD_DIR)_grade/flow/pins_1ghz.tcl
+	@for file in frozen:rtl/ats_regs.v grade:flow/pins_1ghz.tcl; do \
+		case=$${file%%:*}; path=$${file#*:}; \
+		if cmp -s $(RELEASED_BAD_DIR)_$$case/$$path $(CHECKS_PROJECT_DIR)/$$path; then echo "the bad copy of $$path is unchanged"; exit 1; fi; \
+		$(CHECKS_DIR)/released_check.sh $(RELEASED_BAD_DIR)_$$case > $(RELEASED_BAD_DIR)_$$case.log 2>&1; status=$$?; cat $(RELEASED_BAD_DIR)_$$case.log; \
+		if [ $$status -eq 0 ]; then echo "released inputs check passed a changed $$path"; exit 1; fi; \
+		grep -q "$$path: FAILED" $(RELEASED_BAD_DIR)_$$case.log || { echo "not reported: $$path"; exit 1; }; \
+	done
+	@echo "released inputs check fails on each changed copy, as it should"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Released levels' inputs against release 1.2: checks/released_check.sh [TREE]
+# Released levels' inputs against release 1.2 and the grade's start: checks/released_check.sh [TREE]
 set -uo pipefail
 manifest="$(cd "$(dirname "$0")" && pwd)/released_inputs.sha256"
 tree="${1:-$(dirname "$0")/..}"
@@ -11,8 +11,8 @@ if [ "$entries" -lt 50 ]; then
     exit 1
 fi
 if grep -v '^#' "$manifest" | sha256sum --check --strict --quiet - 2>&1; then
-    echo "released inputs: PASS, $entries files as released in 1.2"
+    echo "released inputs: PASS, $entries files as released"
 else
-    echo "released inputs: FAIL, the files above differ from release 1.2"
+    echo "released inputs: FAIL, the files above differ from their released content"
     exit 1
 fi

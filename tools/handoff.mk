@@ -1,4 +1,4 @@
-# Hand-off view rules (laypnr) for the frozen and ECO levels, included by tools.mk
+# Hand-off view rules (laypnr) for every level, included by tools.mk
 
 HANDOFF_DIR := $(PROJECT_DIR)/build/handoff
 HANDOFF_MODES := func shift
@@ -12,6 +12,8 @@ HANDOFF_RESULTS_eco := build/eco/flow/results
 HANDOFF_DATABASE_eco := handoff-eco-database $(wildcard $(PROJECT_DIR)/build/eco/flow/6_final.def)
 HANDOFF_RESULTS_grade := build/grade/flow/results
 HANDOFF_DATABASE_grade := grade-layout
+HANDOFF_RESULTS_compact := build/compact/flow/results
+HANDOFF_DATABASE_compact := compact-layout
 
 # Constraints of each level and mode. The grade's functional view is the released
 # file with the grade's clock in place of the released one, written as one file
@@ -23,6 +25,10 @@ HANDOFF_SDC_eco_shift := constraints/shift.sdc
 HANDOFF_SDC_grade_func := build/handoff/grade/work/func_1ghz.sdc
 HANDOFF_SDC_grade_shift := constraints/shift.sdc
 HANDOFF_SDC_INPUTS_grade := constraints/func_1ghz.sdc
+# The derivative's functional constraints are the released file as it stands
+HANDOFF_SDC_compact_func := constraints/func.sdc
+HANDOFF_SDC_compact_shift := constraints/shift.sdc
+HANDOFF_SDC_INPUTS_compact := constraints/func_compact.sdc
 
 $(HANDOFF_DIR)/grade/work/func_1ghz.sdc: $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/func_1ghz.sdc
 	@mkdir -p $(dir $@)
@@ -125,4 +131,4 @@ define handoff_liberty
 		|| { rm -f $@; tail -20 $(HANDOFF_DIR)/$(1)/work/lib_$(2)_$(3).log; exit 1; }
 endef
 
-$(foreach level,frozen eco grade,$(eval $(call handoff_rules,$(level))))
+$(foreach level,frozen eco grade compact,$(eval $(call handoff_rules,$(level))))

@@ -26,15 +26,41 @@ floorplan-check-bad:
 	done; test $$missing -eq 0; }
 	@echo "floorplan check fails on the bad layout, as it should"
 
+# The compact layout with a short ECO room, and copies written at run time: a
+# frozen layout with two west pins swapped, and a compact layout with the
+# tracker macro on a tag macro, a register file 1 um off its neighbour, a
+# short channel row and an east pin beside the register files
+.PHONY: compact-floorplan-check-bad
+COMPACT_BAD_DIR := $(CHECKS_PROJECT_DIR)/build/checks/compact_floorplan_bad
+COMPACT_FLOORPLAN_FAULTS = overlaps macro u_inv_tracker,stand 1.000 um apart$(comma) within the 2 um halo,\
+	um long$(comma) under 14 um,in the reverse of the frozen order along the west edge,\
+	mmu_desc\[0\] stands above the lowest hold queue register file,um2 of free rows$(comma) under 1365 um2
+
+compact-floorplan-check-bad:
+	@rm -rf $(COMPACT_BAD_DIR) && mkdir -p $(COMPACT_BAD_DIR)
+	tclsh $(CHECKS_PROJECT_DIR)/tests/cases/compact_floorplan_bad.tcl $(CHECKS_PROJECT_DIR)/build/compact/flow/3_place.def \
+		$(CHECKS_PROJECT_DIR)/build/flow/3_place.def $(COMPACT_BAD_DIR)
+	PLACED_DEF=$(COMPACT_BAD_DIR)/placed_bad.def FROZEN_DEF=$(COMPACT_BAD_DIR)/frozen_swapped.def \
+		ECO_ROOM_FILE=$(CHECKS_PROJECT_DIR)/tests/cases/eco_room_short.tcl FLOW_CONFIG=$(CHECKS_PROJECT_DIR)/flow/config_compact.mk \
+		$(OPENROAD) -exit -no_init $(CHECKS_DIR)/floorplan_check.tcl > $(COMPACT_BAD_DIR).log 2>&1; \
+		status=$$?; grep FAULT $(COMPACT_BAD_DIR).log; \
+		if [ $$status -eq 0 ]; then echo "floorplan check passed a bad compact layout"; exit 1; fi
+	@echo '$(COMPACT_FLOORPLAN_FAULTS)' | tr ',' '\n' | sed 's/^ *//' | { missing=0; while read -r fault; do \
+		grep -q "FAULT: .*$$fault" $(COMPACT_BAD_DIR).log || { echo "not reported: $$fault"; missing=1; }; \
+	done; test $$missing -eq 0; }
+	@echo "floorplan check fails on the bad compact layout, as it should"
+
 # Routed layout: keep-out, pins, macros, chains and routing layers
 .PHONY: routed-check routed-check-bad clock-tree-check clock-tree-check-bad slvt-check slvt-check-bad
 ROUTED_DEF := $(CHECKS_PROJECT_DIR)/build/flow/6_final.def
 ROUTED_FLOW_CONFIG := $(CHECKS_PROJECT_DIR)/flow/config.mk
+# The grade and the derivative hold their pin order to the frozen placed DEF
+ROUTED_FROZEN_DEF :=
 CHECKS_BUILD := $(CHECKS_PROJECT_DIR)/build/checks
 
 routed-check: layout
 	@mkdir -p $(CHECKS_BUILD)
-	PLACED_DEF=$(ROUTED_DEF) ROUTED=1 FLOW_CONFIG=$(ROUTED_FLOW_CONFIG) \
+	PLACED_DEF=$(ROUTED_DEF) ROUTED=1 FLOW_CONFIG=$(ROUTED_FLOW_CONFIG) $(if $(ROUTED_FROZEN_DEF),FROZEN_DEF=$(ROUTED_FROZEN_DEF)) \
 		$(OPENROAD) -exit -no_init $(CHECKS_DIR)/floorplan_check.tcl > $(CHECKS_BUILD)/routed.log 2>&1; \
 		status=$$?; grep -E 'FAULT|utilization|ECO room|channel of|scan chain|floorplan check' $(CHECKS_BUILD)/routed.log; exit $$status
 
@@ -86,17 +112,19 @@ slvt-check-bad:
 	@echo "SLVT check fails on the bad layout, as it should"
 
 # Hand-off views of each level: every view there, pins, corners and modes consistent
-.PHONY: handoff-check handoff-check-frozen handoff-check-eco handoff-check-grade handoff-check-bad
-handoff-check: handoff-check-frozen handoff-check-eco handoff-check-grade
+.PHONY: handoff-check handoff-check-frozen handoff-check-eco handoff-check-grade handoff-check-compact handoff-check-bad
+handoff-check: handoff-check-frozen handoff-check-eco handoff-check-grade handoff-check-compact
 
-# The ECO's and the grade's abstracts are also held to the frozen one
+# The ECO's and the grade's abstracts are also held to the frozen one. The
+# compact derivative's outline and pin places are its own.
 HANDOFF_REFERENCE_eco := $(CHECKS_PROJECT_DIR)/build/handoff/frozen
 HANDOFF_REFERENCE_grade := $(CHECKS_PROJECT_DIR)/build/handoff/frozen
 HANDOFF_PERIOD_frozen := 1111
 HANDOFF_PERIOD_eco := 1111
 HANDOFF_PERIOD_grade := 1000
+HANDOFF_PERIOD_compact := 1111
 
-handoff-check-frozen handoff-check-eco handoff-check-grade: handoff-check-%:
+handoff-check-frozen handoff-check-eco handoff-check-grade handoff-check-compact: handoff-check-%:
 	@mkdir -p $(CHECKS_BUILD)
 	HANDOFF_FUNC_PERIOD_PS=$(HANDOFF_PERIOD_$*) tclsh $(CHECKS_DIR)/handoff_check.tcl $(CHECKS_PROJECT_DIR)/build/handoff/$* $(HANDOFF_REFERENCE_$*) > $(CHECKS_BUILD)/handoff_$*.log 2>&1; \
 		status=$$?; grep -v ' bytes$$' $(CHECKS_BUILD)/handoff_$*.log; exit $$status

@@ -6,12 +6,15 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ats_checker.toml
 ECO_CONFIG := signoff/ats_checker_eco.toml
 GRADE_CONFIG := signoff/ats_checker_1ghz.toml
+COMPACT_CONFIG := signoff/ats_checker_compact.toml
 OUT := build/signoff
 
 include tools/tools.mk
 include eco/eco.mk
 include grade/grade.mk
 include tools/grade.mk
+include compact/compact.mk
+include tools/compact.mk
 -include murphi/model.mk
 include checks/checks.mk
 
@@ -45,41 +48,57 @@ grade-early: grade-place
 	$(SIGNOFF) run $(GRADE_CONFIG) --early build/grade/flow/3_place.def --out $(OUT)/grade_early
 
 grade-floorplan-check: grade-place
-	PLACED_DEF=$(abspath build/grade/flow/3_place.def) FLOW_CONFIG=$(abspath flow/config_1ghz.mk) \
+	PLACED_DEF=$(abspath build/grade/flow/3_place.def) FLOW_CONFIG=$(abspath flow/config_1ghz.mk) FROZEN_DEF=$(abspath build/flow/3_place.def) \
 		openroad -exit -no_init checks/floorplan_check.tcl
 
 grade-xcheck-rtl: grade-src
 	$(MAKE) --no-print-directory xcheck-rtl DESIGN_JSON=$(abspath grade/design.json) SIM_DIR=$(abspath build/grade/simchecks)
+
+# The compact derivative: lock, design and bench at its period (its RTL is
+# the grade's, whose coverage and mutants CI runs already), its flow through
+# placement, equivalence, early sign-off and the floorplan check
+.PHONY: compact-function compact-early compact-floorplan-check
+compact-function: compact-src
+	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock,design,bench --out $(OUT)/compact_function
+
+compact-early: compact-place
+	$(SIGNOFF) run $(COMPACT_CONFIG) --early build/compact/flow/3_place.def --out $(OUT)/compact_early
+
+compact-floorplan-check compact-floorplan-check-bad: compact-place
+	PLACED_DEF=$(abspath build/compact/flow/3_place.def) FLOW_CONFIG=$(abspath flow/config_compact.mk) FROZEN_DEF=$(abspath build/flow/3_place.def) \
+		openroad -exit -no_init checks/floorplan_check.tcl
 
 CI_STEPS := released-check released-check-bad \
 	function place equivalence early floorplan-check floorplan-check-bad \
 	scan-check scan-check-bad xcheck xcheck-bad handoff-check-bad \
 	eco-function eco-test-frozen-rtl eco-count-bad mutant-proofs mutant-proofs-bad \
 	grade-function grade-place grade-equivalence grade-early grade-floorplan-check grade-xcheck-rtl \
-	grade-mutant-proofs route-overflow-bad
+	grade-mutant-proofs route-overflow-bad \
+	compact-function compact-place compact-equivalence compact-early compact-floorplan-check compact-floorplan-check-bad
 
 ci:
 	@fail=0; for step in $(CI_STEPS); do \
 		if $(MAKE) --no-print-directory $$step; then echo "CI PASS $$step"; else echo "CI FAIL $$step"; fail=1; fi; \
 	done; exit $$fail
 
-# Hand-off views of the frozen and ECO layouts, each level then checked.
+# Hand-off views of every level's layout, each level then checked.
 # The ECO level stops with a message while its database is missing.
-.PHONY: handoff handoff-frozen handoff-eco handoff-grade
-handoff: handoff-frozen handoff-eco handoff-grade
+.PHONY: handoff handoff-frozen handoff-eco handoff-grade handoff-compact
+handoff: handoff-frozen handoff-eco handoff-grade handoff-compact
 
-handoff-frozen handoff-eco handoff-grade: handoff-%: handoff-views-%
+handoff-frozen handoff-eco handoff-grade handoff-compact: handoff-%: handoff-views-%
 	$(MAKE) --no-print-directory handoff-check-$*
 
-# Sign-off: all three levels from a clean checkout to GDS (the frozen layout,
-# the ECO on it, and the speed grade laid out afresh), the whole sign-off run
-# of each, then the project's own checks. Every step runs, and any failure
-# fails the target.
+# Sign-off: all four levels from a clean checkout to GDS (the frozen layout,
+# the ECO on it, the speed grade and the compact derivative laid out afresh),
+# the whole sign-off run of each, then the project's own checks. Every step
+# runs, and any failure fails the target.
 OWN_CHECKS ?= released-check released-check-bad \
 	routed-check routed-check-bad clock-tree-check clock-tree-check-bad slvt-check slvt-check-bad \
 	final-scan-check xcheck-bad mutant-proofs mutant-proofs-bad grade-mutant-proofs \
 	eco-count eco-count-bad eco-test-frozen eco-test-eco eco-equivalence eco-checks \
 	grade-checks route-overflow-bad grade-xcheck-rtl grade-equivalence \
+	compact-checks compact-floorplan-check-bad compact-equivalence \
 	handoff handoff-check-bad
 
 # Scan shift and four-state reset runs on the routed netlist
@@ -103,10 +122,21 @@ GRADE_CHECKS_DIR := $(abspath build/grade/checks)
 grade-checks: grade-layout
 	$(MAKE) --no-print-directory routed-check clock-tree-check slvt-check \
 		ROUTED_DEF=$(abspath build/grade/flow/6_final.def) ROUTED_FLOW_CONFIG=$(abspath flow/config_1ghz.mk) \
-		CHECKS_BUILD=$(GRADE_CHECKS_DIR)
+		ROUTED_FROZEN_DEF=$(abspath build/flow/3_place.def) CHECKS_BUILD=$(GRADE_CHECKS_DIR)
 	$(MAKE) --no-print-directory scan-check xcheck-netlist \
 		FINAL_NETLIST=$(abspath build/grade/flow/results/6_final.v) SIM_DIR=$(abspath build/grade/simchecks)
 	$(MAKE) --no-print-directory grade-route-overflow
+
+# The same layout checks on the compact derivative
+COMPACT_CHECKS_DIR := $(abspath build/compact/checks)
+.PHONY: compact-checks
+compact-checks: compact-layout
+	$(MAKE) --no-print-directory routed-check clock-tree-check slvt-check \
+		ROUTED_DEF=$(abspath build/compact/flow/6_final.def) ROUTED_FLOW_CONFIG=$(abspath flow/config_compact.mk) \
+		ROUTED_FROZEN_DEF=$(abspath build/flow/3_place.def) CHECKS_BUILD=$(COMPACT_CHECKS_DIR)
+	$(MAKE) --no-print-directory scan-check xcheck-netlist \
+		FINAL_NETLIST=$(abspath build/compact/flow/results/6_final.v) SIM_DIR=$(abspath build/compact/simchecks)
+	python3 tools/route_overflow.py build/compact/flow/logs/5_1_grt.log
 
 # No global route overflow may be left for detailed routing. The bad case is
 # the grade's route with its register files in the south band.
@@ -127,18 +157,30 @@ signoff/ats_checker_bumps.toml: $(FLOW_DIR)/6_final.def signoff/bump_sources.tcl
 grade-bumps: grade-layout
 	tclsh signoff/bump_sources.tcl build/grade/flow/6_final.def signoff/ats_checker_1ghz_bumps.toml build/grade/flow/6_final.def
 
+# The derivative's feed points follow its own outline and grid
+.PHONY: compact-bumps
+compact-bumps: compact-layout
+	tclsh signoff/bump_sources.tcl build/compact/flow/6_final.def signoff/ats_checker_compact_bumps.toml build/compact/flow/6_final.def
+
 # The grade's whole sign-off alone. Its frozen check holds the pins to the
 # frozen final DEF, so the frozen layout is built first.
 .PHONY: grade-signoff
 grade-signoff: layout grade-layout grade-bumps
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/grade_full
 
+# The derivative's whole sign-off alone. Its frozen check holds the port
+# order to the frozen final DEF, so the frozen layout is built first.
+.PHONY: compact-signoff
+compact-signoff: layout compact-layout compact-bumps
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/compact_full
+
 .PHONY: signoff
-signoff: layout eco-layout grade-layout signoff/ats_checker_bumps.toml grade-bumps
+signoff: layout eco-layout grade-layout compact-layout signoff/ats_checker_bumps.toml grade-bumps compact-bumps
 	@fail=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/full || fail=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/eco_full || fail=1; \
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/grade_full || fail=1; \
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/compact_full || fail=1; \
 	for step in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$step; then echo "OWN PASS $$step"; else echo "OWN FAIL $$step"; fail=1; fi; \
 	done; exit $$fail
@@ -151,7 +193,8 @@ PICTURE_CELL_LEFS := $(foreach vt,R L SL,$(PICTURE_LEF_DIR)/asap7sc7p5t_28_$(vt)
 PICTURE_ECO_ROOM = $(shell echo 'source flow/eco_room.tcl; puts $$::eco_room' | tclsh)
 
 .PHONY: picture
-picture: doc/layout.png doc/layout_eco.png doc/congestion.png doc/layout_1ghz.png doc/congestion_1ghz.png
+picture: doc/layout.png doc/layout_eco.png doc/congestion.png doc/layout_1ghz.png doc/congestion_1ghz.png \
+	doc/layout_compact.png doc/congestion_compact.png
 
 doc/layout.png: $(FLOW_DIR)/6_final.def doc/layout_picture.py flow/eco_room.tcl
 	$(PYTHON_EXE) doc/layout_picture.py --def $< --lef $(PICTURE_CELL_LEFS) $(PICTURE_MACRO_LEFS) \
@@ -173,3 +216,13 @@ doc/congestion_1ghz.png: build/grade/flow/5_route.def doc/congestion_picture.py
 doc/congestion.png: $(FLOW_DIR)/5_route.def doc/congestion_picture.py
 	$(PYTHON_EXE) doc/congestion_picture.py --def $< --lef $(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef \
 		$(PICTURE_MACRO_LEFS) --title "Frozen level, routed" --out $@
+
+PICTURE_COMPACT_ECO_ROOM = $(shell echo 'source flow/eco_room_compact.tcl; puts $$::eco_room' | tclsh)
+
+doc/layout_compact.png: build/compact/flow/6_final.def doc/layout_picture.py flow/eco_room_compact.tcl
+	$(PYTHON_EXE) doc/layout_picture.py --def $< --lef $(PICTURE_CELL_LEFS) $(PICTURE_MACRO_LEFS) \
+		--eco-room "$(PICTURE_COMPACT_ECO_ROOM)" --title "Compact derivative, routed" --out $@
+
+doc/congestion_compact.png: build/compact/flow/5_route.def doc/congestion_picture.py
+	$(PYTHON_EXE) doc/congestion_picture.py --def $< --lef $(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef \
+		$(PICTURE_MACRO_LEFS) --title "Compact derivative, routed" --out $@

@@ -64,7 +64,7 @@ compact-function: compact-src
 compact-early: compact-place
 	$(SIGNOFF) run $(COMPACT_CONFIG) --early build/compact/flow/3_place.def --out $(OUT)/compact_early
 
-compact-floorplan-check compact-floorplan-check-bad: compact-place
+compact-floorplan-check: compact-place
 	PLACED_DEF=$(abspath build/compact/flow/3_place.def) FLOW_CONFIG=$(abspath flow/config_compact.mk) FROZEN_DEF=$(abspath build/flow/3_place.def) \
 		openroad -exit -no_init checks/floorplan_check.tcl
 
@@ -167,6 +167,9 @@ compact-bumps: compact-layout
 .PHONY: grade-signoff
 grade-signoff: layout grade-layout grade-bumps
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/grade_full
+
+# The bad case of the derivative's floorplan check reads its placed DEF
+compact-floorplan-check-bad: compact-place
 
 # The derivative's whole sign-off alone. Its frozen check holds the port
 # order to the frozen final DEF, so the frozen layout is built first.

@@ -17,13 +17,13 @@ export DIE_AREA = 0 0 246.24 123.12
 export CORE_AREA = 2.16 2.16 244.08 120.96
 export BANK_LEFT = 2.16
 export BANK_CHANNEL = 18.0
-export STARTING_UTILIZATION = 63.2
+export STARTING_UTILIZATION = 63.1
 else
 export DIE_AREA = 0 0 268.272 116.64
 export CORE_AREA = 2.16 2.16 266.112 114.48
 export BANK_LEFT = 22.0
 export BANK_CHANNEL = 19.0
-export STARTING_UTILIZATION = 61.3
+export STARTING_UTILIZATION = 61.2
 endif
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros_compact.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn_compact.tcl
@@ -36,7 +36,10 @@ export FROZEN_PLACE_DEF = $(PROJECT_DIR)/build/flow/3_place.def
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins_compact.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/placement_guides_compact.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/placement_release_1ghz.tcl
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+# The placer makes room for wires where global routes would fill 85% of the
+# tracks. At the grade's 90% the band under the bank, 41% lower than the
+# released one, was left one track over on M4 at a few cells.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 
 # Clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L

@@ -12,13 +12,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
-# As released, but for the mesh: M8 and M9 pairs still repeat every 6.25 um,
-# with straps 2.0 um wide and 1.125 um apart, above the kit's 1.0 um spacing
-# for wide straps.
+# As released, but for two changes. The M8 and M9 pairs still repeat every
+# 6.25 um, with straps 2.0 um wide and 1.125 um apart, above the kit's 1.0 um
+# spacing for wide straps. The M5 straps of the two nets stand 2.7 um apart
+# rather than side by side. Each M5 strap meets its net's M2 rail every
+# other row with a stack of vias through M3 and M4, and with the pair side
+# by side both stacks fell in one global-route cell, which lost about a
+# third of its M4 tracks. In the 27.84 um band that left M4 one track over
+# at a few such cells.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
 set m6_pitch 5.4
 set m6_offset 0.513
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset

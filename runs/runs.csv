@@ -38,3 +38,5 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 033-grade-port-comparison,equivalence,,,,,,,"grade RTL against the ECO RTL at the ports from 16 reset cycles: whole block differs on egress and fill request data lines while their valids are low (unknown after power-up in the grade, zero in the ECO level); with those masked undecided at 1,412 s; ats_regs and ats_ingress (head masked by valid) proved equal; ats_egress undecided"
 032-grade-register-files-east,release,0.0424,0,0.0116,0,0,7466,"clean clone of e1fc246: grade DEF and frozen DEF equal to main's; signoff --release release_grade SIGNOFF PASS (30 passed, record equal); CI 26 of 26 in 45 min"
 034-grade-mutant-proofs,equivalence,,,,,,,"grade mutants 102 and 21 proved equal (hints for the registered reset of the hold queue; five proofs 11 to 18 s, three bad cases differ); mutant 17 undecided in five set-ups (fill unit under a fill buffer view); 91 not run"
+035-compact-outline,route,0.0996,0,,3,0,31291,"compact outline A (run compact_a1, build/compact): placed -33.2 ps ideal clocks, routed +99.6 ps (flow, SS); overflow 2 first route, 3 after repairs; insertion 308.6 ps, skew 29.3 ps; drop VDD 3.057% (fail) VSS 2.30% (--only power,ir); 95.8 mW"
+035-compact-outline,route,0.0611,0,,0,0,30317,"compact outline B (run compact_b1, build/compact_b): placed +44.3 ps, routed +61.1 ps; overflow 0; insertion 279.2 ps, skew 32.5 ps; drop VDD 2.64% VSS 3.848% (fail, 8 VSS bumps); 95.5 mW; outline A fixed"

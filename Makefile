@@ -177,13 +177,19 @@ compact-floorplan-check-bad: compact-place
 compact-signoff: layout compact-layout compact-bumps
 	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/compact_full
 
+# The newest level runs first. RELEASE=1 runs the grade and the derivative with the release bars
+# (--release: nothing may be open, the record equal to runs/signoff.csv);
+# the frozen and ECO levels keep release 1.2's design and layout.
+RELEASE ?=
+RELEASE_FLAG = $(if $(RELEASE),--release)
+
 .PHONY: signoff
 signoff: layout eco-layout grade-layout compact-layout signoff/ats_checker_bumps.toml grade-bumps compact-bumps
 	@fail=0; \
+	$(SIGNOFF) run $(COMPACT_CONFIG) $(RELEASE_FLAG) -j $(SIGNOFF_JOBS) --out $(OUT)/compact_full || fail=1; \
+	$(SIGNOFF) run $(GRADE_CONFIG) $(RELEASE_FLAG) -j $(SIGNOFF_JOBS) --out $(OUT)/grade_full || fail=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/full || fail=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/eco_full || fail=1; \
-	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/grade_full || fail=1; \
-	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --out $(OUT)/compact_full || fail=1; \
 	for step in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$step; then echo "OWN PASS $$step"; else echo "OWN FAIL $$step"; fail=1; fi; \
 	done; exit $$fail

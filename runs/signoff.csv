@@ -27,6 +27,20 @@ ats_checker_1ghz,setup_slack_ns,0.042432
 ats_checker_1ghz,synth_cells,37361
 ats_checker_1ghz,timed_endpoints,55618
 ats_checker_1ghz,wire_length_um,602309
+ats_checker_compact,bench_hit_latency_cycles,7
+ats_checker_compact,bench_hit_mps,900
+ats_checker_compact,cell_area_um2,7515.42
+ats_checker_compact,core_area_um2,29647.1
+ats_checker_compact,die_area_um2,31291.2
+ats_checker_compact,excepted_endpoints,0
+ats_checker_compact,exceptions,1
+ats_checker_compact,hold_slack_ns,0.011613
+ats_checker_compact,period_ns,1.111
+ats_checker_compact,power_mw,95.7829
+ats_checker_compact,setup_slack_ns,0.080504
+ats_checker_compact,synth_cells,37335
+ats_checker_compact,timed_endpoints,55618
+ats_checker_compact,wire_length_um,636967
 ats_checker_eco,bench_hit_latency_cycles,7
 ats_checker_eco,bench_hit_mps,900
 ats_checker_eco,cell_area_um2,7510.7

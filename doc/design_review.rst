@@ -412,6 +412,113 @@ and about 3.1% of static drop on the released grid. The released layout timed
 at 1.0 ns missed by -105.7, -27.0 and -4.2 ps on those classes (run record
 ECO level's layout timed at 1.0 GHz).
 
+Compact derivative
+------------------
+
+The plan of the compact derivative was reviewed in the same way before its
+layout began, in one reading of the requirements, the block's plan, the
+grade's plan and the released floorplan, grid and bump scripts. It found four
+serious faults and three minor ones, and the plan was corrected as below. The
+Seashore-ATS specification, section Compact derivative, follows the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 33 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The first plan narrowed the way pairs to about 45 um, which leaves
+       channel rows of 7.56 um between the 2 um halos, and rows under 14 um
+       take no taps. With legal 18 um channels the bank is 205.76 um wide. A
+       237.6 um core then has room beside it for neither the register files'
+       31.16 um group nor the keep-out, and the 34.3 um band is too shallow
+       for the group with its halos.
+     - serious
+     - The pairs keep their 19 um channels (18 um at the least), and the
+       outline is derived from the bank, the register files' east strip
+       under the keep-out and the bump rows. Two outlines were judged on
+       their first layouts before one was fixed.
+     - ``make compact-floorplan-check`` (no macro overlap, macros a halo
+       apart, channel rows of at least 14 um with taps) and
+       ``compact-floorplan-check-bad``; the global routes of runs
+       compact_a1 and compact_b1
+   * - C2
+     - A 2:1 die of about 242 x 123 um keeps only 8 VSS pads over it,
+       against 12 on the frozen die, and the register files in its east
+       strip stand about 41 um from the nearest VSS column. The grade's
+       files, 29 um from a VDD column, already read 2.64%, and the plan's
+       margin on the 3% limit rested on no figure.
+     - serious
+     - The bump file is generated from the derivative's own layout, and the
+       drop was run on both first layouts before the outline was fixed.
+       Outline A keeps 15 VDD and 12 VSS pads, and the VSS pads that B loses
+       weighed against it.
+     - the drop of runs compact_a1 and compact_b1 and, with the wider mesh
+       on the layout of record, of run compact_drop_a4 (2.27% VDD, 1.88%
+       VSS), each the sign-off power and ir checks only. The ir check of a
+       whole run on that layout has no recorded verdict: the report of run
+       compact_full1 was lost with its machine.
+   * - C3
+     - The released ECO room and macro scripts are under the released-content
+       check, so a variable added to either fails CI on every landing. Left
+       as they are, the released room box reaches over the lowered bank and
+       holds about 880 um2 of free rows, and a floorplan check of density
+       alone passes a room 35% short.
+     - serious
+     - No released file changes. The derivative has its own ECO room and
+       macro scripts, and the floorplan check reads the level's own room and
+       fails below the frozen room's 1,365 um2 of free rows.
+     - ``make released-check`` and ``released-check-bad``, which now also
+       shows the check failing on a changed grade file; the short ECO room
+       of ``compact-floorplan-check-bad``
+   * - C4
+     - A core sized at 64% from the frozen netlist's 6,352 um2 leaves out
+       the grade RTL's 535 more scan flops. At about 6,455 um2 of cells the
+       core needs 442 rows and the die is 30,049 um2, over the 30,000 um2
+       first set as the limit, while the flush bank lets the core height
+       move only in steps of 2.16 um.
+     - serious
+     - The limit is a die of at most 31,300 um2, 14% under the frozen die,
+       which outline A (31,291 um2) and outline B (30,317 um2) both meet.
+       The utilization is stated from this level's own scan-replaced
+       netlist.
+     - the size check and the ``die_area_um2`` figure (31,291.2 um2) of the
+       whole sign-off run compact_full1, whose log showed the size check
+       passing
+   * - c1
+     - The released pin rule lets the ``mmu_*`` pins take the east edge up
+       to the keep-out, beside the register files.
+     - minor
+     - The derivative's pin script ends the east pins 2 um under the lowest
+       register file.
+     - ``make compact-floorplan-check``, which faults an east pin above the
+       lowest file, and its bad case
+   * - c2
+     - The released tree builder's RVT buffers gave 345 to 350 ps of
+       insertion, and only the grade's LVT buffers met the 320 ps aim.
+     - minor
+     - The derivative builds its tree of the grade's LVT buffers, and both
+       first layouts were checked with them.
+     - the clock check on the routed layout (``make compact-checks``)
+   * - c3
+     - The pin order is held to the frozen placed DEF, which a clean clone
+       lacks until the frozen level is built.
+     - minor
+     - Every compact target from ``compact-place`` on depends on ``place``,
+       so ``make`` builds the frozen placement first, as for the grade.
+     - ``make`` from a clean checkout, through the dependency on ``place``
+
+The reading recomputed and found to hold the bank of 209.76 x 84.48 um, the
+frozen band of 47.28 um, the die areas of outlines A and B, their bump counts,
+and the register files' place below the keep-out and above the east pins in
+both. Its count of 12 VSS bumps on the frozen die was checked against the
+frozen level's generated bump file, which has 12. The Seashore-ATS
+specification, section Power, gave 8 and was corrected.
+
 Budgets rechecked
 -----------------
 

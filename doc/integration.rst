@@ -11,7 +11,9 @@ budgets in the Seashore-ATS specification.
 The RTL is frozen at commit 7838a80, and the outline with it. The views
 that we hand over are built from the routed layout, as described in
 Hand-off views below. The 1.0 GHz speed grade drops into the same slot, and
-the part of Hand-off views on it says what differs.
+the part of Hand-off views on it says what differs. The compact derivative
+needs a slot of its smaller outline, which section The compact derivative
+describes.
 
 Placement in the root port
 --------------------------
@@ -168,17 +170,18 @@ arrays are placed and the drop that the analysis reads, which is an estimate.
 Hand-off views
 --------------
 
-We hand over one set of views for the frozen database, one for the ECO
-database and one for the 1.0 GHz speed grade. The ECO keeps the outline, the pins and the targets, so its views
-replace the frozen ones without changes in the root port. Every view of a
+We hand over one set of views for each of the frozen database, the ECO
+database, the 1.0 GHz speed grade and the compact derivative. The ECO keeps
+the outline, the pins and the targets, so its views replace the frozen ones
+without changes in the root port. Every view of a
 level comes from that level's routed database: ``build/flow/results`` for
 the frozen layout and ``build/eco/flow/results`` for the ECO.
 
-``make handoff`` writes both levels, into ``build/handoff/frozen`` and
-``build/handoff/eco``, and checks each. It stops with the name of the
-missing file while the ECO database has not been built (``make eco``), so a
-missing level never passes unnoticed. ``make handoff-frozen`` and
-``make handoff-eco`` build and check one level.
+``make handoff`` writes every level into a folder of ``build/handoff``
+named after it (``frozen``, ``eco``, ``grade`` and ``compact``), and checks
+each. It stops with the name of the missing file while the ECO database has
+not been built (``make eco``), so a missing level never passes unnoticed.
+``make handoff-frozen`` and ``make handoff-eco`` build and check one level.
 
 .. list-table::
    :header-rows: 1
@@ -402,3 +405,74 @@ model. The ``minimum_period`` arc counts paths between registers, SRAM reads
 among them, so its figures above are estimates, as is every figure of the
 specification that counts an SRAM's delay or power. The GDS holds no layout
 of the SRAMs, which the root port takes from the SRAMs' own views.
+
+The compact derivative
+----------------------
+
+The compact derivative ``ats_checker_compact`` is the 1.0 GHz grade's RTL at
+the released 0.9 GHz clock (1.111 ns), laid out in a smaller outline for the
+root-port slot of the next floorplan. Its function, ports and reset behaviour
+at the ports are the grade's, and so the ECO level's, cycle for cycle (ID
+revision 8'h02). Port budgets, drivers, loads, layers, reset and scan rules
+are those given above. It does not fit the released slot.
+
+The die is 268.272 x 116.64 um (31,291 um2), derived in the Seashore-ATS
+specification, section Compact derivative. The keep-out is the same
+24 x 20 um area in the northeast corner of the core, at x 242.112 to
+266.112 um and y 94.48 to 114.48 um. Each port stays on its frozen edge and
+layer and in the frozen order along that edge, and the pins are spread along
+the new edges. A root port routed to the released levels therefore keeps the
+order of its wires and changes only their lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Edge
+     - Ports
+     - Pin places
+   * - west
+     - ``tl_rx``, ``tl_tx``
+     - the frozen span stretched over y 0.78 to 115.86 um
+   * - east
+     - ``mmu_*``
+     - y 0.78 to 58.86 um, every pin below the hold queue's register files,
+       which stand under the keep-out
+   * - south
+     - ``reg_*``, ``clk``, ``rst_n``, ``scan_*``
+     - within 0.26 um of the frozen places, ``clk`` at the middle of the edge
+   * - north
+     - none
+     -
+
+``make handoff-compact``, which ``make handoff`` includes, writes the same
+views as for the other levels into ``build/handoff/compact`` from
+``build/compact/flow/results``: the GDS, the LEF abstract, the netlist, the
+SPEF of each corner, the Liberty views at SS, TT and FF for ``func`` and
+``shift``, and the SDC of each mode. It checks them at the 1,111 ps period.
+The SDC files are the released ``func`` and ``shift`` constraints as they
+stand. The LEF is not held to the frozen one, because the outline and the pin
+places are the derivative's own. The views were written and checked once on
+the layout of record (``build/compact``, commit 09430d6), and the hand-off
+check passed; they are not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - 1.0 GHz grade
+     - Compact derivative
+   * - clock in ``func``
+     - 1,000 ps
+     - 1,111 ps, the released constraints
+   * - outline
+     - 268.272 x 136.08 um, as released
+     - 268.272 x 116.64 um
+   * - pin places
+     - the frozen places
+     - the frozen edges, layers and order, spread along the new edges
+   * - power grid
+     - the released M8 and M9 mesh and bump feed points
+     - a mesh of 2.0 um straps, and feed points of its own outline (15 VDD
+       and 12 VSS pads)

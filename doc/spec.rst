@@ -1496,7 +1496,7 @@ macros' grid each reached M7 through a single via, and with that grid and a
 
 The chip's bumps are taken as a 50 um array for each rail, VDD centred on the
 block and VSS offset by half a pitch both ways, with 16 um pads. The pads
-that lie wholly over the block, 15 for VDD and 8 for VSS, feed their rail at
+that lie wholly over the block, 15 for VDD and 12 for VSS, feed their rail at
 three points along each M9 strap under them. These feed points are generated
 from the final DEF at each build, so they follow the mesh. The drop limit
 (21 mV at the typical 0.7 V) applies at the workload's power, with these
@@ -1819,6 +1819,264 @@ use RVT. With RVT buffers the tree reached the files in the east strip
 with 349.8 ps of mean insertion at SS, over the 320 ps aimed at, and LVT
 buffers take it to 280.5 ps, with 33.7 ps of skew.
 
+Compact derivative
+------------------
+
+The compact derivative ``ats_checker_compact`` is the 1.0 GHz grade's RTL as
+it stands, with the ECO level's function and ID revision 8'h02, laid out at
+the released 1,111 ps clock in a smaller outline for the root-port slot of the
+next floorplan. The chip carries eight instances, and each square micron
+saved here is saved eight times. Ports, layers, keep-out, port budgets,
+uncertainty, derates, macro powers and the drop limit are the released ones,
+and its functional constraints source the released ``func.sdc`` unchanged.
+The grade's locked bench and model judge its function. Its limits add a die
+of at most 31,300 um2, 14% under the frozen 36,506 um2. The derivative has
+separate settings and macro, pin, grid and ECO room scripts, and no file of
+the three released levels changes.
+
+Outline
+~~~~~~~
+
+We start from what cannot shrink. The bank keeps its four way pairs of
+16.72 + 19 + 16.72 um, which are 209.76 um wide and, with the 0.48 um seam of
+the lower data macros, 84.48 um tall, flush with the north core edge. A
+channel could narrow to 18 um and no further, because a channel row needs at
+least 14 um between the 2 um halos to get taps. That would save only 4 um of
+width.
+
+The height is set by the bumps. The VDD array is centred on the die at a
+50 um pitch, and a 16 um pad feeds the block only when it lies wholly over
+the die. The three VDD rows (at the centre and 50 um above and below it)
+therefore stay only while the die is at least 2 x (50 + 8) = 116 um tall.
+Because the bank is flush with the north edge, the core height moves in steps
+of 2.16 um (eight rows of 0.27 um, on the M4 grid). With the 2.16 um margin on
+each side, the smallest core that keeps three VDD rows is 52 steps, 112.32 um
+or 416 rows, in a die 116.64 um tall. The band under the bank is then
+112.32 - 84.48 = 27.84 um.
+
+The width follows from the limit. A die 116.64 um tall may be
+31,300 / 116.64 = 268.35 um wide. The frozen width of 268.272 um fits, and the
+bank keeps its released place at x 22 to 231.76 um. The core is
+263.952 x 112.32 um (4,888 sites by 416 rows, 29,647.1 um2), and the die is
+268.272 x 116.64 um (31,291 um2, 14.3% under the frozen die).
+
+On the floorplan of run compact_a1 this level's scan-replaced netlist holds
+37,677 standard cells (taps and end caps aside) with 6,433.3 um2 of area,
+against 6,352 um2 on the frozen level, since the grade's RTL has 535 more scan
+flops. The starting utilization is (6,433.3 + 11,712.5) / 29,647.1 = 61.2%,
+against 52% on the frozen level. Outside the macros the core keeps about
+17,900 um2 for the cells, where the frozen core had about 23,000 um2.
+
+Outline B, a 2:1 die of 246.24 x 123.12 um, was judged against it. It takes
+18 um channels and drops the west strip, which leaves a 34.32 um band in a
+241.92 x 118.8 um core. At that width the VSS array keeps only four columns
+of two pads over the die, and the register files in its east strip stand
+about 41 um from the nearest VSS column. Both outlines were taken to GDS as
+first layouts. The WNS is the flow's setup figure at SS, the clock figures
+come from our clock check, and the drop from a sign-off run of the power and
+ir checks only. Drop and power rest on the SRAMs' typical-only views and are
+estimates.
+
+============================ ==================== ====================
+Figure                       A, run compact_a1    B, run compact_b1
+============================ ==================== ====================
+die (um)                     268.272 x 116.64     246.24 x 123.12
+die area (um2)               31,291 (-14.3%)      30,317 (-17.0%)
+core (um)                    263.952 x 112.32     241.92 x 118.8
+starting utilization         61.2%                63.1%
+band and channels (um)       27.84 and 19         34.32 and 18
+west and east strip (um)     19.84 and 34.35      none and 36.16
+bumps over die, VDD and VSS  15 and 12            15 and 8
+WNS placed, ideal clocks     -33.2 ps             +44.3 ps
+WNS routed                   +99.6 ps             +61.1 ps
+overflow, first and repaired 2 and 3 tracks       0
+router DRC                   0                    0
+clock insertion and skew     308.6 ps, 29.3 ps    279.2 ps, 32.5 ps
+drop VDD, VSS (estimate)     3.06%, 2.30%         2.64%, 3.85%
+power (estimate)             95.8 mW              95.5 mW
+============================ ==================== ====================
+
+We fixed outline A. B's VSS drop of 3.85% is over the limit. It comes from
+the VSS pads that the 2:1 die loses, which the grid can only partly make up
+for. A keeps 15 VDD and 12 VSS bumps as the frozen die does, and both of its rails
+came out within reach of 3%. It also keeps the released bank place, the west
+strip and the grade's east strip, and its south pins stay near their frozen
+places. For A's VDD drop the mesh was widened (see Power grid and bumps). Its
+few tracks of overflow went when the two nets' M5 straps were set 2.7 um
+apart and the placer's routability target lowered to 85%; the trials are in
+the run record on the band's routing.
+
+The layout of record is outline A with those changes, built at 6 threads from
+commit 09430d6 (``build/compact``). Its figures:
+
+================================ ==========================================
+Figure                           Layout of record, and the run that gave it
+================================ ==========================================
+setup WNS, routed (flow, SS)     +74.4 ps
+setup and hold slack (sign-off)  +80.5 ps and +11.6 ps, run compact_full1
+hold violations (flow)           0
+overflow, first and repaired     0 and 0 tracks
+router DRC                       0
+clock insertion and skew         296.0 ps, 31.1 ps (29.0 ps between
+                                 registers), our clock check
+cells, by threshold              49,152: RVT 47,114, LVT 2,038, SLVT none
+utilization, routed              65.3%, our floorplan check
+ECO room                         1,443.1 um2 of free rows at 22.1%
+drop VDD, VSS (estimate)         2.27%, 1.88%, run compact_drop_a4
+power (estimate)                 95.8 mW, runs compact_drop_a4 and
+                                 compact_full1
+wire length (sign-off)           636,967 um, run compact_full1
+================================ ==========================================
+
+Run compact_full1 is the whole sign-off run with ``--record`` on that
+layout. Its figures stand in the sign-off record, and the checks that its log
+showed before its report was lost with the machine it ran on (lock,
+placement, size, grid, structure, design, parasitics, electrical, corners,
+slack, crossings, frozen and lvs) had passed. Its verdict is not known, and
+the whole run has not been repeated. Run compact_drop_a4 is a run of the
+power and ir checks only.
+
+Band, channels and strips
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ============================================
+Region           Place (um)
+================ ============================================
+cache bank       x 22 to 231.76, y 30.0 to 114.48
+south band       y 2.16 to 30.0, rows up to the halo at 28.0
+west strip       x 2.16 to 22
+tracker macro    x 40, y 12, mirrored, as released
+east strip       x 231.76 to 266.112, below the keep-out
+register files   x 234.952 to 266.112, y 60.864 to 94.464
+keep-out         x 242.112 to 266.112, y 94.48 to 114.48
+ECO room         x 134 to 190, y 2.16 to 28.0
+================ ============================================
+
+The band is 41% shallower than the frozen 47.28 um. Logic that does not fit
+there moves into the channels and the west strip rather than over the ECO
+room. The register files' group needs 31.16 um and a 2 um halo to way pair 3,
+which is 33.16 um of the 34.35 um east strip. The files therefore stand
+against the east core edge with 3.19 um to the bank. Their top is the
+keep-out's foot (94.48 um) rounded down to the 0.048 um grid, and their bottom
+is 33.6 um lower. As in the grade they stay out of the rows that the east
+pins' nets cross, because M6 is the only horizontal layer over them.
+
+Pins
+~~~~
+
+Each port keeps its frozen edge and layer and its order along that edge, so
+the neighbours' routing changes only in length. The pin script stretches the
+frozen span of each edge over the new one, snaps each pin to a track of its
+layer, and moves a pin that would come within two tracks of its neighbour on
+that layer by whole tracks. The east span ends 2 um under the lowest register
+file, which holds every ``mmu_*`` pin below the files. ``clk`` stays at the
+middle of the south edge. Because the width is the frozen one, the south pins
+stand within 0.26 um of their frozen places.
+
+====== =============== =============== ==========================
+Edge   Pins by layer   Span (um)       Mean spacing, M4 and M6
+====== =============== =============== ==========================
+west   M4 236, M6 166  0.78 to 115.86  0.49 and 0.70 um
+east   M4 299, M6 229  0.78 to 58.864  0.19 and 0.25 um
+south  M5 50, M7 42    as frozen       as frozen (M5 and M7)
+====== =============== =============== ==========================
+
+On the east edge the mean spacing is about four tracks of either layer,
+against 9 M4 or 6 M6 tracks on the frozen die. The pin script and the
+floorplan check read the frozen placed DEF, and the check holds every port to
+its edge, its layer and the frozen order, and every ``mmu_*`` pin below the
+lowest register file. The sign-off command holds the ports and their order to
+the frozen final layout. ``make`` therefore builds the frozen
+placement before the derivative's, and the whole frozen layout before the
+derivative's sign-off.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The bump arrays follow the same rule as on the frozen die, and their feed
+points are generated from the derivative's own final DEF
+(``make compact-bumps``). In outline A the pads that lie wholly over the die
+are these.
+
+==== ===================================== =================== ====
+Rail Columns, x (um)                       Rows, y (um)        Pads
+==== ===================================== =================== ====
+VDD  34.1, 84.1, 134.1, 184.1, 234.1       8.32, 58.32, 108.32 15
+VSS  9.1, 59.1, 109.1, 159.1, 209.1, 259.1 33.32, 83.32        12
+==== ===================================== =================== ====
+
+The grid is the grade's, with the M8 and M9 mesh widened from 1.6 um to
+2.0 um straps at the same 6.25 um pitch. The straps stand 1.125 um apart,
+above the kit's 1.0 um spacing for wide straps. The east column of register
+files stands under the VSS column at x 259.1 um but 26 to 29 um east of the
+VDD column at x 234.1 um, and its VDD current runs that far along M8. In the core the
+M5 straps of VDD and VSS stand in pairs 2.7 um apart, which left the band's
+global route without overflow (see the table of the layout of record).
+
+============================ ============== ==============
+Drop (estimate)              VDD            VSS
+============================ ============== ==============
+released mesh, compact_a1    3.06% (fail)   2.30%
+wider mesh, compact_drop_a4  2.27%          1.88%
+============================ ============== ==============
+
+The worst VDD point of run compact_drop_a4 is at (263.1, 86.2) um, over the
+east column of register files. Both runs are the sign-off power and ir checks
+alone, on the first layout of outline A and on the layout of record.
+
+Placement and clock
+~~~~~~~~~~~~~~~~~~~
+
+Placement follows the data flow as in the grade, with only stage registers
+held in boxes during global placement:
+
+* the ingress skid in the west corner, 14 um wide, up to the top of the
+  ``tl_rx`` pins,
+* each way pair's S2 key in a 4 um column down the middle of its channel,
+* the S3 verdict and hold decision in 16 x 4 um under the middle of the bank,
+* the hold queue's allocation at the foot of the register files' channel.
+
+Partial blockages hold the ECO room to 35%, a 6 um passage under the register
+files to 10% and the files' channel to 40%. There is no passage over the
+files, because the keep-out stands there. Boxes and blockages are removed
+after global placement.
+
+``clk`` enters at the middle of the south edge, and the tree is built of the
+grade's LVT buffers (BUFx12 and BUFx8). Our clock check holds the skew at SS
+to at most 40 ps and reports the insertion against the 320 ps aimed at. Run
+compact_a1 gave 308.6 ps of insertion and 29.3 ps of skew. On the layout of
+record the tree has 296.0 ps and 31.1 ps. A trial with the released RVT
+buffers on the same placement (``build/compact_rvt``) gave 382.2 ps and
+28.4 ps, over the aim, so the LVT buffers stay.
+
+ECO room
+~~~~~~~~
+
+The released room box (x 140 to 180, y 14 to 49.44) would reach over the
+lowered bank and keep only about 880 um2 of free rows. The derivative's own
+box lies under way pair 2's channel and data macros, from x 134 to 190 um and
+from the core bottom to the bank's halo at y 28.0 um, and holds 1,443 um2 of
+free rows. The floorplan check reads the level's own box and fails below the
+frozen room's 1,365 um2 of free rows or above 50% density. On the first
+placed DEF of run compact_a1 the density is 20.6%, and on the routed layout
+of record 22.1% with 1,443.1 um2 of free rows.
+
+Differences from the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ============================== ==============================
+Item            1.0 GHz grade                  Compact derivative
+=============== ============================== ==============================
+clock, hit rate 1,000 ps, 1,000 M/s            1,111 ps, 900 M/s
+macro powers    scaled to 1.0 GHz              released
+die area        the frozen outline             at most 31,300 um2
+die, band       268.272 x 136.08 um, 47.28 um  268.272 x 116.64 um, 27.84 um
+register files  y 60 to 93.6 um                y 60.864 to 94.464 um
+pins            the frozen places              frozen order, new spans
+ECO room        the frozen box                 its own box
+M8 and M9 mesh  1.6 um straps                  2.0 um straps
+=============== ============================== ==============================
+
 Protocol model findings
 -----------------------
 
@@ -1911,7 +2169,8 @@ the same layout. Figures through a macro, power and drop rest on the SRAMs'
 typical-only views and are estimates. The ECO level's and the 1.0 GHz
 grade's figures are in the README and in their run records (Register files
 in the east strip, and an LVT clock tree, for the grade's whole run
-``grade_full3``).
+``grade_full3``). The compact derivative's first-layout figures are in
+section Compact derivative.
 
 .. list-table::
    :header-rows: 1

@@ -9,16 +9,21 @@ Requests whose completions it tracks, so that no write proceeds on a
 permission that an invalidation in flight has withdrawn. The block
 `ats_checker` is one flat ASAP7 design on one 0.9 GHz clock, with about
 38,000 synthesized cells (49,100 placed) and 17 SRAM macros. It comes at
-three levels: the frozen design; the ECO level, which takes the late change
+four levels: the frozen design; the ECO level, which takes the late change
 (a poisoned fill response is no longer installed, its waiting requests are
 denied, and its key is logged) as a script on the frozen routed layout; and
 the 1.0 GHz speed grade `ats_checker_1ghz`, which has the ECO level's
 function, ports, pins and outline and is laid out afresh for a 1,000 ps
-clock.
+clock; and the compact derivative `ats_checker_compact`, which has the
+grade's RTL and ports at the 1,111 ps clock on a die of 268.272 x 116.64 um,
+14.3% under the frozen die, for root-port floorplans that carry eight
+blocks.
 
 ![Routed layout of the frozen ats_checker (cells by unit, macros named)](doc/layout.png)
 
 ![Routed layout of the 1.0 GHz grade (cells by unit, macros named)](doc/layout_1ghz.png)
+
+![Routed layout of the compact derivative (cells by unit, macros named)](doc/layout_compact.png)
 
 Status
 ------
@@ -54,8 +59,24 @@ of LVT buffers and meets the plan's 320 ps insertion aim, and its grid has
 more straps over the register files (run record Register files in the east
 strip, and an LVT clock tree). Its mutant survivors 21 and 102 are proved
 equal to its RTL by `make grade-mutant-proofs`. The released levels keep
-release 1.2's RTL, patches, constraints and layout scripts, which CI checks.
-`signoff/pending` is empty.
+release 1.2's RTL, patches, constraints and layout scripts, and the grade
+keeps its content of commit b7eb941, which CI checks.
+
+The compact derivative is laid out but not signed off. Its outline was
+chosen from two first layouts (run record Compact outlines A and B), and its
+layout of record (`build/compact`, commit 09430d6) has no global route
+overflow, router DRC 0, setup and hold met in the flow, a clock tree within
+the plan's aims and a drop of 2.27% on VDD and 1.88% on VSS (run
+`compact_drop_a4`, power and ir checks only). Its own checks pass on that
+layout: the routed floorplan and ECO room check, clock, SLVT share, scan
+shift through every chain, four-state reset, route overflow, equivalence of
+the placed netlist and the hand-off views. Its whole sign-off run
+`compact_full1` (`--record`) wrote its figures into `runs/signoff.csv`, and
+its log showed lock, placement, size, grid, structure, design, parasitics,
+electrical, corners, slack, crossings, frozen and lvs passing, but its report
+was lost with the machine it ran on, so its verdict is not known. The whole
+run has not been repeated, and no run of `make signoff` over the four levels
+has been made. `signoff/pending` is empty.
 
 Targets and results
 -------------------
@@ -66,33 +87,42 @@ and are estimates. The frozen level's figures come from the whole sign-off run
 whole run `eco_full4` (commit edddc26, the ECO stage on the same frozen
 layout), the grade's from the whole run `grade_full3` (commit 1bfc237), and
 the own checks' from the same layouts. The grade's limits differ where its
-column says so. `runs/` keeps the record of each run.
+column says so. The compact column is the layout of record of commit 09430d6:
+its sign-off figures come from run `compact_full1`, whose verdict is not
+known (see Status), the drop from run `compact_drop_a4`, and the rest from the
+flow's reports and our own checks on that layout; "not read" marks a figure
+whose check has no kept report. `runs/` keeps the record of each run.
 
-| Target | Limit | Frozen (`full5`) | ECO (`eco_full4`) | 1.0 GHz grade (`grade_full3`) |
-|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns (grade 1.000 ns) | setup WNS +30.6 ps, TNS 0 (TT +160.3, FF +229.4) | setup WNS +5.3 ps, TNS 0 (TT +150.5, FF +222.3) | setup WNS +42.4 ps, TNS 0 (TT +134.9, FF +183.8) |
-| Hold, every corner, both modes | 0 ps | +12.0 ps at FF (TT +24.2, SS +33.7) | +5.1 ps at FF (TT +14.9, SS +25.5) | +11.6 ps at FF (TT +17.3, SS +27.2) |
-| Scan shift, with `scan_en` free | 10 ns | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.68 ns at SS, on the `scan_en` tree |
-| Checked hits | at least 900 M/s (grade 1,000 M/s) | 900 M/s | 900 M/s | 1,000 M/s |
-| Hit latency, no overlap | at most 7 cycles | 7 worst in the mixed phase, 5 in the steady window | 7 | 7 |
-| Outline | 2:1 at 52% starting utilization, die 36,506 um2 | core 263.952 x 131.76 um, die 36,506 um2, 55.5% routed | same outline, 55.8% routed | same outline and pins as frozen, 55.6% routed |
-| Keep-out | 24 x 20 um, no cells, macros or M1 to M5 signal | none inside | none inside | none inside |
-| Layers | signal M1 to M7, power M8 and M9 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 |
-| SLVT share | at most 25% of cells | 0% (38,445 RVT, 10,678 LVT) | 0% (38,963 RVT, 10,892 LVT) | 0% (43,275 RVT, 5,140 LVT) |
-| Static IR drop | at most 3% per rail | 2.80% (19.6 mV), estimate | 2.80% (19.6 mV), estimate | 2.64% on VDD (18.5 mV), 1.88% on VSS, at the grade's macro powers, estimate |
-| Size | about 50,000 cells, ceiling 100,000 | 37,722 synthesized, 49,123 placed | 37,742 synthesized, 49,859 placed | 37,361 synthesized, 48,415 placed |
-| Clock skew and insertion (plan's aims) | 40 ps and 320 ps | 32.8 ps with the SRAM pins (29.7 ps among registers), 343.7 ps (insertion aim not met) | 36.3 ps (32.5 ps among registers), 346.5 ps | 33.7 ps (30.1 ps among registers), 280.5 ps |
-| Global route overflow | 0 before detailed routing | 0 | 7 tracks over the adjusted capacity on 7 gcell edges after the incremental route, all with free tracks (not zero) | 0 at the first route and after the repairs |
-| Router DRC | 0 | 0 violations | 0 violations | 0 violations |
-| ECO room density | below 50% | 22.7% | 24.0% after the ECO | 21.8% |
-| ECO size | at most 2% of instances | | 1.51% (738 added, 2 removed, 0 resized, 0 moved of 49,140) | |
-| Poisoned-fill test | passes on the ECO netlist | fails on the frozen netlist, as it should | passes | passes in the locked bench on its RTL and routed netlist |
-| Power | recorded | 94.6 mW, 83.4 mW of it in the macros (estimate) | 94.7 mW (estimate) | 105.9 mW, 92.5 mW of it in the macros (estimate) |
-| Coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (one set aside by the sign-off's rule) |
+| Target | Limit | Frozen (`full5`) | ECO (`eco_full4`) | 1.0 GHz grade (`grade_full3`) | Compact (layout of record) |
+|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.111 ns (grade 1.000 ns) | setup WNS +30.6 ps, TNS 0 (TT +160.3, FF +229.4) | setup WNS +5.3 ps, TNS 0 (TT +150.5, FF +222.3) | setup WNS +42.4 ps, TNS 0 (TT +134.9, FF +183.8) | setup slack +80.5 ps at sign-off (`compact_full1`), +74.4 ps in the flow at SS; TT and FF not read |
+| Hold, every corner, both modes | 0 ps | +12.0 ps at FF (TT +24.2, SS +33.7) | +5.1 ps at FF (TT +14.9, SS +25.5) | +11.6 ps at FF (TT +17.3, SS +27.2) | +11.6 ps (`compact_full1`); 0 violations in the flow |
+| Scan shift, with `scan_en` free | 10 ns | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.68 ns at SS, on the `scan_en` tree | not read; scan shift through all 8 chains passes |
+| Checked hits | at least 900 M/s (grade 1,000 M/s) | 900 M/s | 900 M/s | 1,000 M/s | 900 M/s recorded by `compact_full1` |
+| Hit latency, no overlap | at most 7 cycles | 7 worst in the mixed phase, 5 in the steady window | 7 | 7 | 7 recorded by `compact_full1` |
+| Outline | 2:1 at 52% starting utilization, die 36,506 um2 | core 263.952 x 131.76 um, die 36,506 um2, 55.5% routed | same outline, 55.8% routed | same outline and pins as frozen, 55.6% routed | die 268.272 x 116.64 um, 31,291 um2 (14.3% under the frozen die, limit 31,300), 61.2% starting and 65.3% routed |
+| Keep-out | 24 x 20 um, no cells, macros or M1 to M5 signal | none inside | none inside | none inside | none inside (our floorplan check) |
+| Layers | signal M1 to M7, power M8 and M9 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 | not read |
+| SLVT share | at most 25% of cells | 0% (38,445 RVT, 10,678 LVT) | 0% (38,963 RVT, 10,892 LVT) | 0% (43,275 RVT, 5,140 LVT) | 0% (47,114 RVT, 2,038 LVT) |
+| Static IR drop | at most 3% per rail | 2.80% (19.6 mV), estimate | 2.80% (19.6 mV), estimate | 2.64% on VDD (18.5 mV), 1.88% on VSS, at the grade's macro powers, estimate | 2.27% on VDD, 1.88% on VSS, bumps 15 VDD and 12 VSS (`compact_drop_a4`), estimate |
+| Size | about 50,000 cells, ceiling 100,000 | 37,722 synthesized, 49,123 placed | 37,742 synthesized, 49,859 placed | 37,361 synthesized, 48,415 placed | 37,335 synthesized (`compact_full1`), 49,152 placed |
+| Clock skew and insertion (plan's aims) | 40 ps and 320 ps | 32.8 ps with the SRAM pins (29.7 ps among registers), 343.7 ps (insertion aim not met) | 36.3 ps (32.5 ps among registers), 346.5 ps | 33.7 ps (30.1 ps among registers), 280.5 ps | 31.1 ps (29.0 ps among registers), 296.0 ps |
+| Global route overflow | 0 before detailed routing | 0 | 7 tracks over the adjusted capacity on 7 gcell edges after the incremental route, all with free tracks (not zero) | 0 at the first route and after the repairs | 0 at the first route and after the repairs |
+| Router DRC | 0 | 0 violations | 0 violations | 0 violations | 0 violations |
+| ECO room density | below 50% | 22.7% | 24.0% after the ECO | 21.8% | 22.1%, 1,443.1 um2 of free rows in its own room |
+| ECO size | at most 2% of instances | | 1.51% (738 added, 2 removed, 0 resized, 0 moved of 49,140) | | |
+| Poisoned-fill test | passes on the ECO netlist | fails on the frozen netlist, as it should | passes | passes in the locked bench on its RTL and routed netlist | recorded bench figures in `compact_full1`; verdict not kept |
+| Power | recorded | 94.6 mW, 83.4 mW of it in the macros (estimate) | 94.7 mW (estimate) | 105.9 mW, 92.5 mW of it in the macros (estimate) | 95.8 mW (`compact_drop_a4`, estimate) |
+| Coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | not read |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (one set aside by the sign-off's rule) | not read |
 
 Releases
 --------
+
+Release 1.4, which is to add the compact derivative and carry the grade's
+new layout, has not been made. It needs `make signoff RELEASE=1` on a clean
+checkout to give SIGNOFF PASS on all four levels, with the release bars on
+the grade and the derivative, and that run has not been made.
 
 Since release 1.3 the grade on main has a new layout: its register files
 stand in the east strip and its clock tree is built of LVT buffers (run
@@ -254,6 +284,25 @@ Known weaknesses
 * The hand-off SPEF files of the three corners are equal, because the kit
   has one set of RC rules.
 
+The compact derivative has these of its own:
+
+* Its whole sign-off has no kept verdict (see Status). Its figures in
+  `runs/signoff.csv` come from that run; coverage, mutants, the layers check,
+  the scan shift timing and the TT and FF slacks were not read from it.
+* The east pins stand about four tracks apart on M4 and M6, against 6 to 9
+  on the frozen die, because they end 2 um under the register files on a
+  die 19.44 um lower. Their nets were routed without overflow, but with
+  little room for a later change.
+* Its band is 27.84 um deep against the frozen 47.28 um, and the global
+  route came out without overflow only with the two nets' M5 straps 2.7 um
+  apart and the placer's routability target at 85% (run record Routing the
+  compact band). With the released mesh the VDD drop was 3.06%, over the
+  limit; the wider M8 and M9 mesh gives 2.27%.
+* The clock trees of LVT and RVT buffers were compared on one placement
+  (296.0 ps against 382.2 ps of insertion).
+* Drop and power rest on the SRAMs' typical-only views, as on the other
+  levels.
+
 The 1.0 GHz grade has these of its own:
 
 * Two mutants of the grade's draw are not answered: the fill buffer gate's
@@ -323,17 +372,28 @@ First of all, CI checks that the released levels' RTL, patches, constraints
 and layout scripts keep release 1.2's content (`make released-check`, which
 fails on a changed copy in `released-check-bad`).
 
-`make signoff` rebuilds all three levels from a clean checkout to GDS (the
-frozen layout, the ECO on it, and the grade laid out afresh), runs the whole
-sign-off of each level and then every own check of the three levels, with
-the hand-off views. `make handoff` alone writes the views of each level
+For the compact derivative it runs the lock, design and bench checks at its
+1,111 ps period, its flow through placement, the equivalence of its placed
+netlist, its early sign-off, its floorplan check and the check's bad case
+(a short ECO room).
+
+`make signoff` rebuilds all four levels from a clean checkout to GDS (the
+frozen layout, the ECO on it, the grade and the compact derivative laid out
+afresh, the frozen placement first), runs the whole sign-off of each level,
+the derivative's first, and then every own check of the four levels, with
+the hand-off views. `make signoff RELEASE=1` runs the grade and the
+derivative with the release bars. `make handoff` alone writes the views of each level
 (GDS, abstract LEF, Liberty at SS, TT and FF for the functional and the
 shift mode, netlist, SPEF of each corner and the SDC of each mode) to
-`build/handoff/frozen`, `build/handoff/eco` and `build/handoff/grade`, and
-checks them. The grade's stages are `make grade-synth` to `grade-layout`,
-in `build/grade`. `make picture` redraws the layout pictures of the three
-levels and the routing usage maps of the frozen level and the grade from the
-routed layouts. `make model`
+`build/handoff/frozen`, `build/handoff/eco`, `build/handoff/grade` and
+`build/handoff/compact`, and checks them. The grade's stages are `make
+grade-synth` to `grade-layout`, in `build/grade`, and the derivative's `make
+compact-synth` to `compact-layout`, in `build/compact`; `make
+compact-checks` runs its own layout checks, `make compact-bumps` writes its
+bump feed points from its final DEF, and `make compact-signoff` runs its
+whole sign-off. `make picture` redraws the layout pictures of the four
+levels and the routing usage maps of the frozen level, the grade and the
+derivative from the routed layouts. `make model`
 runs the protocol models (it needs the Debian package `rumur`, and does not
 run in CI).
 
@@ -351,18 +411,19 @@ Where things are
 ----------------
 
 | folder | contents |
-|---|---|
+|---|---|---|
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `rtl/` | the RTL, one module per file |
 | `model/` | the reference model and our own SRAM simulation models |
 | `tb/` | the self-checking top-level bench |
 | `tests/` | the scan shift and reset benches, and bad inputs in `tests/cases/` |
 | `murphi/` | the protocol models |
-| `constraints/` | `func.sdc` and `shift.sdc`, and the grade's `func_1ghz.sdc`, which reads `func.sdc` |
-| `flow/` | layout settings and scripts, by stage; the grade's (`*_1ghz.*`) read the released ones |
+| `constraints/` | `func.sdc` and `shift.sdc`, the grade's `func_1ghz.sdc` and the derivative's `func_compact.sdc`, which read `func.sdc` |
+| `flow/` | layout settings and scripts, by stage; the grade's (`*_1ghz.*`) and the derivative's (`*_compact.*`) read the released ones where that serves |
 | `checks/` | the project's own layout, clock and Vt checks |
 | `tools/` | tool rules, the synthesis script and tool notes |
 | `eco/` | the late change: RTL, model and bench patches, its design description and the ECO stage's scripts |
 | `grade/` | the 1.0 GHz speed grade: its RTL patch, applied after the ECO's, its design description and copy rule |
-| `signoff/` | sign-off configuration of the three levels, locked limits and the pending list |
+| `compact/` | the compact derivative: its design description and the rule that copies the grade's sources |
+| `signoff/` | sign-off configuration of the four levels, locked limits, bump feed points and the pending list |
 | `runs/` | the run table and records of the runs that decided something |

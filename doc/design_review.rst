@@ -459,9 +459,8 @@ Seashore-ATS specification, section Compact derivative, follows the fixes.
        weighed against it.
      - the drop of runs compact_a1 and compact_b1 and, with the wider mesh
        on the layout of record, of run compact_drop_a4 (2.27% VDD, 1.88%
-       VSS), each the sign-off power and ir checks only. The ir check of a
-       whole run on that layout has no recorded verdict: the report of run
-       compact_full1 was lost with its machine.
+       VSS), each the sign-off power and ir checks only; the ir check of the
+       whole sign-off run compact_clean
    * - C3
      - The released ECO room and macro scripts are under the released-content
        check, so a variable added to either fails CI on every landing. Left
@@ -487,8 +486,7 @@ Seashore-ATS specification, section Compact derivative, follows the fixes.
        The utilization is stated from this level's own scan-replaced
        netlist.
      - the size check and the ``die_area_um2`` figure (31,291.2 um2) of the
-       whole sign-off run compact_full1, whose log showed the size check
-       passing
+       whole sign-off run compact_clean
    * - c1
      - The released pin rule lets the ``mmu_*`` pins take the east edge up
        to the keep-out, beside the register files.

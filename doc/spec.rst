@@ -1913,7 +1913,7 @@ commit 09430d6 (``build/compact``). Its figures:
 Figure                           Layout of record, and the run that gave it
 ================================ ==========================================
 setup WNS, routed (flow, SS)     +74.4 ps
-setup and hold slack (sign-off)  +80.5 ps and +11.6 ps, run compact_full1
+setup and hold slack (sign-off)  +80.5 ps and +11.6 ps, run compact_clean
 hold violations (flow)           0
 overflow, first and repaired     0 and 0 tracks
 router DRC                       0
@@ -1929,12 +1929,9 @@ wire length (sign-off)           636,967 um, run compact_full1
 ================================ ==========================================
 
 Run compact_full1 is the whole sign-off run with ``--record`` on that
-layout. Its figures stand in the sign-off record, and the checks that its log
-showed before its report was lost with the machine it ran on (lock,
-placement, size, grid, structure, design, parasitics, electrical, corners,
-slack, crossings, frozen and lvs) had passed. Its verdict is not known, and
-the whole run has not been repeated. Run compact_drop_a4 is a run of the
-power and ir checks only.
+layout, whose report was lost with the machine it ran on. Run compact_clean
+repeats it on a clean clone and gives SIGNOFF PASS (30 passed) with the same
+figures. Run compact_drop_a4 is a run of the power and ir checks only.
 
 Band, channels and strips
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -60,8 +60,11 @@ Fix
 ``flow/pdn_compact.tcl`` places the core's M5 straps of VDD and VSS 2.7 um
 apart at the released 5.4 um pitch, so no gcell holds two via stacks, and
 ``flow/config_compact.mk`` sets the placer's routability target to 0.85.
-The metal and vias of the grid are the same, so the drop is unchanged in
-the band (compare the drop of run compact_a3 with the layout of record).
+The metal and vias of the grid are the same. No run measured the drop with
+this change alone; run compact_drop_a4 measured it on the layout of record,
+which also has the wider M8 and M9 mesh (run record Compact derivative:
+whole sign-off and grid). A run compact_a3 was started for it, but the bump
+file was rewritten under it, and its figures are not used.
 
 Trial t8's global route totals 748,757 um of wire (752,067 um in t1), and
 its placed setup WNS with ideal clocks is -19.2 ps (-33.2 ps in

@@ -40,3 +40,4 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 034-grade-mutant-proofs,equivalence,,,,,,,"grade mutants 102 and 21 proved equal (hints for the registered reset of the hold queue; five proofs 11 to 18 s, three bad cases differ); mutant 17 undecided in five set-ups (fill unit under a fill buffer view); 91 not run"
 035-compact-outline,route,0.0996,0,,3,0,31291,"compact outline A (run compact_a1, build/compact): placed -33.2 ps ideal clocks, routed +99.6 ps (flow, SS); overflow 2 first route, 3 after repairs; insertion 308.6 ps, skew 29.3 ps; drop VDD 3.057% (fail) VSS 2.30% (--only power,ir); 95.8 mW"
 035-compact-outline,route,0.0611,0,,0,0,30317,"compact outline B (run compact_b1, build/compact_b): placed +44.3 ps, routed +61.1 ps; overflow 0; insertion 279.2 ps, skew 32.5 ps; drop VDD 2.64% VSS 3.848% (fail, 8 VSS bumps); 95.5 mW; outline A fixed"
+037-compact-signoff,signoff,0.0805,0,0.0116,0,0,31291,"compact layout of record (commit 09430d6): drop VDD 2.27% VSS 1.88% with the wider mesh (compact_drop_a4, was 3.057%/2.30% in compact_a1); LVT tree 296.0 ps/31.1 ps against RVT 382.2/28.4 (build/compact_rvt); whole run compact_full1 (--record) report lost; compact_clean on a clean clone of 7dbff07: SIGNOFF PASS (30 passed, record 16 of 16); CI 32 of 32"

@@ -62,21 +62,20 @@ equal to its RTL by `make grade-mutant-proofs`. The released levels keep
 release 1.2's RTL, patches, constraints and layout scripts, and the grade
 keeps its content of commit b7eb941, which CI checks.
 
-The compact derivative is laid out but not signed off. Its outline was
-chosen from two first layouts (run record Compact outlines A and B), and its
+The compact derivative is signed off: its whole sign-off run
+`compact_clean`, on a clean clone of commit 7dbff07, gives SIGNOFF PASS
+(30 passed) with the figures that run `compact_full1` recorded. Its outline was
+chosen from two first layouts (run record Compact derivative: outline A against outline B), and its
 layout of record (`build/compact`, commit 09430d6) has no global route
 overflow, router DRC 0, setup and hold met in the flow, a clock tree within
 the plan's aims and a drop of 2.27% on VDD and 1.88% on VSS (run
 `compact_drop_a4`, power and ir checks only). Its own checks pass on that
 layout: the routed floorplan and ECO room check, clock, SLVT share, scan
 shift through every chain, four-state reset, route overflow, equivalence of
-the placed netlist and the hand-off views. Its whole sign-off run
-`compact_full1` (`--record`) wrote its figures into `runs/signoff.csv`, and
-its log showed lock, placement, size, grid, structure, design, parasitics,
-electrical, corners, slack, crossings, frozen and lvs passing, but its report
-was lost with the machine it ran on, so its verdict is not known. The whole
-run has not been repeated, and no run of `make signoff` over the four levels
-has been made. `signoff/pending` is empty.
+the placed netlist and the hand-off views (run record Compact derivative:
+whole sign-off and grid); they were not repeated on the clean clone's
+rebuilt layout. No run of `make signoff` over the four levels has been made.
+`signoff/pending` is empty.
 
 Targets and results
 -------------------
@@ -88,33 +87,32 @@ whole run `eco_full4` (commit edddc26, the ECO stage on the same frozen
 layout), the grade's from the whole run `grade_full3` (commit 1bfc237), and
 the own checks' from the same layouts. The grade's limits differ where its
 column says so. The compact column is the layout of record of commit 09430d6:
-its sign-off figures come from run `compact_full1`, whose verdict is not
-known (see Status), the drop from run `compact_drop_a4`, and the rest from the
-flow's reports and our own checks on that layout; "not read" marks a figure
-whose check has no kept report. `runs/` keeps the record of each run.
+its sign-off figures come from run `compact_clean` (equal to those of
+`compact_full1`), the drop at both rails from run `compact_drop_a4`, and the
+rest from the flow's reports and our own checks on that layout. `runs/` keeps the record of each run.
 
-| Target | Limit | Frozen (`full5`) | ECO (`eco_full4`) | 1.0 GHz grade (`grade_full3`) | Compact (layout of record) |
+| Target | Limit | Frozen (`full5`) | ECO (`eco_full4`) | 1.0 GHz grade (`grade_full3`) | Compact (`compact_clean`) |
 |---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns (grade 1.000 ns) | setup WNS +30.6 ps, TNS 0 (TT +160.3, FF +229.4) | setup WNS +5.3 ps, TNS 0 (TT +150.5, FF +222.3) | setup WNS +42.4 ps, TNS 0 (TT +134.9, FF +183.8) | setup slack +80.5 ps at sign-off (`compact_full1`), +74.4 ps in the flow at SS; TT and FF not read |
-| Hold, every corner, both modes | 0 ps | +12.0 ps at FF (TT +24.2, SS +33.7) | +5.1 ps at FF (TT +14.9, SS +25.5) | +11.6 ps at FF (TT +17.3, SS +27.2) | +11.6 ps (`compact_full1`); 0 violations in the flow |
-| Scan shift, with `scan_en` free | 10 ns | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.68 ns at SS, on the `scan_en` tree | not read; scan shift through all 8 chains passes |
-| Checked hits | at least 900 M/s (grade 1,000 M/s) | 900 M/s | 900 M/s | 1,000 M/s | 900 M/s recorded by `compact_full1` |
-| Hit latency, no overlap | at most 7 cycles | 7 worst in the mixed phase, 5 in the steady window | 7 | 7 | 7 recorded by `compact_full1` |
+| Core clock, SS 0.63 V 100 C | 1.111 ns (grade 1.000 ns) | setup WNS +30.6 ps, TNS 0 (TT +160.3, FF +229.4) | setup WNS +5.3 ps, TNS 0 (TT +150.5, FF +222.3) | setup WNS +42.4 ps, TNS 0 (TT +134.9, FF +183.8) | setup WNS +80.5 ps (TT +205.4, FF +271.4) |
+| Hold, every corner, both modes | 0 ps | +12.0 ps at FF (TT +24.2, SS +33.7) | +5.1 ps at FF (TT +14.9, SS +25.5) | +11.6 ps at FF (TT +17.3, SS +27.2) | +11.6 ps at FF (TT +19.1, SS +30.3) |
+| Scan shift, with `scan_en` free | 10 ns | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.68 ns at SS, on the `scan_en` tree | setup WNS +8.49 ns at SS |
+| Checked hits | at least 900 M/s (grade 1,000 M/s) | 900 M/s | 900 M/s | 1,000 M/s | 900 M/s |
+| Hit latency, no overlap | at most 7 cycles | 7 worst in the mixed phase, 5 in the steady window | 7 | 7 | 7 |
 | Outline | 2:1 at 52% starting utilization, die 36,506 um2 | core 263.952 x 131.76 um, die 36,506 um2, 55.5% routed | same outline, 55.8% routed | same outline and pins as frozen, 55.6% routed | die 268.272 x 116.64 um, 31,291 um2 (14.3% under the frozen die, limit 31,300), 61.2% starting and 65.3% routed |
 | Keep-out | 24 x 20 um, no cells, macros or M1 to M5 signal | none inside | none inside | none inside | none inside (our floorplan check) |
-| Layers | signal M1 to M7, power M8 and M9 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 | not read |
+| Layers | signal M1 to M7, power M8 and M9 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 |
 | SLVT share | at most 25% of cells | 0% (38,445 RVT, 10,678 LVT) | 0% (38,963 RVT, 10,892 LVT) | 0% (43,275 RVT, 5,140 LVT) | 0% (47,114 RVT, 2,038 LVT) |
 | Static IR drop | at most 3% per rail | 2.80% (19.6 mV), estimate | 2.80% (19.6 mV), estimate | 2.64% on VDD (18.5 mV), 1.88% on VSS, at the grade's macro powers, estimate | 2.27% on VDD, 1.88% on VSS, bumps 15 VDD and 12 VSS (`compact_drop_a4`), estimate |
-| Size | about 50,000 cells, ceiling 100,000 | 37,722 synthesized, 49,123 placed | 37,742 synthesized, 49,859 placed | 37,361 synthesized, 48,415 placed | 37,335 synthesized (`compact_full1`), 49,152 placed |
-| Clock skew and insertion (plan's aims) | 40 ps and 320 ps | 32.8 ps with the SRAM pins (29.7 ps among registers), 343.7 ps (insertion aim not met) | 36.3 ps (32.5 ps among registers), 346.5 ps | 33.7 ps (30.1 ps among registers), 280.5 ps | 31.1 ps (29.0 ps among registers), 296.0 ps |
+| Size | about 50,000 cells, ceiling 100,000 | 37,722 synthesized, 49,123 placed | 37,742 synthesized, 49,859 placed | 37,361 synthesized, 48,415 placed | 37,335 synthesized, 49,152 placed |
+| Clock skew and insertion (plan's aims) | 40 ps and 320 ps | 32.8 ps with the SRAM pins (29.7 ps among registers), 343.7 ps (insertion aim not met) | 36.3 ps (32.5 ps among registers), 346.5 ps | 33.7 ps (30.1 ps among registers), 280.5 ps | 31.1 ps with the SRAM pins by our check (29.6 ps at sign-off), 296.0 ps |
 | Global route overflow | 0 before detailed routing | 0 | 7 tracks over the adjusted capacity on 7 gcell edges after the incremental route, all with free tracks (not zero) | 0 at the first route and after the repairs | 0 at the first route and after the repairs |
 | Router DRC | 0 | 0 violations | 0 violations | 0 violations | 0 violations |
 | ECO room density | below 50% | 22.7% | 24.0% after the ECO | 21.8% | 22.1%, 1,443.1 um2 of free rows in its own room |
 | ECO size | at most 2% of instances | | 1.51% (738 added, 2 removed, 0 resized, 0 moved of 49,140) | | |
-| Poisoned-fill test | passes on the ECO netlist | fails on the frozen netlist, as it should | passes | passes in the locked bench on its RTL and routed netlist | recorded bench figures in `compact_full1`; verdict not kept |
-| Power | recorded | 94.6 mW, 83.4 mW of it in the macros (estimate) | 94.7 mW (estimate) | 105.9 mW, 92.5 mW of it in the macros (estimate) | 95.8 mW (`compact_drop_a4`, estimate) |
-| Coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | not read |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (one set aside by the sign-off's rule) | not read |
+| Poisoned-fill test | passes on the ECO netlist | fails on the frozen netlist, as it should | passes | passes in the locked bench on its RTL and routed netlist | passes in the locked bench on its RTL and routed netlist |
+| Power | recorded | 94.6 mW, 83.4 mW of it in the macros (estimate) | 94.7 mW (estimate) | 105.9 mW, 92.5 mW of it in the macros (estimate) | 95.8 mW, 83.4 mW of it in the macros (estimate) |
+| Coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (one set aside by the sign-off's rule) | 28 of 30, 19 of 20 |
 
 Releases
 --------
@@ -286,17 +284,19 @@ Known weaknesses
 
 The compact derivative has these of its own:
 
-* Its whole sign-off has no kept verdict (see Status). Its figures in
-  `runs/signoff.csv` come from that run; coverage, mutants, the layers check,
-  the scan shift timing and the TT and FF slacks were not read from it.
+* Its own layout checks ran on the layout of record of the replaced
+  machine, not on the clean clone's rebuilt layout, whose DEF could not be
+  compared with it.
+* Its surviving mutants were not examined one by one, and no mutant proof
+  was run for this level; its RTL is the grade's.
 * The east pins stand about four tracks apart on M4 and M6, against 6 to 9
   on the frozen die, because they end 2 um under the register files on a
   die 19.44 um lower. Their nets were routed without overflow, but with
   little room for a later change.
 * Its band is 27.84 um deep against the frozen 47.28 um, and the global
   route came out without overflow only with the two nets' M5 straps 2.7 um
-  apart and the placer's routability target at 85% (run record Routing the
-  compact band). With the released mesh the VDD drop was 3.06%, over the
+  apart and the placer's routability target at 85% (run record Compact derivative: band routing and
+  grid). With the released mesh the VDD drop was 3.06%, over the
   limit; the wider M8 and M9 mesh gives 2.27%.
 * The clock trees of LVT and RVT buffers were compared on one placement
   (296.0 ps against 382.2 ps of insertion).

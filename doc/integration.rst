@@ -93,6 +93,10 @@ The transaction layer must route every TLP from the endpoint through
 counts and consumes the Invalidate Completions, and nothing else in the root
 port may take them. The payload of a TLP stays in the root port's buffers,
 and the handle on ``tl_rx_handle`` comes back unchanged on ``mmu_eg_handle``.
+A reset of this block drops the TLPs that it has accepted and not sent on
+``mmu_eg``, and their handles never come back. At each such reset the
+transaction layer frees the payload of every handle that it has not seen on
+``mmu_eg_handle``.
 
 Invalidate Requests leave on ``tl_tx`` with their 8-byte payload, and the
 transaction layer sends them to the endpoint. Their Requester ID comes from

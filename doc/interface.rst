@@ -160,9 +160,9 @@ bits 19:0 are the PASID. Its other bits are carried to egress but not read.
 Verdicts
 --------
 
-Every TLP other than an Invalidate Completion leaves on ``mmu_eg`` exactly
-once, with its header, prefix, prefix valid and handle unchanged. Invalidate
-Completions are consumed and never leave.
+Outside reset (see Reset), every TLP other than an Invalidate Completion
+leaves on ``mmu_eg`` exactly once, with its header, prefix, prefix valid and
+handle unchanged. Invalidate Completions are consumed and never leave.
 
 ``mmu_eg_ur`` is 0 for every TLP that is not a translated request. For a
 translated request it is 1 when any of these holds.
@@ -183,17 +183,20 @@ miss or an overlap, but it can wait behind a held TLP as Order requires. A
 held request is checked again before it leaves, and its verdict follows
 ATS_ENABLE as it is at that check.
 
-Which line is used. A translated write is checked against the line of the
-most recent fill of its key, among those requested after every invalidation
-that overlaps the request and was started before the request left egress. An
-invalidation is started in the cycle its descriptor is accepted on
-``mmu_desc``, which is no later than the transfer of its Invalidate Request on
-``tl_tx``, and the freshness rules here and under Fills count from that cycle.
-An invalidation overlaps a request when the Requester ID matches and the
-request's page lies in the invalidation's physical range. The IOMMU must
-change its table for a range only before it sends the descriptor for that
-range, so that every fill requested after the Invalidate Request is sent
-returns the new permission.
+Which line is used. A translated write is checked against the line of the most
+recent fill of its key, among those requested after every invalidation that
+overlaps the request and was started before the request's overlap check. Every
+overlapping invalidation started no later than two cycles after the write's
+transfer on ``tl_rx``, or while the write is held, counts. One started later
+may find the write already checked, and then its ``mmu_done`` waits until the
+write has left. An invalidation is started in the cycle its descriptor is
+accepted on ``mmu_desc``, which is no later than the transfer of its
+Invalidate Request on ``tl_tx``, and the freshness rules here and under Fills
+count from that cycle. An invalidation overlaps a request when the Requester
+ID matches and the request's page lies in the invalidation's physical range.
+The IOMMU must change its table for a range only before it sends the
+descriptor for that range, so that every fill requested after the Invalidate
+Request is sent returns the new permission.
 
 A translated write that overlaps an outstanding invalidation is held until a
 fill requested after that invalidation was started returns. A translated read
@@ -222,26 +225,32 @@ The block keeps PCIe's ordering rules for each ordering ID.
 A translated request that misses, and a translated write that overlaps an
 outstanding invalidation, is held. Any later TLP that must stay behind a held
 request is held too. Held TLPs leave in the order above as soon as their
-verdicts are known. A held request waits only on the fill port and never on
-later ingress traffic.
+verdicts are known. Each held TLP replays in a lookup slot of its own. A held
+write that overlaps an outstanding invalidation asks for a new fill when any
+descriptor has been taken since its fill's response was checked, whatever
+that descriptor's range, so the writes that one fill releases each ask for
+their own fill while descriptors keep arriving. A held request waits only on
+the fill port and never on later ingress traffic.
 
 ``tl_rx_ready`` falls while the free hold entries do not cover every TLP
-that the block may already have accepted. A TLP that has been accepted is
-never dropped.
+that the block may already have accepted. Outside reset, a TLP that has
+been accepted is never dropped (see Reset).
 
-``tl_rx_ready`` also falls while the oldest TLP still inside the block was
-accepted 96 or more acceptances before the next one. A held read or a slow
-fill can keep one TLP inside while many others pass, and the limit keeps the
-block's count of acceptance order from wrapping. The block may see the oldest
-TLP's departure a few cycles late.
+``tl_rx_ready`` also falls in the cycle after one in which the oldest TLP
+still inside the block was accepted 96 or more acceptances before the next
+one, so up to 97 TLPs can be inside. A held read or a slow fill can keep one
+TLP inside while many others pass, and the limit keeps the block's count of
+acceptance order from wrapping. The block may see the oldest TLP's departure a
+few cycles late.
 
 Hit latency. A translated request that hits and overlaps no outstanding
 invalidation, with no held TLP of its ordering ID, is first offered on
 ``mmu_eg`` at most 7 cycles after it is first in the ingress register, when
-``mmu_eg_ready`` has been high throughout. The ingress register holds it from
-the cycle after its transfer on ``tl_rx``, so the bound is 8 cycles from the
-transfer cycle to the first cycle of ``mmu_eg_valid`` with it. In the designed
-pipeline the figure is 5. One such request is checked each cycle.
+``mmu_eg_ready`` has been high from 32 cycles before its transfer on ``tl_rx``
+until it is offered. The ingress register holds it from the cycle after its
+transfer on ``tl_rx``, so the bound is 8 cycles from the transfer cycle to the
+first cycle of ``mmu_eg_valid`` with it. In the designed pipeline the figure
+is 5. One such request is checked each cycle.
 
 Fills
 -----
@@ -253,10 +262,12 @@ fill and its echoed key equals that fill's key. Any other response is taken,
 dropped and counted in FILL_DROP_COUNT. The IOMMU answers every fill request
 once, in any order, and never waits on ``mmu_eg`` to do so.
 
-A fill that was requested before an overlapping invalidation was started is
-stale. Its response is not installed and does not release held requests, and
-the block asks for the key again with the same tag. A stale response is
-counted in neither FILL_COUNT nor FILL_DROP_COUNT.
+A fill is stale when an overlapping invalidation started after its request and
+no later than the cycle in which its response is taken. A response taken
+earlier is installed, and the invalidation's sweep then clears the line. A
+stale response is not installed and does not release held requests, and the
+block asks for the key again with the same tag. It is counted in neither
+FILL_COUNT nor FILL_DROP_COUNT.
 
 The block holds one fill response at a time. ``mmu_fill_rsp_ready`` is low
 from the cycle after each transfer until that response has been dropped,
@@ -351,6 +362,11 @@ Writing TIMEOUT restarts the tick counter. A completion that counts in the
 cycle in which the ITag would time out completes it with status 0. Completions
 for an ITag that has timed out are stray.
 
+TIMEOUT must exceed the longest time in which an endpoint answers an
+Invalidate Request. A completion that arrives after an ITag's quarantine, or
+after the first timeout following a reset, counts for a new ITag of that
+number and requester.
+
 ITags are given out lowest free number first. The block has NUM_ITAGS ITags.
 
 An invalidation can clear more of the cache than its range. The sweep clears
@@ -371,7 +387,9 @@ Address Name                   Access Reset        Fields
                                                    7:0 revision 8'h01
 0x01    CONTROL                RW     0x0000_0001  0 ATS_ENABLE
 0x02    RC_ID                  RW     0            15:0 ID
-0x03    TIMEOUT                RW     0x0810_0000  27:24 TICKS, 23:0 PERIOD
+0x03    TIMEOUT                RW     0x0810_0000  27:24 TICKS, 23:0 PERIOD,
+                                                   longer than any endpoint's
+                                                   answer (see Invalidations)
 0x04    STATUS                 RO     0            0 SWEEP_BUSY, 13:8 ITAGS_BUSY,
                                                    19:16 MSHRS_BUSY,
                                                    29:24 HOLD_BUSY
@@ -395,7 +413,10 @@ A register write takes effect for TLPs checked from the cycle after the write
 on. An event is counted one to three cycles after it is seen at a port, and
 an event that reaches its counter in the cycle in which the counter is
 cleared is not counted, so an event within three cycles of a clear may or may
-not be counted. Bits outside the listed fields read as 0 and ignore writes.
+not be counted. HIT_COUNT and MISS_COUNT count at a TLP's first lookup, and
+FILL_COUNT at the install's cache write. Both can come later than three
+cycles after the transfer while the lookup slot is busy or ``mmu_eg_ready``
+is low. Bits outside the listed fields read as 0 and ignore writes.
 
 The counters and status fields count as follows.
 

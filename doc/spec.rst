@@ -304,7 +304,8 @@ these hold:
 * the free hold entries number at least the ingress TLPs in the skid buffer,
   in S1 to S3 and accepted in this cycle, plus one for a TLP that the ready
   may admit next cycle,
-* the oldest TLP inside and the next sequence number are fewer than 96 apart.
+* the oldest TLP inside and the next sequence number are fewer than 96 apart,
+  where the next number does not yet count the acceptance of this cycle.
 
 For example, with one TLP in the skid buffer, one accepted in this cycle and
 ingress TLPs in S1 and S3, the ready stays high only while at least five hold
@@ -468,7 +469,7 @@ oldest TLP is at or past the snapshot" while at most 100 TLPs are inside,
 also when the oldest pointer jumps. For example, with a snapshot of 40, next
 50 and oldest 45, the distance 10 covers the 5 inside, and the ITag is
 drained. With oldest 38 it waits. A TLP accepted in the snapshot cycle is not
-waited for. The admission limit of 96 keeps the count inside below 100.
+waited for. The admission limit of 96 keeps the count inside at 97 or fewer.
 
 Retirement
 ~~~~~~~~~~

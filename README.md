@@ -225,7 +225,9 @@ Known weaknesses
   their port budgets at sign-off.
 * Retirement is in order of sweeps, so ITags can wait behind one slow
   256-set sweep (about 3,500 cycles in one random run), and writes held by
-  one overlapping invalidation each ask for their own fill in turn (20 writes
+  one overlapping invalidation each ask for their own fill in turn while
+  descriptors keep arriving, because a held write asks again when any
+  descriptor has been taken since its fill's response was checked (20 writes
   of one key took about 800 cycles to drain).
 * Two mutants survive every draw and are not answered: the reset term of
   the fill response buffer's clock gate (21) and, in the ECO draw, the S1

@@ -140,7 +140,10 @@ A TLP is classified as follows.
 =========================== ================================================
 Class                       Header
 =========================== ================================================
-translated write            Fmt 010 or 011, Type 00000, AT 10
+translated write            Fmt 010 or 011, Type 00000, AT 10 (posted)
+translated AtomicOp         Fmt 010 or 011, Type 01100, 01101 or 01110
+                            (FetchAdd, Swap, CAS), AT 10 (non-posted)
+translated DMWr             Fmt 010 or 011, Type 11011, AT 10 (non-posted)
 translated read             Fmt 000 or 001, Type 00000, AT 10
 Invalidate Completion       Fmt 001, Type 10010, message code 8'h02
 completion                  Type 01010 or 01011 (any Fmt)
@@ -148,6 +151,11 @@ other posted                other memory writes (Fmt 010 or 011, Type 00000)
                             and all other messages (Type 10xxx)
 other non-posted            every other TLP
 =========================== ================================================
+
+The first four classes are the translated requests. A translated AtomicOp
+and a translated DMWr (Deferrable Memory Write) are treated as writes in
+every rule below (the write bit, the hold for an overlap, the line that is
+used), and are ordered as the non-posted requests that they are.
 
 A translated request carries its physical address in the address field.
 Only addresses below 2^48 are valid. The region is address bits 47:17 and the
@@ -169,8 +177,9 @@ translated request it is 1 when any of these holds.
 
 * CONTROL.ATS_ENABLE is 0.
 * The address is 2^48 or above.
-* The permission bit of the page is 0. A write uses the write bit and a read
-  uses the read bit.
+* The permission bit of the page is 0. A write or a DMWr uses the write bit,
+  a read uses the read bit, and an AtomicOp, which reads and writes, needs
+  both.
 
 The permission bits of page ``p`` are ``perm[2p]`` (read) and
 ``perm[2p+1]`` (write) of the 64-bit line that the IOMMU gave for the key.
@@ -216,7 +225,8 @@ Order
 The block keeps PCIe's ordering rules for each ordering ID.
 
 * A posted request (any memory write or message) is never passed by a later
-  TLP of its ordering ID, except an Invalidate Completion.
+  TLP of its ordering ID, except an Invalidate Completion. AtomicOps and
+  DMWrs are not posted.
 * A completion is never passed by a later completion of its ordering ID.
 * Posted requests may pass a held read or a held completion. Reads may pass
   a held read or a held completion, and completions may pass a held read. The

@@ -76,7 +76,8 @@ Units
      - Storage
    * - ``ats_ingress``
      - two-entry skid buffer on ``tl_rx``, classifies each header as a
-       translated request, an Invalidate Completion or other traffic, and
+       translated request (a memory read or write, an AtomicOp or a DMWr
+       with AT 10), an Invalidate Completion or other traffic, and
        drives ``tl_rx_ready``
      - flops
    * - ``ats_lookup``
@@ -269,12 +270,20 @@ Each cycle one user gets the lookup slot, in this order.
    * - 5
      - sweep read or full-clear step
      - the slot is otherwise idle, no read-modify-write is under way, and no
-       install is under way
+       install is under way. A step that has waited 31 cycles moves ahead of
+       users 2 to 4 and takes the slot when no urgent ingress TLP asks.
 
 An ingress TLP is urgent when either entry of the skid buffer has waited two
 cycles. The wait counts from the cycle the TLP entered the buffer, so a TLP
 loses at most two slots, and a hit leaves within 5 + 2 = 7 cycles. With no
 fill, replay or sweep pending, hits go at one a cycle.
+
+The sweep's wait counts the cycles in which its next step asks for the slot
+and does not get it, and holds while an install keeps the request down. With
+``tl_rx`` offering a TLP in every cycle the slot is never idle, so without
+the bound a sweep would never finish and its ITag would never retire. With
+it, each step gets its read slot at most 32 cycles after it first asks, not
+counting the cycles of an install, and its write slot then comes as user 1.
 
 A fill install and a sweep step are read-modify-writes of a tag word, because
 a word holds two ways and the macro has no write mask. The read slot takes
@@ -858,8 +867,10 @@ when its poison bit, kept in the response buffer, is high.
        request leaves with UR as a request denied by its permissions does.
    * - ``ats_hold_queue``
      - Each entry gets a poison flag, set by a wake from a poisoned commit
-       and cleared by the reset and when the entry is allocated. The flag of
-       the replay head goes out with the replay.
+       and cleared by the reset. At allocation the flag is loaded from
+       ``line_poison``, and a requeue with ``line_poison`` sets it, so that a
+       request that met the poisoned line in S3 but is held for order stays
+       denied. The flag of the replay head goes out with the replay.
    * - ``ats_lookup``
      - The flag travels with the replay through S1 and S2. In S2 it clears
        the lookup enable, so that the replay is not held for a fill and asks
@@ -878,7 +889,11 @@ The poisoned commit comes in the cycle after the check, and the replays of
 the woken entries compete for the slot from the cycle after that. A request
 in S3 that misses in the two cycles of the commit and the release sees the
 response as "being installed" and leaves denied, as a request that meets an
-ordinary install takes its verdict from it.
+ordinary install takes its verdict from it. When it is held for order behind
+an older held TLP of its ordering ID, it keeps the denial in its entry's
+poison flag, because its replay would otherwise look up the cache again and
+could hit the line from before an invalidation that the sweep has not yet
+cleared.
 
 The flag enters S2 through the lookup enable, which is decoded from flops,
 and not through the tag compare or the permission bits, so it stays off the

@@ -17,15 +17,15 @@
      wire         sweep_read_request;
      wire         sweep_write_request;
      wire         sweep_clear_request;
-@@ -196,6 +199,7 @@
-     wire         s3_write;
+@@ -197,6 +200,7 @@
+     wire         s3_atomic;
      wire         line_match;
      wire         line_perm;
 +    wire         line_poison;
      wire [15:0]  s3_rid;
      wire         s3_pasid_valid;
      wire [19:0]  s3_pasid;
-@@ -269,6 +273,7 @@
+@@ -270,6 +274,7 @@
          .replay_entry          (replay_entry),
          .replay_blocked        (replay_blocked),
          .replay_flag           (replay_flag),
@@ -33,15 +33,16 @@
          .replay_grant          (replay_grant),
          .install_read_request  (install_read_request),
          .install_write_request (install_write_request),
-@@ -403,6 +408,7 @@
+@@ -405,6 +410,8 @@
          .install_done      (install_done),
          .install_mshr      (install_mshr),
          .install_flag      (install_flag),
 +        .install_poison    (install_poison),
++        .line_poison       (line_poison),
          .mshr_free         (mshr_free),
          .mshr_reserved     (mshr_reserved),
          .replay_valid      (replay_valid),
-@@ -412,6 +418,7 @@
+@@ -414,6 +421,7 @@
          .replay_entry      (replay_entry),
          .replay_blocked    (replay_blocked),
          .replay_flag       (replay_flag),
@@ -49,7 +50,7 @@
          .replay_grant      (replay_grant),
          .free_count        (hold_free),
          .busy_count        (hold_busy)
-@@ -432,6 +439,7 @@
+@@ -435,6 +443,7 @@
          .mshr_reserved            (mshr_reserved),
          .line_match               (line_match),
          .line_perm                (line_perm),
@@ -57,7 +58,7 @@
          .attach                   (fill_attach),
          .attach_mshr              (fill_mshr),
          .mshr_free                (mshr_free),
-@@ -476,6 +484,8 @@
+@@ -479,6 +488,8 @@
          .install_way_valid        (install_way_valid),
          .install_done             (install_done),
          .install_mshr             (install_mshr),
@@ -66,7 +67,7 @@
          .fill_event               (fill_event),
          .poison_event             (poison_event),
          .fill_drop_event          (fill_drop_event)
-@@ -524,6 +534,7 @@
+@@ -527,6 +538,7 @@
          .push                (s3_to_egress),
          .push_tlp            (s3_tlp),
          .push_ur             (s3_ur),
@@ -74,7 +75,7 @@
          .push_seq            (s3_seq),
          .count               (egress_count),
          .mmu_eg_valid        (mmu_eg_valid),
-@@ -623,6 +634,7 @@
+@@ -626,6 +638,7 @@
          .deny_event      (deny_event),
          .fill_event      (fill_event),
          .poison_event    (poison_event),
@@ -127,7 +128,7 @@
  
  module ats_fill (
      input  wire         clk,
-@@ -21,6 +22,7 @@
+@@ -22,6 +23,7 @@
      input  wire         mshr_reserved,
      output wire         line_match,
      output wire         line_perm,
@@ -135,7 +136,7 @@
      output wire         attach,
      output wire [2:0]   attach_mshr,
      output wire         mshr_free,
-@@ -70,6 +72,8 @@
+@@ -71,6 +73,8 @@
  
      output wire         install_done,
      output wire [2:0]   install_mshr,
@@ -144,7 +145,7 @@
      output wire         fill_event,
      output wire         poison_event,
      output wire         fill_drop_event
-@@ -163,7 +167,35 @@
+@@ -164,7 +168,35 @@
      assign committing = (phase == PHASE_COMMIT);
      assign install_done = committing;
      assign install_mshr = buffer_tag;
@@ -180,16 +181,16 @@
      assign install_flag = install_aged | inv_recent | inv_decoded;
  
      // The line being installed serves lookups that missed it, until one cycle after its write
-@@ -172,6 +204,8 @@
+@@ -173,6 +205,8 @@
      assign line_fresh = install_busy & ~install_flag;
      assign line_match = s3_need_fill & line_fresh & (s3_key == buffer_key);
-     assign line_perm = buffer_perm[{s3_page, s3_write}];
+     assign line_perm = buffer_perm[{s3_page, s3_write}] & (~s3_atomic | buffer_perm[{s3_page, 1'b0}]);
 +    // A lookup served by a poisoned line is denied
 +    assign line_poison = line_match & buffer_poison;
  
      // S3 allocate or merge
      reg  [2:0] match_entry;
-@@ -392,8 +426,14 @@
+@@ -393,8 +427,14 @@
              mmu_fill_rsp_ready <= ~(response_taken | (buffer_valid & ~buffer_release));
  
              case (phase)
@@ -205,7 +206,7 @@
                          phase <= PHASE_READ;
                      end
                  end
-@@ -445,8 +485,9 @@
+@@ -446,8 +486,9 @@
      assign install_line = buffer_perm;
  
      // Events for the counters
@@ -228,15 +229,16 @@
  
  module ats_hold_queue (
      input  wire         clk,
-@@ -32,6 +33,7 @@
+@@ -32,6 +33,8 @@
      input  wire         install_done,
      input  wire [2:0]   install_mshr,
      input  wire         install_flag,
 +    input  wire         install_poison,
++    input  wire         line_poison,
  
      input  wire         mshr_free,
      output wire         mshr_reserved,
-@@ -43,6 +45,7 @@
+@@ -43,6 +46,7 @@
      output wire [4:0]   replay_entry,
      output wire         replay_blocked,
      output wire         replay_flag,
@@ -244,7 +246,7 @@
      input  wire         replay_grant,
  
      output reg  [5:0]   free_count,
-@@ -102,6 +105,7 @@
+@@ -102,6 +106,7 @@
      wire [31:0]  entry_valid;
      wire [31:0]  entry_busy;
      wire [31:0]  entry_flag;
@@ -252,7 +254,7 @@
      wire [31:0]  entry_blocked;
      wire [31:0]  entry_tail_posted;
      wire [31:0]  entry_tail_completion;
-@@ -232,6 +236,7 @@
+@@ -232,6 +237,7 @@
              reg        valid_q;
              reg        busy_q;
              reg        flag_q;
@@ -260,15 +262,20 @@
              reg [1:0]  state_q;
              reg [2:0]  mshr_q;
              reg        wait_posted_q;
-@@ -331,6 +336,16 @@
+@@ -331,6 +337,21 @@
                  end
              end
  
-+            // Woken by a poisoned fill. The reset and the allocation clear the mark, as they
-+            // open the entry's ordering ID gate below.
++            // Denied by a poisoned fill: woken by one, or held while its key's poisoned response
++            // gave the verdict in S3. A requeue keeps the mark, so that the denial survives an
++            // order hold.
 +            always @(posedge clk) begin
-+                if (allocate_here | ~rst_n) begin
++                if (~rst_n) begin
 +                    poison_q <= 1'b0;
++                end else if (allocate_here) begin
++                    poison_q <= line_poison;
++                end else if (requeue_here && line_poison) begin
++                    poison_q <= 1'b1;
 +                end else if (wake_here && install_poison) begin
 +                    poison_q <= 1'b1;
 +                end
@@ -277,7 +284,7 @@
              ats_clock_gate u_oid_gate (
                  .clk         (clk),
                  .enable      (allocate_here | ~rst_n),
-@@ -349,6 +364,7 @@
+@@ -349,6 +370,7 @@
              assign entry_valid[index] = valid_q;
              assign entry_busy[index] = busy_q;
              assign entry_flag[index] = flag_q;
@@ -285,7 +292,7 @@
              assign entry_blocked[index] = wait_posted_q | wait_completion_q;
              assign entry_tail_posted[index] = tail_posted_q;
              assign entry_tail_completion[index] = tail_completion_q;
-@@ -432,6 +448,7 @@
+@@ -432,6 +454,7 @@
      assign replay_entry = head_entry;
      assign replay_blocked = entry_blocked[head_entry];
      assign replay_flag = entry_flag[head_entry];
@@ -303,7 +310,7 @@
      output wire         replay_grant,
  
      input  wire         install_read_request,
-@@ -218,6 +219,7 @@
+@@ -243,6 +244,7 @@
      reg [4:0] s1_entry;
      reg s1_blocked;
      reg s1_flag;
@@ -311,7 +318,7 @@
  
      always @(posedge clk) begin
          if (!rst_n) begin
-@@ -233,6 +235,7 @@
+@@ -258,6 +260,7 @@
              s1_entry <= 5'd0;
              s1_blocked <= 1'b0;
              s1_flag <= 1'b0;
@@ -319,7 +326,7 @@
          end else begin
              if (grant_tlp) begin
                  s1_op <= OP_TLP;
-@@ -274,6 +277,7 @@
+@@ -299,6 +302,7 @@
              s1_entry <= replay_entry;
              s1_blocked <= grant_replay & replay_blocked;
              s1_flag <= ~grant_replay | replay_flag | inv_recent;
@@ -327,7 +334,7 @@
          end
      end
  
-@@ -307,6 +311,7 @@
+@@ -332,6 +336,7 @@
      reg  [4:0]   s2_entry;
      reg          s2_blocked;
      reg          s2_flag;
@@ -335,7 +342,7 @@
      reg  [172:0] s2_tlp;
      reg  [6:0]   s2_seq;
      reg  [4:0]   s2_kind;
-@@ -325,12 +330,14 @@
+@@ -350,12 +355,14 @@
              s2_entry <= 5'd0;
              s2_blocked <= 1'b0;
              s2_flag <= 1'b0;
@@ -350,10 +357,10 @@
          end
      end
  
-@@ -391,12 +398,18 @@
- 
-     assign s2_hit = |way_hit;
-     assign s2_perm = s2_kind[KIND_WRITE] ? |pair_perm_write : |pair_perm_read;
+@@ -419,12 +426,18 @@
+     // An AtomicOp (Type 011xx) reads and writes its page, so it needs both bits
+     assign s2_atomic = s2_kind[KIND_WRITE] & (s2_hdr[124:122] == 3'b011);
+     assign s2_perm = s2_kind[KIND_WRITE] ? (|pair_perm_write & (~s2_atomic | |pair_perm_read)) : |pair_perm_read;
 -    assign s2_lookup = s2_kind[KIND_TRANSLATED] & ats_enable & s2_address_ok;
 +    // A replay woken by a poisoned fill is denied without a lookup
 +    assign s2_lookup = s2_kind[KIND_TRANSLATED] & ats_enable & s2_address_ok & ~s2_poison;

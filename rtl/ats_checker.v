@@ -194,6 +194,7 @@ module ats_checker #(
     wire         s3_ur;
     wire [4:0]   s3_page;
     wire         s3_write;
+    wire         s3_atomic;
     wire         line_match;
     wire         line_perm;
     wire [15:0]  s3_rid;
@@ -335,6 +336,7 @@ module ats_checker #(
         .s3_region             (s3_region),
         .s3_page               (s3_page),
         .s3_write              (s3_write),
+        .s3_atomic             (s3_atomic),
         .line_match            (line_match),
         .line_perm             (line_perm),
         .stage_primaries       (stage_primaries)
@@ -429,6 +431,7 @@ module ats_checker #(
         .s3_region                (s3_region),
         .s3_page                  (s3_page),
         .s3_write                 (s3_write),
+        .s3_atomic                (s3_atomic),
         .mshr_reserved            (mshr_reserved),
         .line_match               (line_match),
         .line_perm                (line_perm),

@@ -18,6 +18,7 @@ module ats_fill (
     input  wire [30:0]  s3_region,
     input  wire [4:0]   s3_page,
     input  wire         s3_write,
+    input  wire         s3_atomic,
     input  wire         mshr_reserved,
     output wire         line_match,
     output wire         line_perm,
@@ -171,7 +172,7 @@ module ats_fill (
 
     assign line_fresh = install_busy & ~install_flag;
     assign line_match = s3_need_fill & line_fresh & (s3_key == buffer_key);
-    assign line_perm = buffer_perm[{s3_page, s3_write}];
+    assign line_perm = buffer_perm[{s3_page, s3_write}] & (~s3_atomic | buffer_perm[{s3_page, 1'b0}]);
 
     // S3 allocate or merge
     reg  [2:0] match_entry;

@@ -131,6 +131,8 @@ module ats_ingress (
     wire [1:0] address_type;
     wire [7:0] message_code;
     wire memory;
+    wire atomic;
+    wire deferrable_write;
     wire with_data;
     wire translated;
     wire invalidate_completion;
@@ -142,8 +144,11 @@ module ats_ingress (
     assign address_type = entry_0[159:158];
     assign message_code = entry_0[123:116];
     assign memory = (tlp_type == 5'b00000);
+    assign atomic = (tlp_type == 5'b01100) | (tlp_type == 5'b01101) | (tlp_type == 5'b01110);
+    assign deferrable_write = (tlp_type == 5'b11011);
     assign with_data = (format == 3'b010) | (format == 3'b011);
-    assign translated = memory & (address_type == 2'b10) & (with_data | (format == 3'b000) | (format == 3'b001));
+    assign translated = (address_type == 2'b10) & ((memory & (with_data | (format == 3'b000) | (format == 3'b001)))
+                                                   | ((atomic | deferrable_write) & with_data));
     assign invalidate_completion = (format == 3'b001) & (tlp_type == 5'b10010) & (message_code == 8'h02);
     assign completion = (tlp_type == 5'b01010) | (tlp_type == 5'b01011);
     assign message = (tlp_type[4:3] == 2'b10);

@@ -101,6 +101,7 @@ module ats_lookup #(
     output wire [30:0]  s3_region,
     output wire [4:0]   s3_page,
     output wire         s3_write,
+    output wire         s3_atomic,
     input  wire         line_match,
     input  wire         line_perm,
     output wire [1:0]   stage_primaries
@@ -152,6 +153,10 @@ module ats_lookup #(
     wire grant_sweep_read;
     wire grant_sweep_clear;
     wire grant_tlp;
+    wire sweep_step_request;
+    wire sweep_due;
+    wire sweep_take;
+    reg  [4:0] sweep_wait;
     reg  lock;
 
     assign ingress_request = ingress_valid & credit_ok;
@@ -159,13 +164,33 @@ module ats_lookup #(
     assign others_may_take = ~ingress_request | ~ingress_urgent;
     assign rmw_write_request = install_write_request | sweep_write_request;
 
+    // A sweep or clear step that has waited 31 cycles for an idle slot takes the slot as
+    // an install read would, ahead of installs and replays, so that an invalidation retires
+    // while ingress offers a TLP in every cycle
+    assign sweep_step_request = (sweep_read_request | sweep_clear_request) & ~lock;
+    assign sweep_due = (sweep_wait == 5'd31);
+    assign sweep_take = sweep_step_request & sweep_due & others_may_take & ~rmw_write_request;
+
     assign grant_rmw_write = rmw_write_request & others_may_take;
-    assign grant_install_read = install_read_request & ~lock & others_may_take;
-    assign grant_replay = replay_request & others_may_take & ~grant_rmw_write & ~grant_install_read;
-    assign grant_ingress = ingress_request & ~grant_rmw_write & ~grant_install_read & ~grant_replay;
+    assign grant_install_read = install_read_request & ~lock & others_may_take & ~sweep_take;
+    assign grant_replay = replay_request & others_may_take & ~grant_rmw_write & ~grant_install_read & ~sweep_take;
+    assign grant_ingress = ingress_request & ~grant_rmw_write & ~grant_install_read & ~grant_replay & ~sweep_take;
     assign slot_idle = ~ingress_request & ~replay_request & ~rmw_write_request & ~(install_read_request & ~lock);
-    assign grant_sweep_read = sweep_read_request & ~lock & slot_idle;
-    assign grant_sweep_clear = sweep_clear_request & ~lock & slot_idle;
+    assign grant_sweep_read = sweep_read_request & ~lock & (slot_idle | sweep_take);
+    assign grant_sweep_clear = sweep_clear_request & ~lock & (slot_idle | sweep_take);
+
+    // Wait of the sweep's next step. It holds while an install keeps the step's request
+    // down, so that installs in a row cannot restart it.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            sweep_wait <= 5'd0;
+        end else if (grant_sweep_read | grant_sweep_clear) begin
+            sweep_wait <= 5'd0;
+        end else if ((sweep_read_request | sweep_clear_request) & ~sweep_due) begin
+            sweep_wait <= sweep_wait + 5'd1;
+        end
+    end
+
     assign grant_tlp = grant_replay | grant_ingress;
 
     assign ingress_pop = grant_ingress;
@@ -381,6 +406,7 @@ module ats_lookup #(
 
     // S2 verdict and hold decision
     wire s2_hit;
+    wire s2_atomic;
     wire s2_perm;
     wire s2_lookup;
     wire s2_fresh;
@@ -390,7 +416,9 @@ module ats_lookup #(
     wire s2_ur;
 
     assign s2_hit = |way_hit;
-    assign s2_perm = s2_kind[KIND_WRITE] ? |pair_perm_write : |pair_perm_read;
+    // An AtomicOp (Type 011xx) reads and writes its page, so it needs both bits
+    assign s2_atomic = s2_kind[KIND_WRITE] & (s2_hdr[124:122] == 3'b011);
+    assign s2_perm = s2_kind[KIND_WRITE] ? (|pair_perm_write & (~s2_atomic | |pair_perm_read)) : |pair_perm_read;
     assign s2_lookup = s2_kind[KIND_TRANSLATED] & ats_enable & s2_address_ok;
     assign s2_fresh = ~s2_kind[KIND_WRITE] | ~overlap_hit | (~s2_primary & ~(s2_flag | inv_recent));
     assign s2_own_hold = s2_lookup & ~(s2_hit & s2_fresh);
@@ -482,6 +510,7 @@ module ats_lookup #(
     assign s3_region = s3_address_page[35:5];
     assign s3_page = s3_address_page[4:0];
     assign s3_write = s3_kind[KIND_WRITE];
+    assign s3_atomic = s3_kind[KIND_WRITE] & (s3_hdr[124:122] == 3'b011);
 
     // Ingress TLPs between the skid and the hold queue
     assign stage_primaries = {1'b0, s1_is_tlp & s1_primary} + {1'b0, s2_is_tlp & s2_primary} + {1'b0, s3_is_tlp & s3_primary};

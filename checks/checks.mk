@@ -123,10 +123,16 @@ HANDOFF_PERIOD_frozen := 1111
 HANDOFF_PERIOD_eco := 1111
 HANDOFF_PERIOD_grade := 1000
 HANDOFF_PERIOD_compact := 1111
+# The keep-out that each abstract must leave open is read from the level's routed layout
+HANDOFF_LAYOUT_frozen := $(CHECKS_PROJECT_DIR)/build/flow/results/6_final.def
+HANDOFF_LAYOUT_eco := $(CHECKS_PROJECT_DIR)/build/eco/flow/results/6_final.def
+HANDOFF_LAYOUT_grade := $(CHECKS_PROJECT_DIR)/build/grade/flow/results/6_final.def
+HANDOFF_LAYOUT_compact := $(CHECKS_PROJECT_DIR)/build/compact/flow/results/6_final.def
 
 handoff-check-frozen handoff-check-eco handoff-check-grade handoff-check-compact: handoff-check-%:
 	@mkdir -p $(CHECKS_BUILD)
-	HANDOFF_FUNC_PERIOD_PS=$(HANDOFF_PERIOD_$*) tclsh $(CHECKS_DIR)/handoff_check.tcl $(CHECKS_PROJECT_DIR)/build/handoff/$* $(HANDOFF_REFERENCE_$*) > $(CHECKS_BUILD)/handoff_$*.log 2>&1; \
+	HANDOFF_FUNC_PERIOD_PS=$(HANDOFF_PERIOD_$*) HANDOFF_LAYOUT_DEF=$(HANDOFF_LAYOUT_$*) \
+		tclsh $(CHECKS_DIR)/handoff_check.tcl $(CHECKS_PROJECT_DIR)/build/handoff/$* $(HANDOFF_REFERENCE_$*) > $(CHECKS_BUILD)/handoff_$*.log 2>&1; \
 		status=$$?; grep -v ' bytes$$' $(CHECKS_BUILD)/handoff_$*.log; exit $$status
 
 HANDOFF_FAULTS = ats_checker_ss.spef is empty|ats_checker_func_ff.lib is missing|ats_checker.lef has no ground pin|\
@@ -141,21 +147,27 @@ HANDOFF_FAULTS = ats_checker_ss.spef is empty|ats_checker_func_ff.lib is missing
 	ats_checker_shift_ss.lib has the same content as ats_checker_func_ss.lib|ats_checker_shift_ff.lib has no clock-to-output arc|\
 	ats_checker_shift_tt.lib clock-to-output 453.0 to 453.0 ps is not below ats_checker_shift_ss.lib's 453.0 to 453.0 ps|\
 	ats_checker.lef has size 10 BY 10, the frozen level's 10 BY 12|ats_checker.lef pin reg_ack differs from the frozen level's|\
-	ats_checker.lef lacks the frozen level's pin reg_addr[1]|ats_checker.lef pin reg_ready is not in the frozen level's
+	ats_checker.lef lacks the frozen level's pin reg_addr[1]|ats_checker.lef pin reg_ready is not in the frozen level's|\
+	ats_checker.lef obstructs the keep-out on M1 (RECT 0 0 10 10)|ats_checker.lef obstructs the keep-out on M4 (RECT 0 7.5 7.2 10)|\
+	ats_checker.lef has no obstruction on M8
 
-# The case's GDS is written at run time by its own script
+# The case's GDS is written at run time by its own script. Its abstract
+# leaves the keep-out open on M2, M3 and M5 and covers it on M6, M7 and M9,
+# none of which may be reported.
 handoff-check-bad:
 	@rm -rf $(CHECKS_BUILD)/handoff_bad
 	@mkdir -p $(CHECKS_BUILD)/handoff_bad
 	@cp $(CHECKS_PROJECT_DIR)/tests/cases/handoff_bad/ats_checker* $(CHECKS_BUILD)/handoff_bad/
 	@tclsh $(CHECKS_PROJECT_DIR)/tests/cases/handoff_bad/write_gds.tcl $(CHECKS_BUILD)/handoff_bad/ats_checker.gds
-	@tclsh $(CHECKS_DIR)/handoff_check.tcl $(CHECKS_BUILD)/handoff_bad $(CHECKS_PROJECT_DIR)/tests/cases/handoff_bad/frozen \
+	@HANDOFF_LAYOUT_DEF=$(CHECKS_PROJECT_DIR)/tests/cases/handoff_bad/layout.def \
+		tclsh $(CHECKS_DIR)/handoff_check.tcl $(CHECKS_BUILD)/handoff_bad $(CHECKS_PROJECT_DIR)/tests/cases/handoff_bad/frozen \
 		> $(CHECKS_BUILD)/handoff_bad.log 2>&1; \
 		status=$$?; grep FAULT $(CHECKS_BUILD)/handoff_bad.log; \
 		if [ $$status -eq 0 ]; then echo "hand-off check passed bad views"; exit 1; fi
 	@echo "$(HANDOFF_FAULTS)" | tr '|' '\n' | sed 's/^ *//' | { missing=0; while read -r fault; do \
 		grep -qF "FAULT: $$fault" $(CHECKS_BUILD)/handoff_bad.log || { echo "not reported: $$fault"; missing=1; }; \
 	done; test $$missing -eq 0; }
+	@if grep -E 'FAULT: .*keep-out on M[235679] ' $(CHECKS_BUILD)/handoff_bad.log; then echo "a layer open over the keep-out, or one above M5, was reported"; exit 1; fi
 	@echo "hand-off check fails on the bad views, as it should"
 
 # The released levels' RTL, patches, constraints and layout scripts keep their released content

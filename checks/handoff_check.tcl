@@ -1,5 +1,6 @@
 # Hand-off views of one level: tclsh checks/handoff_check.tcl VIEW_DIR [FROZEN_VIEW_DIR]
 # The functional clock period is 1,111 ps unless HANDOFF_FUNC_PERIOD_PS names another.
+# The keep-out is read from the level's routed DEF, which HANDOFF_LAYOUT_DEF names.
 
 lassign $argv view_dir frozen_dir
 if {$view_dir eq "" || ![file isdirectory $view_dir]} {
@@ -165,6 +166,86 @@ if {[dict exists $present ats_checker.lef]} {
     }
     compare_pins ats_checker.lef $pins
     puts "ats_checker.lef: [dict size $pins] signal pins, supplies [dict values $supplies]"
+}
+
+# Abstract: obstructions on every metal layer, none on M1 to M5 over the keep-out
+# The keep-out is the layout's only hard placement blockage.
+if {[dict exists $present ats_checker.lef]} {
+    set layout [expr {[info exists ::env(HANDOFF_LAYOUT_DEF)] ? $::env(HANDOFF_LAYOUT_DEF) : ""}]
+    set keepout {}
+    set units ""
+    if {![file isfile $layout]} {
+        fault "no routed DEF '$layout' to read the keep-out from"
+    } else {
+        set file [open $layout]
+        set section ""
+        set blockages {}
+        while {[gets $file line] >= 0} {
+            if {[regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units]} {
+            } elseif {[regexp {^\s*(BLOCKAGES|SPECIALNETS|NETS)\s} $line -> section] && $section ne "BLOCKAGES"} {
+                break
+            } elseif {[regexp {^\s*END\s+BLOCKAGES} $line]} {
+                break
+            } elseif {$section eq "BLOCKAGES"
+                    && [regexp {^\s*-\s+PLACEMENT\s+RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;} $line -> x0 y0 x1 y1]} {
+                lappend blockages [list $x0 $y0 $x1 $y1]
+            }
+        }
+        close $file
+        if {$units eq ""} {
+            fault "[file tail $layout] gives no distance units"
+        } elseif {[llength $blockages] != 1} {
+            fault "[file tail $layout] has [llength $blockages] hard placement blockages, not the keep-out alone"
+        } else {
+            set keepout [lindex $blockages 0]
+        }
+    }
+
+    set file [open [dict get $present ats_checker.lef]]
+    set obstructions {}
+    set inside 0
+    set layer ""
+    while {[gets $file line] >= 0} {
+        set line [string trim $line]
+        if {[regexp {^MACRO\s+ats_checker$} $line]} {
+            set inside 1
+        } elseif {$inside == 1 && $line eq "OBS"} {
+            set inside 2
+        } elseif {$inside == 2 && $line eq "END"} {
+            break
+        } elseif {$inside == 2 && [regexp {^LAYER\s+(\S+)\s*;$} $line -> layer]} {
+        } elseif {$inside == 2 && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $line -> x0 y0 x1 y1]
+                && [string is double -strict $x0] && [string is double -strict $y0]
+                && [string is double -strict $x1] && [string is double -strict $y1]} {
+            dict lappend obstructions $layer [list $x0 $y0 $x1 $y1]
+        } elseif {$inside == 2} {
+            fault "ats_checker.lef obstruction line '$line' is not read by this check"
+        }
+    }
+    close $file
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+        if {![dict exists $obstructions $layer]} {
+            fault "ats_checker.lef has no obstruction on $layer"
+        }
+    }
+    if {[llength $keepout] == 4} {
+        lassign $keepout left bottom right top
+        foreach layer {M1 M2 M3 M4 M5} {
+            if {![dict exists $obstructions $layer]} {
+                continue
+            }
+            foreach rect [dict get $obstructions $layer] {
+                lassign [lmap value $rect {expr {round($value * $units)}}] x0 y0 x1 y1
+                if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
+                    fault "ats_checker.lef obstructs the keep-out on $layer (RECT $rect)"
+                    break
+                }
+            }
+        }
+        puts "ats_checker.lef: obstructions on [dict size $obstructions] layers, keep-out\
+            x [expr {$left / double($units)}] to [expr {$right / double($units)}] um,\
+            y [expr {$bottom / double($units)}] to [expr {$top / double($units)}] um"
+    }
 }
 
 # The ECO keeps the frozen outline and pins, so its abstract must match the frozen one

@@ -63,7 +63,8 @@ Keep-out
 The 24 x 20 um area in the northeast corner of the core is left for the root
 port's process and thermal monitor. The block places no cells and no macros there,
 and routes no signals on M1 to M5 across it. Signal wires on M6 and M7 may
-cross it.
+cross it. Its place in each outline, and how the abstract leaves it open,
+are given in Hand-off views.
 
 Clock and reset
 ---------------
@@ -209,9 +210,12 @@ not been built (``make eco``), so a missing level never passes unnoticed.
    * - ``ats_checker.lef``
      - abstract
      - all
-     - ``write_abstract_lef -bloat_occupied_layers``. It has the outline
-       (268.272 x 136.08 um), the 1,022 signal pins by edge and layer, VDD
-       and VSS on M9, and an obstruction over the whole outline on M1 to M9.
+     - ``write_abstract_lef -bloat_occupied_layers``, with the keep-out
+       then opened on M1 to M5 by ``flow/abstract_keepout.tcl``. It has
+       the outline (268.272 x 136.08 um), the 1,022 signal pins by edge and
+       layer, VDD and VSS on M9, obstructions over the whole outline on M6
+       to M9, and obstructions on M1 to M5 over all of it but the keep-out's
+       opening.
    * - ``ats_checker_ss.spef``, ``ats_checker_tt.spef``,
        ``ats_checker_ff.spef``
      - parasitics
@@ -233,6 +237,36 @@ not been built (``make eco``), so a missing level never passes unnoticed.
      - constraints
      - ``func``, ``shift``
      - copies of the constraints of the two modes
+
+The abstract leaves the monitor's keep-out free of obstructions on M1 to
+M5, so the root port can place the monitor there and route its signals on
+those layers. The opening reaches the north and east edges of the die,
+because the block routes nothing on M1 to M5 in the 2.16 um core margin
+beside the keep-out either, and the monitor's wires can then leave the
+corner without crossing the block. The flow takes the opening from the
+routing obstructions that the floorplan puts there, so it follows the
+outline of each level. Coordinates are in um from the die's lower left
+corner, which is the abstract's origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Outline
+     - Keep-out
+     - Open on M1 to M5 in the abstract
+   * - frozen, ECO and 1.0 GHz grade, 268.272 x 136.08 um
+     - x 242.112 to 266.112, y 113.92 to 133.92
+     - x 242.112 to 268.272, y 113.92 to 136.08
+   * - compact derivative, 268.272 x 116.64 um
+     - x 242.112 to 266.112, y 94.48 to 114.48
+     - x 242.112 to 268.272, y 94.48 to 116.64
+
+M6 to M9 stay obstructed over the whole outline, the keep-out included.
+At every level the M6 and M7 straps of the power grid and the M8 and M9
+mesh cross the corner, and in the frozen, ECO and compact layouts signal
+wires on M6 and M7 cross it as well. Below and west of the opening, M1 to
+M5 stay obstructed.
 
 The views of each level were made as follows.
 
@@ -391,9 +425,11 @@ analysis and the 118 that the netlist leaves without logic: 114 bits of
 the unused inputs ``reg_wdata[31:28]``. Each SDC must create ``clk`` with its
 mode's period (1,111 ps or 10,000 ps), hold ``scan_en`` low in ``func``
 and leave it free in ``shift``, and name
-only ports that exist. The ECO level's LEF must also have the frozen LEF's
-size and the same shapes for every pin, so that the ECO's views drop into
-the root port in place of the frozen ones. On both levels every one of
+only ports that exist. The LEF must have obstructions on M1 to M9, and none
+on M1 to M5 may overlap the keep-out, which the check takes from the
+placement blockage of the level's routed DEF. The ECO level's LEF must also
+have the frozen LEF's size and the same shapes for every pin, so that the
+ECO's views drop into the root port in place of the frozen ones. On both levels every one of
 these holds, and ``make handoff-check-bad`` shows the check failing on a set
 of views with one fault of each kind.
 
@@ -422,8 +458,8 @@ are those given above. It does not fit the released slot.
 
 The die is 268.272 x 116.64 um (31,291 um2), derived in the Seashore-ATS
 specification, section Compact derivative. The keep-out is the same
-24 x 20 um area in the northeast corner of the core, at x 242.112 to
-266.112 um and y 94.48 to 114.48 um. Each port stays on its frozen edge and
+24 x 20 um area in the northeast corner of the core, and Hand-off views
+gives its place. Each port stays on its frozen edge and
 layer and in the frozen order along that edge, and the pins are spread along
 the new edges. A root port routed to the released levels therefore keeps the
 order of its wires and changes only their lengths.

@@ -1,4 +1,5 @@
-# Hand-off check case: reg_addr[1] has no pin, reg_ready is no port, and there is no ground pin
+# Hand-off check case: reg_addr[1] has no pin, reg_ready is no port, there is no ground pin,
+# M1 and M4 obstruct the keep-out of layout.def, and M8 has no obstruction
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -57,6 +58,30 @@ MACRO ats_checker
         RECT  0 4 10 5 ;
     END
   END VDD
+  OBS
+    LAYER M1 ;
+      RECT  0 0 10 10 ;
+    LAYER M2 ;
+      RECT  0 0 10 7.5 ;
+      RECT  0 7.5 7 10 ;
+    LAYER M3 ;
+      RECT  0 0 10 7.5 ;
+      RECT  0 7.5 7 10 ;
+    LAYER M4 ;
+      RECT  0 0 10 7.5 ;
+      RECT  0 7.5 7.2 10 ;
+    LAYER M5 ;
+      RECT  0 0 10 7.5 ;
+      RECT  0 7.5 7 10 ;
+      RECT  9.5 7.5 10 10 ;
+      RECT  7 9.5 9.5 10 ;
+    LAYER M6 ;
+      RECT  0 0 10 10 ;
+    LAYER M7 ;
+      RECT  0 0 10 10 ;
+    LAYER M9 ;
+      RECT  0 0 10 10 ;
+  END
 END ats_checker
 
 END LIBRARY

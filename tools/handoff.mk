@@ -75,7 +75,7 @@ HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/ats_checker,.gds .v .lef \
 	$(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=_$(mode)_%.lib)))
 HANDOFF_INPUTS_$(1) := $(addprefix $(HANDOFF_RESULTS_$(1))/6_final,.odb .gds .v) \
-	flow/handoff.tcl constraints/func.sdc constraints/shift.sdc $(HANDOFF_SDC_INPUTS_$(1))
+	flow/handoff.tcl flow/abstract_keepout.tcl constraints/func.sdc constraints/shift.sdc $(HANDOFF_SDC_INPUTS_$(1))
 
 $(HANDOFF_DIR)/$(1)/work/inputs.sha256: $(HANDOFF_DATABASE_$(1)) content_hash_check
 	$$(call content_hash,$$@,$$(HANDOFF_INPUTS_$(1)),$$(shell $(LAYPNR) -version) \
@@ -95,10 +95,12 @@ $(HANDOFF_DIR)/$(1)/ats_checker_%.sdc: $(HANDOFF_DIR)/$(1)/work/inputs.sha256 $(
 $(HANDOFF_DIR)/$(1)/work/%_views.sdc: $(HANDOFF_DIR)/$(1)/work/inputs.sha256 $(PROJECT_DIR)/$(HANDOFF_SDC_$(1)_func)
 	grep -v '^ *set_driving_cell' $(PROJECT_DIR)/$$(HANDOFF_SDC_$(1)_$$*) > $$@
 
+# The abstract's session writes it with the released script, then opens the
+# monitor keep-out in it on M1 to M5.
 $(HANDOFF_DIR)/$(1)/ats_checker.lef: $(HANDOFF_DIR)/$(1)/work/inputs.sha256
 	rm -f $$@
-	VIEW=lef ODB_FILE=$(PROJECT_DIR)/$(HANDOFF_RESULTS_$(1))/6_final.odb VIEW_FILE=$$@ \
-		$(HANDOFF_SESSION) > $(HANDOFF_DIR)/$(1)/work/lef.log 2>&1 \
+	ODB_FILE=$(PROJECT_DIR)/$(HANDOFF_RESULTS_$(1))/6_final.odb VIEW_FILE=$$@ NUM_CORES=$(HANDOFF_THREADS) \
+		$(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/abstract_keepout.tcl > $(HANDOFF_DIR)/$(1)/work/lef.log 2>&1 \
 		|| { rm -f $$@; tail -20 $(HANDOFF_DIR)/$(1)/work/lef.log; exit 1; }
 
 $(HANDOFF_DIR)/$(1)/ats_checker_%.spef: $(HANDOFF_DIR)/$(1)/work/inputs.sha256

@@ -638,7 +638,10 @@ foreach net [dict keys $reset_tree] {
     }
 }
 puts $report "reset tree nets held during the repair: [llength $held_nets]"
-repair_design
+# The flow's slew margin, since sign-off's extraction reads slew up to 10% worse
+# than this estimate: without it, scan enable nets that took the new flops' SE
+# pins were left just under the limit here and over it at sign-off
+repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # Setup is repaired up to the frozen layout's own worst slack, so that paths that
 # the edit did not touch are left alone

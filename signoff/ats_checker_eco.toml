@@ -15,10 +15,13 @@ gds = "build/eco/flow/results/6_final.gds"
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-    "rebuffer3592",
-    "u_regs._2889_",
+    "u_egress._2565_",
+    "u_egress._2611_",
+    "u_egress._2612_",
+    "u_egress._2613_",
+    "u_regs._2818_",
 ]
-reason = "gates of the frozen logic that the poisoned-fill patch leaves without loads are removed by the ECO script: the reset gate of the fill event register's input, whose cone the ECO copies whole, and the repair inverter in front of it"
+reason = "gates of the frozen logic that the poisoned-fill patch leaves without loads are removed by the ECO script: the gate at the fill event register's input, whose cone the ECO copies whole, and four gates of the egress unit in front of two registers whose inputs the patch changes"
 
 # The specification's bound on the late change: at most 2% of the frozen
 # instances added, removed, resized or moved

@@ -386,6 +386,7 @@ puts $report "scan chains before the ECO: $chain_lengths, new flops for each: $r
 
 # Each new flop joins its chain after the nearest chained flop of a chain with
 # room left, and takes that flop's scan enable
+set new_enable_loads [dict create]
 foreach flop $new_flops {
     set best ""
     set best_distance inf
@@ -407,6 +408,7 @@ foreach flop $new_flops {
     lset room_left $chain [expr {[lindex $room_left $chain] - 1}]
     dict set chain_of $flop $chain
     [$flop findITerm SE] connect [[$previous findITerm SE] getNet]
+    dict lappend new_enable_loads [[$previous findITerm SE] getNet] [$flop findITerm SE]
     [$flop findITerm SI] connect [[$previous findITerm QN] getNet]
     set output [[$flop findITerm QN] getNet]
     if {$output eq "NULL"} {
@@ -593,6 +595,36 @@ foreach inst $new_cells {
         }
     }
 }
+
+# A scan enable net that took more than four new SE pins drives them through a
+# buffer of its own at their centre. The log register's flops cluster around a
+# few chained neighbours and loaded single nets with a dozen SE pins each, and
+# the repair, which keeps the nets' frozen drivers as they are, left those nets
+# over the slew limit at sign-off.
+set enable_buffers 0
+dict for {net iterms} $new_enable_loads {
+    if {[llength $iterms] <= 4} continue
+    set name "eco_enable_buffer_$enable_buffers"
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    incr enable_buffers
+}
+puts $report "scan enable nets given a buffer for their new loads: $enable_buffers"
+legalise
+
 puts $report "new loads on the reset tree: $reset_loads, moved to nets with more slack: $reset_moved"
 
 # Repair of the touched logic

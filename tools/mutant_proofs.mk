@@ -18,7 +18,8 @@
 # the block, both as it stands and with each mutant that takes it.
 #
 # The requeue mutant (98) changes only the flag, verdict state and MSHR number
-# of an entry that its replay frees. Under the replay flag view the hold queue
+# of an entry that its replay frees, and at the ECO level and the grade also
+# its poison flag, which their views mask at the replay head as well. Under the replay flag view the hold queue
 # alone is proved equal, with the invariant that valid entries agree, and the
 # view holds in the block because the lookup reads the flag only on a grant,
 # whose head is a valid entry that is not in flight. tools/proof_hints.py
@@ -121,6 +122,10 @@ MUTANT_HINTS_requeue_bad := entries
 MUTANT_HINTS_entry_wait_reset := entry_waits
 MUTANT_HINTS_entry_wait_reset_bad := entry_waits
 MUTANT_HINTS_buffer_gate_reset := fill_buffer
+
+# The ECO level's entries also agree in their poison flag while valid
+MUTANT_HINTS_requeue_eco := entries_poison
+MUTANT_HINTS_requeue_bad_eco := entries_poison
 
 # The grade's hold queue resets one cycle after rst_n, and its hints say so
 MUTANT_HINTS_requeue_grade := entries_reset_copy

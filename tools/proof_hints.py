@@ -9,10 +9,12 @@ value, and eqcheck still proves that every power-up leads into the relation.
 
 entries: hold queue entries that are not valid may differ in their flag,
 verdict state and MSHR number, and agree while valid.
+entries_poison: the same for the ECO level's queue, whose entries also
+agree in their poison flag while valid.
 entries_reset_copy: the same for the speed grade's queue, which resets one
 cycle after rst_n, so its first cycle of reset can still run from the
 power-up state. The start lines let each design start from the other's
-power-up values of these registers.
+power-up values of these registers, the poison flag among them.
 entry_waits: the same as entries_reset_copy, and the entries' order wait
 flags too.
 replay: in the block, the replay head and the picked candidate are valid
@@ -86,8 +88,12 @@ def entries(netlist, registers=(('flag_q', 1), ('state_q', 2), ('mshr_q', 3)), s
     return lines + (starts if start else [])
 
 
+def entries_poison(netlist):
+    return entries(netlist, (('flag_q', 1), ('state_q', 2), ('mshr_q', 3), ('poison_q', 1)))
+
+
 def entries_reset_copy(netlist):
-    return entries(netlist, start=True)
+    return entries(netlist, (('flag_q', 1), ('state_q', 2), ('mshr_q', 3), ('poison_q', 1)), start=True)
 
 
 def replay(netlist, reset_copy=False):
@@ -226,7 +232,7 @@ def fill_buffer_block(netlist):
     return lines
 
 
-KINDS = {'entries': entries, 'entries_reset_copy': entries_reset_copy, 'entry_waits': entry_waits, 'replay': replay,
+KINDS = {'entries': entries, 'entries_poison': entries_poison, 'entries_reset_copy': entries_reset_copy, 'entry_waits': entry_waits, 'replay': replay,
          'replay_reset_copy': replay_reset_copy, 'fill_buffer': fill_buffer,
          'fill_buffer_block': fill_buffer_block}
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Released levels' inputs against release 1.2 and the grade's start: checks/released_check.sh [TREE]
+# Signed-off levels' inputs against the commit that laid them out: checks/released_check.sh [TREE]
 set -uo pipefail
 manifest="$(cd "$(dirname "$0")" && pwd)/released_inputs.sha256"
 tree="${1:-$(dirname "$0")/..}"

@@ -517,6 +517,61 @@ both. Its count of 12 VSS bumps on the frozen die was checked against the
 frozen level's generated bump file, which has 12. The Seashore-ATS
 specification, section Power, gave 8 and was corrected.
 
+Defects found at the ports
+--------------------------
+
+After the compact derivative, four defects were shown at the ports and in
+the hand-off views, each with a failing case. Three were in the RTL and one
+in the abstract, and every level was laid out again with the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 33 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - ``tl_rx`` offers a hit in every cycle with ``mmu_eg_ready`` high, and
+       three descriptors of other requesters are taken and completed. A
+       sweep step gets the slot only when it is idle, so no ``mmu_done``
+       comes while the stream runs.
+     - serious
+     - A sweep or full-clear step that has waited 31 cycles takes the slot
+       ahead of installs, replays and ingress that is not urgent
+       (specification, Slot priority).
+     - ``case_retire_under_full_rate`` of the review run
+   * - P2
+     - A translated FetchAdd, Swap, CAS or DMWr on a line without the write
+       bit leaves with ``mmu_eg_ur`` 0, unchecked, since only Type 00000 was
+       a memory request.
+     - serious
+     - AtomicOps and DMWrs with AT 10 are translated requests with data: a
+       DMWr needs the write bit and an AtomicOp both bits, both are held for
+       an overlap as writes, and both are non-posted.
+     - ``case_atomic_and_dmwr`` of the rules run
+   * - P3
+     - ECO level: a write taken in the two cycles before a poisoned response
+       to an overlapping write's fill is held for order, replays, hits the
+       line from before the invalidation and is granted.
+     - serious
+     - The hold entry's poison flag is loaded from ``line_poison`` at
+       allocation and set by a requeue with it, at the ECO level and in the
+       grade.
+     - ``case_poisoned_overlap_window`` of the ECO level's poison run
+   * - P4
+     - The abstract obstructs the whole outline on M1 to M9, so a root port
+       cannot place the monitor in the keep-out or route its M1 to M5
+       signals there.
+     - serious
+     - The abstract is written as before and the keep-out is then opened on
+       M1 to M5, out to the die's north and east edges (integration notes,
+       Hand-off views).
+     - ``make handoff``, and ``handoff-check-bad``, whose abstract covers the
+       keep-out
+
 Budgets rechecked
 -----------------
 

@@ -224,9 +224,9 @@ Order
 
 The block keeps PCIe's ordering rules for each ordering ID.
 
-* A posted request (any memory write or message) is never passed by a later
-  TLP of its ordering ID, except an Invalidate Completion. AtomicOps and
-  DMWrs are not posted.
+* A posted request (a Memory Write Request, Type 00000, or a message) is
+  never passed by a later TLP of its ordering ID, except an Invalidate
+  Completion. AtomicOps and DMWrs are not posted.
 * A completion is never passed by a later completion of its ordering ID.
 * Posted requests may pass a held read or a held completion. Reads may pass
   a held read or a held completion, and completions may pass a held read. The

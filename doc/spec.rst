@@ -508,13 +508,14 @@ Sweeps and full clears
 ----------------------
 
 In T+1 the sweep unit holds the started invalidation and decodes its range to
-regions, and in T+2 it queues a sweep. The queue holds four. A sweep
-visits every set that the range's regions map to, which is 2^k sets when k of
-the region bits 24:17 are free, and all 256 when the range spans 256 regions
-or more. In each set it reads the tag word in an idle slot, clears every way
-whose requester ID equals the descriptor's and whose region lies in the range,
-whatever its PASID, and writes back only the words that changed. A set with
-nothing to clear releases the lock without a write.
+regions, and in T+2 it queues a sweep. The queue holds four. A sweep visits
+every set that the range's regions map to, which is 2^k sets when k of the
+region bits 24:17 are free, and all 256 when the range spans 256 regions or
+more. In each set it reads the tag word in an idle slot, or after 31 cycles of
+waiting in a slot taken from ingress that is not urgent (see Slot priority),
+clears every way whose requester ID equals the descriptor's and whose region
+lies in the range, whatever its PASID, and writes back only the words that
+changed. A set with nothing to clear releases the lock without a write.
 
 An invalidation that finds four sweeps queued, or a full clear waiting, is
 covered by a full clear instead. A full clear writes zero to both tag words of

@@ -54,8 +54,8 @@ Seashore-ATS specification, section Timing budgets. A neighbour that drives
 more weakly or loads more heavily than that needs a buffer on its side of the
 edge. The budgets count from the mean clock arrival at this block's
 registers, not from the ``clk`` pin. The root port should time its side of
-each port against that arrival. In the frozen layout of run full4 it comes
-342.8 ps after the ``clk`` pin at SS, 239.9 ps at TT and 181.6 ps at FF.
+each port against that arrival. In the frozen layout of run full6 it comes
+341.2 ps after the ``clk`` pin at SS, 238.8 ps at TT and 181.1 ps at FF.
 
 Keep-out
 ~~~~~~~~
@@ -278,14 +278,18 @@ The views of each level were made as follows.
      - Database
      - Views
    * - frozen
-     - the routed layout of commit ce216c6, whose whole sign-off run is
-       given in the README's release section
-     - ``make handoff-frozen`` with the hand-off rules of commit 32ca239,
+     - the routed layout of the mended RTL of commit d0712ed, whose whole
+       sign-off run is ``full6``
+     - ``make handoff-frozen`` with the hand-off rules of commit df9c99f,
        constraints as of commit a0497fe
    * - ECO
-     - the ECO stage's database in ``build/eco/flow/results`` of commit
-       edddc26 (release 1.2), whose whole sign-off run is ``eco_full4``
+     - the ECO stage's database in ``build/eco/flow/results`` on that
+       layout, whose whole sign-off run is ``eco_full5``
      - ``make handoff-eco`` with the same rules and constraints
+   * - 1.0 GHz grade and compact derivative
+     - their layouts of the same commit, whose whole sign-off runs are
+       ``grade_full4`` and ``compact_full2``
+     - ``make handoff-grade`` and ``make handoff-compact``, likewise
 
 The 1.0 GHz speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -314,10 +318,10 @@ differ from the ECO level's as follows:
        released budget.
    * - Liberty views
      - arcs of the grade's own layout. ``reg_ack`` follows the rising edge
-       of ``clk`` by 474 ps at SS, 337 ps at TT and 260 ps at FF at the
-       table's first point, against 476, 331 and 249 ps on the ECO level.
+       of ``clk`` by 444 ps at SS, 327 ps at TT and 261 ps at FF at the
+       table's first point, against 461, 321 and 242 ps on the ECO level.
        The grade's clock tree is built of LVT buffers and reaches its
-       registers in 280.5 ps at SS, against 346.5 ps on the ECO level.
+       registers in 273.8 ps at SS, against 344.3 ps on the ECO level.
    * - GDS, netlist, SPEF
      - the grade's own layout. The hold queue's register files stand in the
        east strip, between the last way pair and the east edge at y 60 to
@@ -339,9 +343,9 @@ lines, because the model would count the clock port's driver into every arc
 (about 25 ps on ASAP7) and make hold at the root port look better than it
 is. The clock is propagated through the routed tree, so the arcs include
 this block's insertion delay. As an example, ``reg_ack`` follows the rising
-edge of ``clk`` by 460 ps at SS, 318 ps at TT and 238 ps at FF, at the
+edge of ``clk`` by 459 ps at SS, 320 ps at TT and 241 ps at FF, at the
 smallest load of the table, in both modes of the frozen level. On the ECO
-level of release 1.2 it is 476 ps at SS, 331 ps at TT and 249 ps at FF.
+level it is 461 ps at SS, 321 ps at TT and 242 ps at FF.
 
 The ``shift`` views hold the same arcs as the ``func`` views, the scan
 ports and the functional inputs alike, because the scan flops' Liberty has
@@ -365,21 +369,21 @@ are:
      - TT
      - FF
    * - setup, frozen level
-     - 721 ps
-     - 511 ps
-     - 406 ps
+     - 569 ps
+     - 404 ps
+     - 311 ps
    * - hold, frozen level
-     - 203 ps
-     - 144 ps
-     - 113 ps
+     - 174 ps
+     - 128 ps
+     - 103 ps
    * - setup, ECO level
-     - 724 ps
-     - 512 ps
-     - 408 ps
+     - 577 ps
+     - 409 ps
+     - 314 ps
    * - hold, ECO level
-     - 216 ps
-     - 154 ps
-     - 121 ps
+     - 180 ps
+     - 133 ps
+     - 107 ps
 
 The hold check is large because the clock reaches the registers about
 340 ps after the port, while the nearest scan flops see ``scan_en`` after
@@ -388,9 +392,9 @@ rising edge of ``clk`` at the port.
 
 Note that the ``minimum_period`` arc on ``clk``
 comes from the functional register paths in both modes, and says nothing
-about the 10 ns shift clock. It is 1,040.2 ps at SS, 736.6 ps at TT and
-600.8 ps at FF on the frozen level, and 1,073.4 ps, 737.0 ps and 611.2 ps on
-the ECO level of release 1.2 (``func``, estimates, see below).
+about the 10 ns shift clock. It is 1,027.4 ps at SS, 719.0 ps at TT and
+595.2 ps at FF on the frozen level, and 1,056.1 ps, 740.1 ps and 605.6 ps on
+the ECO level (``func``, estimates, see below).
 
 The ASAP7 platform has a single set of RC rules, with no process corners for
 the wires, so the three SPEF files are extracted with the same rules and
@@ -416,10 +420,10 @@ temperature (0.63 V and 100 C at SS, 0.70 V and 25 C at TT, 0.77 V and 0 C
 at FF), must mark ``clk`` as a clock, and must not be a copy of the other
 mode's view. Its shortest and its longest clock-to-output (the first entry
 of each rising-edge arc's table) must both fall from SS to TT to FF, so a
-view that took a slower corner's delays fails. In both modes they are 428 to
-678 ps at SS, 299 to 513 ps at TT and 224 to 421 ps at FF on the frozen
-level, and 430 to 698 ps, 300 to 530 ps and 225 to 436 ps on the ECO level
-(views of the clean checkout of release 1.2). Every port has an arc, except those that a mode holds by case
+view that took a slower corner's delays fails. In both modes they are 420 to
+659 ps at SS, 295 to 461 ps at TT and 223 to 360 ps at FF on the frozen
+level, and 424 to 690 ps, 299 to 472 ps and 225 to 370 ps on the ECO level
+(views of the layouts of the mended RTL). Every port has an arc, except those that a mode holds by case
 analysis and the 118 that the netlist leaves without logic: 114 bits of
 ``tl_tx_hdr``, ``tl_tx_prefix`` and ``tl_tx_data`` driven by tie cells, and
 the unused inputs ``reg_wdata[31:28]``. Each SDC must create ``clk`` with its

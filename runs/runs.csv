@@ -41,3 +41,7 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 035-compact-outline,route,0.0996,0,,3,0,31291,"compact outline A (run compact_a1, build/compact): placed -33.2 ps ideal clocks, routed +99.6 ps (flow, SS); overflow 2 first route, 3 after repairs; insertion 308.6 ps, skew 29.3 ps; drop VDD 3.057% (fail) VSS 2.30% (--only power,ir); 95.8 mW"
 035-compact-outline,route,0.0611,0,,0,0,30317,"compact outline B (run compact_b1, build/compact_b): placed +44.3 ps, routed +61.1 ps; overflow 0; insertion 279.2 ps, skew 32.5 ps; drop VDD 2.64% VSS 3.848% (fail, 8 VSS bumps); 95.5 mW; outline A fixed"
 037-compact-signoff,signoff,0.0805,0,0.0116,0,0,31291,"compact layout of record (commit 09430d6): drop VDD 2.27% VSS 1.88% with the wider mesh (compact_drop_a4, was 3.057%/2.30% in compact_a1); LVT tree 296.0 ps/31.1 ps against RVT 382.2/28.4 (build/compact_rvt); whole run compact_full1 (--record) report lost; compact_clean on a clean clone of 7dbff07: SIGNOFF PASS (30 passed, record 16 of 16); CI 32 of 32"
+038-functional-mends,signoff,0.0356,0,0.0121,6,0,36506,"frozen layout of the mended RTL (commit d0712ed): whole run full6 (--record) SIGNOFF PASS, 28 passed; own clock check skew 40.4 ps over the 40 ps aim (pending); overflow 6 tracks on 6 M6 edges with free tracks; bench cases of the three defects fail before the mends and pass after"
+038-functional-mends,signoff,0.0281,0,0.0051,49,0,36506,"ECO level on that layout: first stage 19 SE pins over the slew limit at sign-off, 25 with the slew margin, none with a buffer per loaded scan enable net; 1.57% touched; whole run eco_full5 (--record) SIGNOFF PASS, 29 passed; own clock check skew 43.8 ps (pending); overflow 49 after the first incremental route, none reported after repair"
+038-functional-mends,signoff,0.0517,0,0.0110,0,0,36506,"1.0 GHz grade of the mended RTL: whole run grade_full4 (--record) SIGNOFF PASS, 29 passed; skew 27.3 ps, insertion 273.8 ps; drop 2.63%"
+038-functional-mends,signoff,0.0843,0,0.0115,0,0,31291,"compact derivative of the mended RTL: whole run compact_full2 (--record) SIGNOFF PASS, 29 passed; skew 29.9 ps, insertion 277.3 ps; drop 2.27%"

@@ -28,112 +28,91 @@ blocks.
 Status
 ------
 
-The frozen design is signed off: the whole sign-off run `full5` gives SIGNOFF
-PASS, and every one of our own checks passes on its layout (the routed
-floorplan and ECO room check, clock skew, SLVT share, scan shift through every
-chain, the four-state reset run, the mutant proofs and the hand-off views).
+Every level was laid out again from the RTL of commit d0712ed, which mends
+three functional defects, and its abstract now leaves the monitor keep-out
+open (run record Functional mends: sweep wait, AtomicOps and DMWrs, poison
+flag and abstract). A sweep step that has waited 31 cycles for the lookup
+slot now takes it, so invalidations retire while `tl_rx` offers a TLP in
+every cycle; translated AtomicOps and DMWrs are checked as the writes they
+are; at the ECO level and in the grade a write held for order while its
+key's poisoned response is handled stays denied. Each mend has a bench case
+that fails on the RTL before it and passes after it.
 
-The ECO level is signed off too: its whole sign-off run `eco_full4` gives
-SIGNOFF PASS. The ECO touches 1.51% of the frozen instances (738 added and 2
-removed of 49,140) against the specification's 2%, since the patch puts each
-change of a frozen register's input beside the frozen logic in a kept wire
-and the ECO stage adds gates in front of those inputs (run record Poisoned-fill
-ECO as gates in front of the frozen register inputs). The poisoned-fill test
-passes on its routed netlist and fails on the frozen one, the equivalence
-checker proves its netlist equal to the patched RTL, and every own check
-passes on its layout.
+The whole sign-off of each level gives SIGNOFF PASS with `--record`: runs
+`full6` (frozen, 28 checks passed), `eco_full5` (ECO level, 29 passed),
+`grade_full4` (1.0 GHz grade, 29 passed) and `compact_full2` (compact
+derivative, 29 passed). Our own checks pass on all four levels except
+the clock check of two: it reads a skew of 40.4 ps on the frozen layout and
+43.8 ps on the ECO level, with the SRAM clock pins, against the plan's 40 ps
+aim (34.9 and 41.4 ps among registers). Both stand in `signoff/pending`, so
+the frozen and ECO levels are not signed off in full until they are mended.
+The other own checks pass on all four levels: the routed floorplan and ECO
+room check, SLVT share, scan shift through every chain, the four-state reset
+run, the route overflow check of the grade and the derivative, the
+equivalence of the placed netlists, the mutant proofs, the poisoned-fill
+test on both routed netlists, the ECO count (1.57% of the frozen instances)
+and the hand-off views with the keep-out open on M1 to M5.
 
-The 1.0 GHz speed grade is signed off: its whole sign-off run `grade_full3`
-gives SIGNOFF PASS with its own locked limits (1.000 ns, at least 1,000 M/s,
-the macro powers scaled to 1.0 GHz), and every own check passes on its
-layout. Its RTL is the ECO level's with a patch of its own
-(`grade/rtl.patch`): the reset is taken off payload flops that a valid flag
-qualifies, units that nothing sees before the 256-set clear take a
-registered reset, the descriptor's valid meets only a few flops, and the way
-pairs and the overlap table register their own copy of the S2 key (run
-record Speed grade RTL: reset and input paths). It is placed by data flow
-within the frozen pins, with the hold queue's register files moved to the
-east strip, out of the rows that the east pins' nets cross, so that no
-global route overflow is left for detailed routing. Its clock tree is built
-of LVT buffers and meets the plan's 320 ps insertion aim, and its grid has
-more straps over the register files (run record Register files in the east
-strip, and an LVT clock tree). Its mutant survivors 21 and 102 are proved
-equal to its RTL by `make grade-mutant-proofs`. The released levels keep
-release 1.2's RTL, patches, constraints and layout scripts, and the grade
-keeps its content of commit b7eb941, which CI checks.
-
-The compact derivative is signed off: its whole sign-off run
-`compact_clean`, on a clean clone of commit 7dbff07, gives SIGNOFF PASS
-(30 passed) with the figures that run `compact_full1` recorded. Its outline was
-chosen from two first layouts (run record Compact derivative: outline A against outline B), and its
-layout of record (`build/compact`, commit 09430d6) has no global route
-overflow, router DRC 0, setup and hold met in the flow, a clock tree within
-the plan's aims and a drop of 2.27% on VDD and 1.88% on VSS (run
-`compact_drop_a4`, power and ir checks only). Its own checks pass on that
-layout: the routed floorplan and ECO room check, clock, SLVT share, scan
-shift through every chain, four-state reset, route overflow, equivalence of
-the placed netlist and the hand-off views (run record Compact derivative:
-whole sign-off and grid); they were not repeated on the clean clone's
-rebuilt layout. No run of `make signoff` over the four levels has been made.
-`signoff/pending` is empty.
+The ECO level is still a script on the frozen routed database. On the new
+frozen layout its stage gives each scan enable net that takes more than four
+new SE pins a buffer of its own, since the log register's flops had loaded
+single nets over the slew limit, and its repair takes the flow's slew margin.
+The 1.0 GHz grade keeps its own RTL patch, placement, east-strip register
+files and LVT clock tree, and the compact derivative its outline A, band
+routing and wider mesh; both were laid out with the mended RTL by their
+unchanged scripts. No ECO or metal change of an earlier layout was carried
+over: every level was laid out from its scripts. The released-content check
+now holds the four levels' inputs to commit d0712ed.
 
 Targets and results
 -------------------
 
 Figures through a macro, power and drop rest on the SRAMs' typical-only views
-and are estimates. The frozen level's figures come from the whole sign-off run
-`full5` (commit 31613e4, layout of commit ce216c6), the ECO level's from the
-whole run `eco_full4` (commit edddc26, the ECO stage on the same frozen
-layout), the grade's from the whole run `grade_full3` (commit 1bfc237), and
-the own checks' from the same layouts. The grade's limits differ where its
-column says so. The compact column is the layout of record of commit 09430d6:
-its sign-off figures come from run `compact_clean` (equal to those of
-`compact_full1`), the drop at both rails from run `compact_drop_a4`, and the
-rest from the flow's reports and our own checks on that layout. `runs/` keeps the record of each run.
+and are estimates. Every figure comes from the layouts of the mended RTL of
+commit d0712ed, built at 6 threads: the sign-off figures from the whole runs
+`full6`, `eco_full5`, `grade_full4` and `compact_full2` (each with
+`--record`), the skew, SLVT share, ECO room and ECO size from our own checks
+on the same layouts, and the overflow from the router's log. The grade's
+limits differ where its column says so. `runs/` keeps the record of each run.
 
-| Target | Limit | Frozen (`full5`) | ECO (`eco_full4`) | 1.0 GHz grade (`grade_full3`) | Compact (`compact_clean`) |
+| Target | Limit | Frozen (`full6`) | ECO (`eco_full5`) | 1.0 GHz grade (`grade_full4`) | Compact (`compact_full2`) |
 |---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns (grade 1.000 ns) | setup WNS +30.6 ps, TNS 0 (TT +160.3, FF +229.4) | setup WNS +5.3 ps, TNS 0 (TT +150.5, FF +222.3) | setup WNS +42.4 ps, TNS 0 (TT +134.9, FF +183.8) | setup WNS +80.5 ps (TT +205.4, FF +271.4) |
-| Hold, every corner, both modes | 0 ps | +12.0 ps at FF (TT +24.2, SS +33.7) | +5.1 ps at FF (TT +14.9, SS +25.5) | +11.6 ps at FF (TT +17.3, SS +27.2) | +11.6 ps at FF (TT +19.1, SS +30.3) |
-| Scan shift, with `scan_en` free | 10 ns | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.29 ns at SS, on the `scan_en` tree | setup WNS +8.68 ns at SS, on the `scan_en` tree | setup WNS +8.49 ns at SS |
+| Core clock, SS 0.63 V 100 C | 1.111 ns (grade 1.000 ns) | setup WNS +35.6 ps, TNS 0 (TT +161.1, FF +225.0) | setup WNS +28.1 ps, TNS 0 (TT +156.4, FF +221.9) | setup WNS +51.7 ps, TNS 0 (TT +144.9, FF +186.3) | setup WNS +84.3 ps, TNS 0 (TT +207.2, FF +271.3) |
+| Hold, every corner, both modes | 0 ps | +12.1 ps at FF (TT +23.3, SS +36.0) | +5.1 ps at FF (TT +13.9, SS +27.5) | +11.0 ps at FF (TT +18.0, SS +24.0) | +11.5 ps at FF (TT +23.6, SS +37.7) |
+| Scan shift, with `scan_en` free | 10 ns | setup WNS +8.45 ns at SS | setup WNS +8.44 ns at SS | setup WNS +8.40 ns at SS | setup WNS +8.57 ns at SS |
 | Checked hits | at least 900 M/s (grade 1,000 M/s) | 900 M/s | 900 M/s | 1,000 M/s | 900 M/s |
-| Hit latency, no overlap | at most 7 cycles | 7 worst in the mixed phase, 5 in the steady window | 7 | 7 | 7 |
-| Outline | 2:1 at 52% starting utilization, die 36,506 um2 | core 263.952 x 131.76 um, die 36,506 um2, 55.5% routed | same outline, 55.8% routed | same outline and pins as frozen, 55.6% routed | die 268.272 x 116.64 um, 31,291 um2 (14.3% under the frozen die, limit 31,300), 61.2% starting and 65.3% routed |
-| Keep-out | 24 x 20 um, no cells, macros or M1 to M5 signal | none inside | none inside | none inside | none inside (our floorplan check) |
+| Hit latency, no overlap | at most 7 cycles | 7 | 7 | 7 | 7 |
+| Outline | 2:1 at 52% starting utilization, die 36,506 um2 | core 263.952 x 131.76 um, die 36,506 um2, 55.6% routed | same outline, 55.9% routed | same outline and pins as frozen, 55.4% routed | die 268.272 x 116.64 um, 31,291 um2 (14.3% under the frozen die, limit 31,300), 65.4% routed |
+| Keep-out | 24 x 20 um, no cells, macros or M1 to M5 signal | none inside; the abstract leaves it open on M1 to M5 | none inside; abstract open | none inside; abstract open | none inside; abstract open |
 | Layers | signal M1 to M7, power M8 and M9 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 |
-| SLVT share | at most 25% of cells | 0% (38,445 RVT, 10,678 LVT) | 0% (38,963 RVT, 10,892 LVT) | 0% (43,275 RVT, 5,140 LVT) | 0% (47,114 RVT, 2,038 LVT) |
-| Static IR drop | at most 3% per rail | 2.80% (19.6 mV), estimate | 2.80% (19.6 mV), estimate | 2.64% on VDD (18.5 mV), 1.88% on VSS, at the grade's macro powers, estimate | 2.27% on VDD, 1.88% on VSS, bumps 15 VDD and 12 VSS (`compact_drop_a4`), estimate |
-| Size | about 50,000 cells, ceiling 100,000 | 37,722 synthesized, 49,123 placed | 37,742 synthesized, 49,859 placed | 37,361 synthesized, 48,415 placed | 37,335 synthesized, 49,152 placed |
-| Clock skew and insertion (plan's aims) | 40 ps and 320 ps | 32.8 ps with the SRAM pins (29.7 ps among registers), 343.7 ps (insertion aim not met) | 36.3 ps (32.5 ps among registers), 346.5 ps | 33.7 ps (30.1 ps among registers), 280.5 ps | 31.1 ps with the SRAM pins by our check (29.6 ps at sign-off), 296.0 ps |
-| Global route overflow | 0 before detailed routing | 0 | 7 tracks over the adjusted capacity on 7 gcell edges after the incremental route, all with free tracks (not zero) | 0 at the first route and after the repairs | 0 at the first route and after the repairs |
+| SLVT share | at most 25% of cells | 0% (37,929 RVT, 11,327 LVT) | 0% (38,300 RVT, 11,720 LVT) | 0% (43,188 RVT, 4,725 LVT) | 0% (47,098 RVT, 2,339 LVT) |
+| Static IR drop | at most 3% per rail | 2.79% (19.6 mV), estimate | 2.80% (19.6 mV), estimate | 2.63% (18.4 mV) at the grade's macro powers, estimate | 2.27% (15.9 mV), estimate |
+| Size | about 50,000 cells, ceiling 100,000 | 37,618 synthesized, 49,256 placed | 37,964 synthesized, 50,020 placed | 37,522 synthesized, 47,913 placed | 37,447 synthesized, 49,437 placed |
+| Clock skew and insertion (plan's aims) | 40 ps and 320 ps | 40.4 ps with the SRAM pins, over the aim (34.9 ps among registers; 35.8 ps at sign-off), 340.7 ps (insertion aim not met) | 43.8 ps, over the aim (41.4 ps among registers), 344.3 ps | 27.3 ps (24.9 ps among registers), 273.8 ps | 29.9 ps (25.6 ps among registers), 277.3 ps |
+| Global route overflow | 0 before detailed routing | 6 tracks over the adjusted capacity on 6 M6 gcell edges, all with free tracks (not zero) | 49 tracks on 49 gcell edges after the first incremental route, all with free tracks, none reported after the repair (not zero) | 0 at the first route and after the repairs | 0 at the first route and after the repairs |
 | Router DRC | 0 | 0 violations | 0 violations | 0 violations | 0 violations |
-| ECO room density | below 50% | 22.7% | 24.0% after the ECO | 21.8% | 22.1%, 1,443.1 um2 of free rows in its own room |
-| ECO size | at most 2% of instances | | 1.51% (738 added, 2 removed, 0 resized, 0 moved of 49,140) | | |
-| Poisoned-fill test | passes on the ECO netlist | fails on the frozen netlist, as it should | passes | passes in the locked bench on its RTL and routed netlist | passes in the locked bench on its RTL and routed netlist |
-| Power | recorded | 94.6 mW, 83.4 mW of it in the macros (estimate) | 94.7 mW (estimate) | 105.9 mW, 92.5 mW of it in the macros (estimate) | 95.8 mW, 83.4 mW of it in the macros (estimate) |
-| Coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (one set aside by the sign-off's rule) | 28 of 30, 19 of 20 |
+| ECO room density | below 50% | 22.7% | 24.0% after the ECO | 21.2% | 21.4%, 1,443.1 um2 of free rows in its own room |
+| ECO size | at most 2% of instances | | 1.57% (769 added, 5 removed, 0 resized, 0 moved of 49,256) | | |
+| Poisoned-fill test | passes on the ECO netlist | fails on the frozen netlist, as it should | passes | passes in the bench on its RTL and routed netlist | passes in the bench on its RTL and routed netlist |
+| Power | recorded | 94.6 mW, 83.4 mW of it in the macros (estimate) | 94.8 mW (estimate) | 105.5 mW, 92.5 mW of it in the macros (estimate) | 95.9 mW, 83.4 mW of it in the macros (estimate) |
+| Coverage | 90% of lines and branches | 100% and 99.7% | 99.8% and 99.5% | 99.8% and 99.5% | 99.8% and 99.5% |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 (one set aside by the sign-off's rule) | 28 of 30, 18 of 20 (one set aside) |
 
 Releases
 --------
 
-Release 1.4, which is to add the compact derivative and carry the grade's
-new layout, has not been made. It needs `make signoff RELEASE=1` on a clean
-checkout to give SIGNOFF PASS on all four levels, with the release bars on
-the grade and the derivative, and that run has not been made.
+No release has been made since 1.3. Main adds the compact derivative and
+the functional mends, and every level has been laid out again from the mended
+RTL, so none of the four levels now equals a released netlist or layout.
+Release 1.4 needs the two clock misses in `signoff/pending` mended and then
+`make signoff RELEASE=1` on a clean checkout, with the release bars on the
+grade and the derivative; that run has not been made.
 
-Since release 1.3 the grade on main has a new layout: its register files
-stand in the east strip and its clock tree is built of LVT buffers (run
-record Register files in the east strip, and an LVT clock tree). The frozen
-and ECO levels are those of release 1.3. On a clean clone of e1fc246 the
-grade's rebuilt final DEF equals that of run `grade_full3`, and
-`signoff run --release` on it gives SIGNOFF PASS with 30 checks passed, the
-record among them (run `release_grade`). A first `--release` run on that
-clone, made before its frozen layout was built, failed the frozen check for
-want of the frozen final DEF. CI passed its 26 steps on another clean clone
-of e1fc246 in 45 minutes, and again on one of 2ec83cb, after the mutant
-proof changes, in 43 minutes. No release has been tagged since 1.3, and `make
-signoff` was not run again over the three levels.
+Between release 1.3 and the mends, the grade on main had a new layout with its
+register files in the east strip and an LVT clock tree (run record Register
+files in the east strip, and an LVT clock tree), whose `--release` run
+`release_grade` on a clean clone of e1fc246 gave SIGNOFF PASS. The layouts
+of that time were replaced by those of the mended RTL.
 
 Release 1.3 is commit 5a3c52c, tagged `v1.3`. It adds the 1.0 GHz
 speed grade and keeps the frozen and ECO levels of release 1.2, whose
@@ -229,43 +208,56 @@ Known weaknesses
   descriptors keep arriving, because a held write asks again when any
   descriptor has been taken since its fill's response was checked (20 writes
   of one key took about 800 cycles to drain).
-* Two mutants survive every draw and are not answered: the reset term of
-  the fill response buffer's clock gate (21) and, in the ECO draw, the S1
-  tag read held at 1 (91). Each changes only macro pins that the macros'
-  models do not read, and no bench case shows a difference, but the proof of
-  each ended undecided (run record Mutant survivors: directed cases and
-  decided proofs). The hold queue's requeue term (98) and two overlap
-  mutants (an entry's requester-ID reset, one span bit of a compare) are
-  proved equal to the RTL by `make mutant-proofs`, which the sign-off
-  command does not count, so they still show as survivors there. Mutant 91
-  would cost power, as the tag macros then read in every idle cycle.
+* Four mutants of the frozen and ECO draws are not answered: the reset
+  term of the fill response buffer's clock gate (21) and the S1 tag read
+  held at 1 (91), which change only macro pins that the macros' models do
+  not read and whose proofs ended undecided or were not run (run record
+  Mutant survivors: directed cases and decided proofs); in the frozen draw
+  of run `full6`, the sweep term of the install read's grant held at 1
+  (30), which is likely unobservable, because the sweep's read request is
+  down while an install is under way, but has no proof; and in the ECO
+  draw of run `eco_full5`, the poison flag's wake term of hold entry 30
+  (3), which needs a poisoned fill with 31 entries held and has no case.
+  The hold queue's requeue term (98) and the overlap entry's requester-ID
+  reset (22 and 23) are proved equal to the RTL by `make mutant-proofs`,
+  which the sign-off command does not count, so they still show as
+  survivors there. Mutant 91 would cost power, as the tag macros then read
+  in every idle cycle.
 * The placer does not follow the planned strips. Fences of the way pairs,
   the ingress skid, the hold queue and the fill logic each lost timing or
   routing (run record Placement guides and the ECO room), so placement is guided only by density caps on
   the ECO room, the passages beside the register files and their channel.
   The ingress logic lies in the south band, and parts of way pairs 0 and 3
   sit in their neighbours' channels.
-* The static drop is 2.80%, 0.2 points under the limit, since the register
+* The frozen layout of the mended RTL misses the plan's skew aim of 40 ps
+  by 0.4 ps with the SRAM clock pins (34.9 ps among registers), and the
+  ECO level on it by 3.8 ps (41.4 ps among registers), where release 1.2's
+  layouts had 32.8 and 36.3 ps. Both stand in `signoff/pending`, and no
+  attempt to mend them has been made. The insertion aim of 320 ps is not
+  met either (340.7 and 344.3 ps), as before.
+* The frozen layout's global route ends 6 tracks over the adjusted capacity
+  on 6 gcell edges of M6, south of the hold queue's register files, all
+  with free tracks; the detailed router routed it with 0 violations.
+  Release 1.2's layout had none.
+* The static drop is 2.79%, 0.2 points under the limit, since the register
   files' straps were moved onto the core's rows to clear the global route.
-* The post-route clock tuning adds 774 hold buffers, and its hold and setup
+* The post-route clock tuning adds 607 hold buffers, and its hold and setup
   margins are written into its script.
-* The ECO's incremental global route ends 7 tracks over the adjusted
-  capacity on 7 gcell edges, all with free tracks, and its detailed routing
-  starts from there (0 violations after it).
-* The ECO's setup slack at SS is +5.3 ps, on a path from `rst_n` to a
-  register write-data flop, and its hold slack at FF +5.1 ps, on a scan
-  input. Release 1.1's ECO had +12.6 ps and +8.5 ps. The ECO stage was run
-  again for release 1.2 only to move its new clock gate's test enable onto
-  the buffered tree, and its repair then came out this way. Its equivalence
-  proof holds from a reset of two clocks, not from any power-up state.
+* The ECO's first incremental global route ends 49 tracks over the adjusted
+  capacity on 49 gcell edges, all with free tracks; the route after its
+  repair reports none, and its detailed routing ends with 0 violations.
+* The ECO's hold slack at FF is +5.1 ps, and its setup slack at SS +28.1 ps.
+  Its stage buffers each scan enable net that takes more than four new SE
+  pins, after a first run left 19 SE pins over the slew limit at sign-off.
+  Its equivalence proof holds from a reset of two clocks, not from any
+  power-up state.
 * The ECO stage's per-input proofs take the rest of the layout as it was.
   One trial mend changed a net that another part of the patch had been
   paired with, and only the whole-netlist equivalence check found it. The
   cone copy now rules that case out, but the check of the whole netlist is
   what the ECO rests on.
-* Of the 738 cells that the ECO adds, 373 are repair and tree buffers (176
-  hold, 117 slew and 73 setup buffers, 7 clock buffers), not the change
-  itself.
+* Of the 769 cells that the ECO adds, 421 come from the patch and the rest
+  are repair, clock tree and scan enable buffers.
 * The poisoned-fill log has no reset; a valid flag that the reset clears
   masks it, so the log registers read zero until the first poisoned fill.
 * The poisoned-fill test was written together with the RTL patch, from the
@@ -286,9 +278,6 @@ Known weaknesses
 
 The compact derivative has these of its own:
 
-* Its own layout checks ran on the layout of record of the replaced
-  machine, not on the clean clone's rebuilt layout, whose DEF could not be
-  compared with it.
 * Its surviving mutants were not examined one by one, and no mutant proof
   was run for this level; its RTL is the grade's.
 * The east pins stand about four tracks apart on M4 and M6, against 6 to 9
@@ -307,10 +296,11 @@ The compact derivative has these of its own:
 
 The 1.0 GHz grade has these of its own:
 
-* Two mutants of the grade's draw are not answered: the fill buffer gate's
-  reset term (17), as in every release, and the S1 tag read held at 1 (91),
-  which the sign-off command set aside by its rule, without proof, in run
-  `grade_full3`. A split proof of 17 gave no verdict in any of five set-ups (run
+* Three mutants of the grade's draw in run `grade_full4` are not answered:
+  the fill buffer gate's reset term (17), as in every release, the S1 tag
+  read held at 1 (91), and the poison flag's wake term of hold entry 30
+  (3), as in the ECO draw. The sign-off command set aside an overlap reset
+  term (92) by its rule, without proof. A split proof of 17 gave no verdict in any of five set-ups (run
   record Mutant proofs of the grade). The requeue term (102) and entry 28's
   completion wait flag reset to 1 (21) are proved equal to the RTL by `make
   grade-mutant-proofs`, which the sign-off command does not count. Those proofs hold from a reset
@@ -318,7 +308,7 @@ The 1.0 GHz grade has these of its own:
   a replay in flight can outlive its entry, and its release would take the
   queue's free count to 33; the proofs allow for such a replay but no bench
   case makes one.
-* The static drop on VDD is 2.64% against 2.00% before the register files
+* The static drop is 2.63% against 2.00% before the register files
   moved, because the east column stands about 29 um from the nearest VDD
   bumps. The grid over the files was not changed for their new place.
 * The register files were tried at one place in the east strip, and the RVT
@@ -370,9 +360,10 @@ lock, design, bench, coverage and mutant checks on the grade's RTL, its flow
 through placement, the equivalence of its placed netlist, its early
 sign-off, its floorplan check, its four-state reset check on the RTL, its
 mutant proofs and the bad case of the route overflow check.
-First of all, CI checks that the released levels' RTL, patches, constraints
-and layout scripts keep release 1.2's content (`make released-check`, which
-fails on a changed copy in `released-check-bad`).
+First of all, CI checks that the four levels' RTL, patches, constraints and
+layout scripts keep the content of commit d0712ed, from which they were laid
+out and signed off (`make released-check`, which fails on a changed copy in
+`released-check-bad`).
 
 For the compact derivative it runs the lock, design and bench checks at its
 1,111 ps period, its flow through placement, the equivalence of its placed

@@ -145,7 +145,11 @@ proc try_chain {pin tap master} {
     return $error
 }
 
+# A tap takes at most SRAM_CHAINS_PER_TAP chains (0 for no limit). The
+# eight register file pins once all hung on one leaf net, whose load then
+# made the five clock gates on it 15 to 25 ps late.
 set count 0
+set chains_on {}
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name
     set pin [[$block findInst $inst_name] findITerm $pin_name]
@@ -154,6 +158,8 @@ foreach entry $::sram_clock_pins {
     set ranked {}
     foreach tap $::clock_taps {
         lassign $tap net tap_x tap_y tap_arrival
+        if {$::env(SRAM_CHAINS_PER_TAP) > 0 && [dict exists $chains_on $net] && \
+            [dict get $chains_on $net] >= $::env(SRAM_CHAINS_PER_TAP)} continue
         set length [expr {(abs($tap_x - $end_x) + abs($tap_y - $end_y)) / double($dbu)}]
         set buffers [expr {max(1, int(ceil($length / 30.0)))}]
         set model [expr {$tap_arrival + 90.0 + 55.0 * ($buffers - 1)}]
@@ -175,6 +181,7 @@ foreach entry $::sram_clock_pins {
     }
     lassign $best error tap master
     set cells [build_chain $pin $count $tap $master]
+    dict incr chains_on [lindex $tap 0]
     puts [format "%s/%s: %d buffers to %s, last %s, %+.1f ps off the target" \
         $inst_name $pin_name [llength $cells] [[lindex $tap 0] getName] $master $error]
     incr count

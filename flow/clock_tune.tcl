@@ -174,35 +174,53 @@ proc leaf_only {upper leaf_pins} {
     return 1
 }
 
-foreach level {upper leaf} {
-    set times [register_arrivals]
-    set aim [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set changed 0
-    if {$level eq "upper"} {
-        set groups $upper_pins
-    } else {
-        set groups $leaf_pins
-    }
-    dict for {key names} $groups {
+proc tune_groups {leaf_pins upper_pins} {
+    set tuned {}
+    foreach level {upper leaf} {
+        set times [register_arrivals]
+        set aim [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set changed 0
         if {$level eq "upper"} {
-            set cell $key
-            if {![leaf_only $cell $leaf_pins]} continue
+            set groups $upper_pins
         } else {
-            set cell [clock_cell $key]
-            if {$cell eq ""} continue
+            set groups $leaf_pins
         }
-        set before [expr {[group_mean $names] - $aim}]
-        if {abs($before) <= 8.0} continue
-        set master [$cell getMaster]
-        set after [size_for_group $cell $names $aim]
-        if {[$cell getMaster] ne $master} {
-            puts [format "%s %s: %d registers, %+.1f ps from the mean, %+.1f ps as %s" $level [$cell getName] \
-                [llength $names] $before $after [[$cell getMaster] getName]]
-            lappend tuned_cells $cell
-            incr changed
+        dict for {key names} $groups {
+            if {$level eq "upper"} {
+                set cell $key
+                if {![leaf_only $cell $leaf_pins]} continue
+            } else {
+                set cell [clock_cell $key]
+                if {$cell eq ""} continue
+            }
+            set before [expr {[group_mean $names] - $aim}]
+            if {abs($before) <= 8.0} continue
+            set master [$cell getMaster]
+            set after [size_for_group $cell $names $aim]
+            if {[$cell getMaster] ne $master} {
+                puts [format "%s %s: %d registers, %+.1f ps from the mean, %+.1f ps as %s" $level [$cell getName] \
+                    [llength $names] $before $after [[$cell getMaster] getName]]
+                lappend tuned $cell
+                incr changed
+            }
         }
+        puts "$level cells resized: $changed"
     }
-    puts "$level cells resized: $changed"
+    return $tuned
+}
+
+set tuned_cells [tune_groups $leaf_pins $upper_pins]
+
+# A second round on the routed changes
+# Routing the resized cells again moved some groups by up to 10 ps, so the
+# groups are sized once more on the new wires.
+if {$::env(CLOCK_TUNE_ROUNDS) > 1} {
+    detailed_placement
+    route_changes $untuned $tuned_cells
+    read_extracted_wires
+    global_route -start_incremental
+    set untuned [layout_state]
+    set tuned_cells [tune_groups $leaf_pins $upper_pins]
 }
 
 # SRAM target

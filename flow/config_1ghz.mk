@@ -27,3 +27,7 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 # insertion was 350 ps against the 320 ps aimed at, and LVT takes it to
 # about 280 ps, with the skew still under its 40 ps aim.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# The grade keeps its released tree, which meets the skew aim: the SRAM
+# chains take their taps freely and the groups are sized in one round.
+export SRAM_CHAINS_PER_TAP = 0
+export CLOCK_TUNE_ROUNDS = 1

@@ -9,3 +9,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_constraints.tcl
 
 # The SRAM clock chains are tuned on the extracted wires after detailed routing
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/clock_tune.tcl
+
+# Rounds of clock group sizing on the routed wires
+export CLOCK_TUNE_ROUNDS = 2

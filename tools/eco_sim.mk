@@ -1,5 +1,6 @@
 # Poisoned-fill test (poppy) on the RTL and routed netlists of both levels,
-# with the ECO level's bench. Included by eco/eco.mk after sim.mk.
+# with the ECO level's bench, and the hand mutations of the ECO logic.
+# Included by eco/eco.mk after sim.mk.
 
 ECO_TEST_DIR := $(PROJECT_DIR)/build/eco/bench_test
 ECO_TEST_RUN ?= +test=poison
@@ -58,3 +59,88 @@ eco-test-eco: eco-src $(CELL_MODELS)
 	@mkdir -p $(ECO_TEST_DIR) && cp $(ECO_NETLIST) $(ECO_TEST_DIR)/eco_netlist.v
 	$(call eco_test,$(ECO_TEST_DIR)/eco_netlist.v,$(ECO_TEST_DIR)/netlist_eco.log)
 	$(call eco_expect_pass,$(ECO_TEST_DIR)/netlist_eco.log,the ECO netlist)
+
+# Hand mutations of the ECO logic
+# Each patch in tests/cases/eco_mutations changes one term of the ECO logic.
+# It is applied to a fresh copy of the ECO RTL, which then takes the poison,
+# random (seed 1) and registers runs of the bench. A mutation is caught when
+# at least one run fails, and the unmutated copy must pass all three. A run
+# that ends without the bench's verdict, or a patch that does not apply
+# cleanly, fails the check.
+HAND_DIR := $(PROJECT_DIR)/build/eco/hand_mutations
+HAND_CASES := $(PROJECT_DIR)/tests/cases/eco_mutations
+HAND_MUTATIONS := $(sort $(basename $(notdir $(wildcard $(HAND_CASES)/[0-9][0-9]_*.patch))))
+HAND_BAD_MUTATIONS := comment_only_bad
+HAND_JOBS ?= 4
+HAND_RUNS := poison random registers
+hand_args_poison := +test=poison
+hand_args_random := +test=random +seed=1
+hand_args_registers := +test=registers
+
+.PHONY: eco-hand-mutations eco-hand-mutations-bad
+
+# One run of one copy, NAME/RUN/sim.log. The verdict file beside it holds
+# pass, fail or none, then the first ERROR line.
+hand_name = $(patsubst %/,%,$(dir $*))
+hand_run = $(notdir $*)
+
+$(HAND_DIR)/%/sim.log:
+	@rm -rf $(@D) && mkdir -p $(@D)/src && cp -r $(ECO_SRC)/rtl $(@D)/src/
+	@if [ "$(hand_name)" != unmutated ] && ! { patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(@D)/src \
+			< $(HAND_CASES)/$(hand_name).patch > $(@D)/patch.log 2>&1 \
+			&& ! find $(@D)/src -name '*.rej' -o -name '*.orig' | grep -q . ; }; then \
+		echo "none the patch does not apply cleanly" > $(@D)/verdict; cp $(@D)/patch.log $@; \
+	else \
+		cd $(PROJECT_DIR) && $(POPPY_SIM) $(CELL_MODELS) $(MACRO_MODELS) $(addprefix $(@D)/src/,$(RTL_FILES)) $(ECO_BENCH_FILES) \
+			--top ats_checker_tb $(hand_args_$(hand_run)) +period_ns=1.111 > $@.run 2>&1; status=$$?; \
+		last=$$(grep -E '^BENCH (PASS|FAIL)' $@.run | tail -1); \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then verdict=pass; \
+		elif [ "$${last%%:*}" = "BENCH FAIL" ]; then verdict=fail; \
+		else verdict="none exit $$status without the bench's verdict"; fi; \
+		echo "$$verdict $$(grep -m1 '^ERROR' $@.run)" > $(@D)/verdict; mv $@.run $@; \
+	fi
+
+# $(call hand_mutations,NAMES) runs the unmutated copy and the named
+# mutations, prints the table and judges it
+define hand_mutations
+	@test -n "$(strip $(1))" || { echo "hand mutations: FAIL, no mutation patches in $(HAND_CASES)"; exit 1; }
+	@rm -rf $(addprefix $(HAND_DIR)/,unmutated $(1))
+	@start=$$(date +%s); cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -j $(HAND_JOBS) \
+		$(foreach name,unmutated $(1),$(foreach run,$(HAND_RUNS),$(HAND_DIR)/$(name)/$(run)/sim.log)); \
+		echo "hand mutations: $(words unmutated $(1)) copies, $(words $(HAND_RUNS)) runs each, $$(( $$(date +%s) - start )) s"
+	@printf '%-22s' copy; printf ' %-10s' $(HAND_RUNS); echo; \
+	for name in unmutated $(1); do \
+		printf '%-22s' $$name; \
+		for run in $(HAND_RUNS); do printf ' %-10s' "$$(cut -d' ' -f1 $(HAND_DIR)/$$name/$$run/verdict 2>/dev/null || echo none)"; done; \
+		echo; \
+	done; \
+	for name in unmutated $(1); do for run in $(HAND_RUNS); do \
+		verdict=$$(cat $(HAND_DIR)/$$name/$$run/verdict 2>/dev/null || echo "none no verdict file"); \
+		[ "$${verdict%% *}" = pass ] || echo "$$name $$run: $${verdict#* }"; \
+	done; done
+	@fail=0; \
+	for run in $(HAND_RUNS); do \
+		verdict=$$(cut -d' ' -f1 $(HAND_DIR)/unmutated/$$run/verdict 2>/dev/null); \
+		[ "$$verdict" = pass ] || { echo "unmutated ECO RTL: $$run run does not pass"; fail=1; }; \
+	done; \
+	for name in $(1); do \
+		verdicts=$$(for run in $(HAND_RUNS); do cut -d' ' -f1 $(HAND_DIR)/$$name/$$run/verdict 2>/dev/null || echo none; done); \
+		if echo "$$verdicts" | grep -qvxE 'pass|fail'; then echo "$$name: a run ended without the bench's verdict"; fail=1; \
+		elif ! echo "$$verdicts" | grep -qx fail; then echo "$$name: not caught"; fail=1; fi; \
+	done; \
+	if [ $$fail -eq 0 ]; then echo "hand mutations: PASS, every mutation is caught and the unmutated ECO RTL passes"; \
+	else echo "hand mutations: FAIL"; exit 1; fi
+endef
+
+eco-hand-mutations: eco-src $(CELL_MODELS)
+	$(call hand_mutations,$(HAND_MUTATIONS))
+
+# The comment-only patch changes nothing, so the check must fail on it and
+# name it as not caught
+eco-hand-mutations-bad: eco-src $(CELL_MODELS)
+	@mkdir -p $(HAND_DIR)
+	@cd $(PROJECT_DIR) && $(MAKE) --no-print-directory eco-hand-mutations HAND_MUTATIONS=$(HAND_BAD_MUTATIONS) \
+		> $(HAND_DIR)/bad.log 2>&1; status=$$?; tail -4 $(HAND_DIR)/bad.log; \
+	if [ $$status -eq 0 ]; then echo "hand mutations check passed a mutation that changes nothing"; exit 1; fi; \
+	grep -q '^$(HAND_BAD_MUTATIONS): not caught' $(HAND_DIR)/bad.log || { echo "the comment-only mutation was not reported"; exit 1; }
+	@echo "hand mutations check fails on the comment-only mutation, as it should"

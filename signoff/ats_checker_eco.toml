@@ -16,7 +16,6 @@ start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
     "u_egress._2565_",
-    "u_egress._2611_",
     "u_egress._2612_",
     "u_egress._2613_",
     "u_regs._2818_",

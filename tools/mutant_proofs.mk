@@ -25,6 +25,18 @@
 # whose head is a valid entry that is not in flight. tools/proof_hints.py
 # writes these invariants, and eqcheck proves them before it uses them.
 #
+# The sweep take mutant (30 of the frozen level) lets an install read take the
+# slot from a sweep step that has waited 31 cycles. The two requests meet only
+# in the sweep after reset: later the sweep reads and clears only while no
+# install is under way, and until then ingress admits nothing, so no fill is
+# outstanding. The block is proved with the way pairs, egress, drain, tracker
+# and registers as black boxes, under the init_closed invariant: until the
+# sweep after reset ends, the skid, S1 to S3, the hold queue and the MSHRs are
+# empty and the fill unit is idle. Without it eqcheck ends undecided after 8.5
+# minutes. The bad case is the same change at the lookup alone, whose requests
+# are then free. A bad case in the block, with ingress admitting during that
+# sweep on both sides, ended undecided after 25 minutes.
+#
 # The speed grade's view also masks the head's blocked mark, which the lookup
 # reads only on a grant too. The grade's hold queue takes its reset from a
 # registered copy of rst_n, one cycle late, and its hints (the _grade values
@@ -63,7 +75,7 @@
 # crossings, which the control rule guards only at best effort.
 
 MUTANT_PROOF_DIR ?= $(PROJECT_DIR)/build/mutant_proofs
-MUTANT_PROOFS ?= span_bit overlap_rid_reset requeue
+MUTANT_PROOFS ?= span_bit overlap_rid_reset requeue sweep_take
 MUTANT_PROOF_WALL ?= 1800
 MUTANT_SOURCE_DIR ?= $(PROJECT_DIR)
 MUTANT_LEVEL ?=
@@ -84,9 +96,12 @@ MUTANT_UNIT_entry_wait_reset_bad := ats_hold_queue
 MUTANT_UNIT_fill_buffer_gate := ats_checker
 MUTANT_UNIT_fill_buffer_gate_bad := ats_checker
 MUTANT_UNIT_buffer_gate_reset := ats_fill
+MUTANT_UNIT_sweep_take := ats_checker
+MUTANT_UNIT_sweep_take_bad := ats_lookup
 UNIT_FILES_ats_overlap := rtl/ats_overlap.v rtl/ats_clock_gate.v
 UNIT_FILES_ats_hold_queue := rtl/ats_hold_queue.v rtl/ats_rf_32x46.v rtl/ats_clock_gate.v
 UNIT_FILES_ats_fill := rtl/ats_fill.v rtl/ats_clock_gate.v
+UNIT_FILES_ats_lookup := rtl/ats_lookup.v rtl/ats_clock_gate.v
 UNIT_FILES_ats_checker = $(RTL_FILES)
 
 # Units read as black boxes on both sides. Their outputs become free inputs and
@@ -94,6 +109,7 @@ UNIT_FILES_ats_checker = $(RTL_FILES)
 # for the whole block.
 MUTANT_BOXES_fill_buffer_gate := ats_ingress ats_sweep ats_egress ats_drain ats_inv_tracker ats_regs
 MUTANT_BOXES_fill_buffer_gate_bad := $(MUTANT_BOXES_fill_buffer_gate)
+MUTANT_BOXES_sweep_take := ats_way_pair ats_egress ats_drain ats_inv_tracker ats_regs
 
 # Views: patches in tests/cases/proof_view_NAME.patch applied to the golden and
 # the mutant alike before both are read
@@ -122,6 +138,7 @@ MUTANT_HINTS_requeue_bad := entries
 MUTANT_HINTS_entry_wait_reset := entry_waits
 MUTANT_HINTS_entry_wait_reset_bad := entry_waits
 MUTANT_HINTS_buffer_gate_reset := fill_buffer
+MUTANT_HINTS_sweep_take := init_closed
 
 # The ECO level's entries also agree in their poison flag while valid
 MUTANT_HINTS_requeue_eco := entries_poison
@@ -342,6 +359,8 @@ mutant-proofs-bad: $(if $(MUTANT_LEVEL),,grade-mutant-proofs-bad)
 	$(call proof_bad,fill_buffer_gate_bad,$(MUTANT_PROOF_DIR)/fill_buffer_gate_bad,mutation of an output under the macro pin view)
 	$(call mutant_proof,requeue_bad)
 	$(call proof_bad,requeue_bad,$(MUTANT_PROOF_DIR)/requeue_bad,mutation of an output under the replay flag view)
+	$(call mutant_proof,sweep_take_bad)
+	$(call proof_bad,sweep_take_bad,$(MUTANT_PROOF_DIR)/sweep_take_bad,mutation of the slot grant at the lookup alone)
 	$(call view_proof,macro_pins_bad,ats_sram_32x46)
 	$(call proof_bad,macro_pins_bad,$(MUTANT_PROOF_DIR)/view_macro_pins_bad/ats_sram_32x46,view that hides a read address)
 	$(call block_view_proof,replay_flag_bad,original)

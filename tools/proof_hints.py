@@ -37,6 +37,11 @@ whose entry the queue has cleared since. Such a stale replay is allowed
 while the queue holds no valid entry, no head and no pick, and while no TLP
 is ahead of it. While the queue's reset copy is low the lookup's stages hold
 no TLP.
+init_closed: in the block, until the sweep after reset ends, tl_rx_ready
+is low and the skid is empty, no TLP is in S1 to S3 or held, no MSHR is
+valid and no install is under way. After that the sweep reads and clears
+only while no install is under way, so its step and an install read never
+ask for one slot together.
 """
 
 import re
@@ -232,9 +237,34 @@ def fill_buffer_block(netlist):
     return lines
 
 
+def init_closed(netlist):
+    lines = [
+        'word init_done = A:u_sweep.init_done',
+        'word rx_ready = A:u_ingress.tl_rx_ready',
+        'word skid_0 = A:u_ingress.valid_0',
+        'word skid_1 = A:u_ingress.valid_1',
+        'word fill3 = A:u_lookup.s3_fill',
+        'word phase = A:u_fill.phase[2:0]',
+        'word head_valid = A:u_hold_queue.head_valid',
+        'word select_valid = A:u_hold_queue.select_valid',
+    ]
+    closed = ['~rx_ready', '~skid_0', '~skid_1', '~fill3', "(phase == 3'd0)", '~head_valid', '~select_valid']
+    for stage in (1, 2, 3):
+        lines.append(f'word op{stage} = A:u_lookup.s{stage}_op[2:0]')
+        closed.append(f"(op{stage} != 3'd{OP_TLP})")
+    for mshr in range(8):
+        lines.append(f'word mshr{mshr} = A:u_fill.g_mshr[{mshr}].valid_q')
+        closed.append(f'~mshr{mshr}')
+    for entry in range(ENTRIES):
+        lines.append(f'word entry{entry} = A:u_hold_queue.g_entry[{entry}].valid_q')
+        closed.append(f'~entry{entry}')
+    lines.append('inv init_done | (' + ' & '.join(closed) + ')')
+    return lines
+
+
 KINDS = {'entries': entries, 'entries_poison': entries_poison, 'entries_reset_copy': entries_reset_copy, 'entry_waits': entry_waits, 'replay': replay,
          'replay_reset_copy': replay_reset_copy, 'fill_buffer': fill_buffer,
-         'fill_buffer_block': fill_buffer_block}
+         'fill_buffer_block': fill_buffer_block, 'init_closed': init_closed}
 
 if __name__ == '__main__':
     if len(sys.argv) != 3 or sys.argv[1] not in KINDS:

@@ -71,7 +71,8 @@ compact-floorplan-check: compact-place
 CI_STEPS := released-check released-check-bad \
 	function place equivalence early floorplan-check floorplan-check-bad \
 	scan-check scan-check-bad xcheck xcheck-bad handoff-check-bad \
-	eco-function eco-test-frozen-rtl eco-count-bad mutant-proofs mutant-proofs-bad \
+	eco-function eco-test-frozen-rtl eco-hand-mutations eco-hand-mutations-bad eco-count-bad \
+	mutant-proofs mutant-proofs-bad \
 	grade-function grade-place grade-equivalence grade-early grade-floorplan-check grade-xcheck-rtl \
 	grade-mutant-proofs route-overflow-bad \
 	compact-function compact-place compact-equivalence compact-early compact-floorplan-check compact-floorplan-check-bad
@@ -96,7 +97,8 @@ handoff-frozen handoff-eco handoff-grade handoff-compact: handoff-%: handoff-vie
 OWN_CHECKS ?= released-check released-check-bad \
 	routed-check routed-check-bad clock-tree-check clock-tree-check-bad slvt-check slvt-check-bad \
 	final-scan-check xcheck-bad mutant-proofs mutant-proofs-bad grade-mutant-proofs \
-	eco-count eco-count-bad eco-test-frozen eco-test-eco eco-equivalence eco-checks \
+	eco-count eco-count-bad eco-test-frozen eco-test-eco eco-hand-mutations eco-hand-mutations-bad \
+	eco-equivalence eco-checks \
 	grade-checks route-overflow-bad grade-xcheck-rtl grade-equivalence \
 	compact-checks compact-floorplan-check-bad compact-equivalence \
 	handoff handoff-check-bad

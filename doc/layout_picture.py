@@ -27,7 +27,7 @@ UNITS = [
 FILL_CELL = re.compile(r"(FILLER|TAP|PHY_EDGE_ROW)")
 CLOCK_TREE = re.compile(r"(eco_)?(clkbuf|sram_clock)")
 ECO_GATE = re.compile(r"eco_(cell|patch)_")
-BUFFER = re.compile(r"(eco_)?(hold|rebuffer|remap|load_slew|input|output|port_buffer|scan_en_buffer|enable_buffer|split|wire)_?\d")
+BUFFER = re.compile(r"(eco_)?(hold|rebuffer|remap|load_slew|input|output|port_buffer|scan_en_buffer|enable_buffer|load_buffer|split|wire)_?\d")
 TOP_LEVEL = re.compile(r"_\d+_")
 OTHERS = [
     ("clock tree", 0x505050),

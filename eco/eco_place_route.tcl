@@ -623,6 +623,68 @@ dict for {net iterms} $new_enable_loads {
     incr enable_buffers
 }
 puts $report "scan enable nets given a buffer for their new loads: $enable_buffers"
+
+# A net that took more than eight new loads drives them through buffers of
+# their own, one for each group of up to eight loads by place, at the group's
+# centre. The fill buffer's poison flag, a frozen SDFHx1, took 40 new loads
+# from the hold queue's entries, and two gates of the patch drive 37 and 42.
+proc split_by_place {iterms size} {
+    if {[llength $iterms] <= $size} {
+        return [list $iterms]
+    }
+    set points [lmap iterm $iterms {concat [[$iterm getInst] getLocation] [list $iterm]}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+        [split_by_place [lrange $sorted $half end] $size]
+}
+
+set new_names [dict create]
+foreach inst $new_cells {
+    dict set new_names [$inst getName] 1
+}
+set loaded_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $reset_tree $net]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set iterms {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![dict exists $new_names [[$iterm getInst] getName]]} continue
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+        lappend iterms $iterm
+    }
+    if {[llength $iterms] > 8} {
+        dict set loaded_nets $net $iterms
+    }
+}
+set load_buffers 0
+dict for {net iterms} $loaded_nets {
+    foreach group [split_by_place $iterms 8] {
+        set name "eco_load_buffer_$load_buffers"
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] $name]
+        set output [odb::dbNet_create $block "${name}_net"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set xs {}
+        set ys {}
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $buffer setPlacementStatus PLACED
+        incr load_buffers
+    }
+}
+puts $report "nets given buffers for their new loads: [dict size $loaded_nets], buffers: $load_buffers"
 legalise
 
 puts $report "new loads on the reset tree: $reset_loads, moved to nets with more slack: $reset_moved"
@@ -676,7 +738,10 @@ puts $report "reset tree nets held during the repair: [llength $held_nets]"
 repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # Setup is repaired up to the frozen layout's own worst slack, so that paths that
-# the edit did not touch are left alone
+# the edit did not touch are left alone. The new logic is sized and rebuilt first,
+# and only then buffered: started 150 ps short on 150 ends, a single repair put a
+# buffer on nearly every path at once and added over 1,000 cells in all.
+repair_timing -setup -setup_margin [expr {min($frozen_setup, 0)}] -skip_last_gasp -sequence "size,swap,vt_swap,remap,unbuffer"
 repair_timing -setup -setup_margin [expr {min($frozen_setup, 0)}] -skip_last_gasp
 
 # Hold is padded to 5 ps, half the flow's margin: the new sinks move the tree's arrivals by

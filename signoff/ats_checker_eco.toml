@@ -20,7 +20,7 @@ except = [
     "u_egress._2613_",
     "u_regs._2818_",
 ]
-reason = "gates of the frozen logic that the poisoned-fill patch leaves without loads are removed by the ECO script: the gate at the fill event register's input, whose cone the ECO copies whole, and four gates of the egress unit in front of two registers whose inputs the patch changes"
+reason = "gates of the frozen logic that the poisoned-fill patch leaves without loads are removed by the ECO script: the gate at the fill event register's input, whose cone the ECO copies whole, and three gates of the egress unit in front of two registers whose inputs the patch changes"
 
 # The specification's bound on the late change: at most 2% of the frozen
 # instances added, removed, resized or moved

@@ -1,10 +1,9 @@
 #!/usr/bin/env bash
 # Writes checks/released_inputs.sha256: the RTL, patches, constraints, layout scripts and
-# synthesis script of the four levels as they were laid out for sign-off after the mends
-# of the sweep's slot wait, the classifier, the poison flag of a request held for order and
-# the abstract's keep-out
+# synthesis script of the four levels as they were laid out for sign-off with the frozen
+# clock tree's tap limit and second sizing round and the ECO stage's load buffers
 set -euo pipefail
-release=d0712ed
+release=ba5cd69
 cd "$(dirname "$0")/.."
 hash_files() {
     local commit=$1

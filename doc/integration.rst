@@ -54,8 +54,8 @@ Seashore-ATS specification, section Timing budgets. A neighbour that drives
 more weakly or loads more heavily than that needs a buffer on its side of the
 edge. The budgets count from the mean clock arrival at this block's
 registers, not from the ``clk`` pin. The root port should time its side of
-each port against that arrival. In the frozen layout of run full6 it comes
-341.2 ps after the ``clk`` pin at SS, 238.8 ps at TT and 181.1 ps at FF.
+each port against that arrival. In the frozen layout of run full7 it comes
+338.8 ps after the ``clk`` pin at SS, 236.8 ps at TT and 179.3 ps at FF.
 
 Keep-out
 ~~~~~~~~
@@ -278,17 +278,18 @@ The views of each level were made as follows.
      - Database
      - Views
    * - frozen
-     - the routed layout of the mended RTL of commit d0712ed, whose whole
-       sign-off run is ``full6``
+     - the routed layout of commit ba5cd69, whose whole sign-off run is
+       ``full7``
      - ``make handoff-frozen`` with the hand-off rules of commit df9c99f,
        constraints as of commit a0497fe
    * - ECO
      - the ECO stage's database in ``build/eco/flow/results`` on that
-       layout, whose whole sign-off run is ``eco_full5``
+       layout, whose whole sign-off run is ``eco_full7``
      - ``make handoff-eco`` with the same rules and constraints
    * - 1.0 GHz grade and compact derivative
-     - their layouts of the same commit, whose whole sign-off runs are
-       ``grade_full4`` and ``compact_full2``
+     - their layouts of the same commit, which equal those of commit
+       d0712ed, whose whole sign-off runs are ``grade_full5`` and
+       ``compact_full3``
      - ``make handoff-grade`` and ``make handoff-compact``, likewise
 
 The 1.0 GHz speed grade
@@ -319,9 +320,9 @@ differ from the ECO level's as follows:
    * - Liberty views
      - arcs of the grade's own layout. ``reg_ack`` follows the rising edge
        of ``clk`` by 444 ps at SS, 327 ps at TT and 261 ps at FF at the
-       table's first point, against 461, 321 and 242 ps on the ECO level.
+       table's first point, against 455, 317 and 238 ps on the ECO level.
        The grade's clock tree is built of LVT buffers and reaches its
-       registers in 273.8 ps at SS, against 344.3 ps on the ECO level.
+       registers in 273.8 ps at SS, against 340.9 ps on the ECO level.
    * - GDS, netlist, SPEF
      - the grade's own layout. The hold queue's register files stand in the
        east strip, between the last way pair and the east edge at y 60 to
@@ -343,9 +344,9 @@ lines, because the model would count the clock port's driver into every arc
 (about 25 ps on ASAP7) and make hold at the root port look better than it
 is. The clock is propagated through the routed tree, so the arcs include
 this block's insertion delay. As an example, ``reg_ack`` follows the rising
-edge of ``clk`` by 459 ps at SS, 320 ps at TT and 241 ps at FF, at the
+edge of ``clk`` by 452 ps at SS, 315 ps at TT and 237 ps at FF, at the
 smallest load of the table, in both modes of the frozen level. On the ECO
-level it is 461 ps at SS, 321 ps at TT and 242 ps at FF.
+level it is 455 ps at SS, 317 ps at TT and 238 ps at FF.
 
 The ``shift`` views hold the same arcs as the ``func`` views, the scan
 ports and the functional inputs alike, because the scan flops' Liberty has
@@ -420,10 +421,10 @@ temperature (0.63 V and 100 C at SS, 0.70 V and 25 C at TT, 0.77 V and 0 C
 at FF), must mark ``clk`` as a clock, and must not be a copy of the other
 mode's view. Its shortest and its longest clock-to-output (the first entry
 of each rising-edge arc's table) must both fall from SS to TT to FF, so a
-view that took a slower corner's delays fails. In both modes they are 420 to
-659 ps at SS, 295 to 461 ps at TT and 223 to 360 ps at FF on the frozen
-level, and 424 to 690 ps, 299 to 472 ps and 225 to 370 ps on the ECO level
-(views of the layouts of the mended RTL). Every port has an arc, except those that a mode holds by case
+view that took a slower corner's delays fails. In both modes they are 418 to
+656 ps at SS, 294 to 462 ps at TT and 223 to 355 ps at FF on the frozen
+level, and 419 to 672 ps, 295 to 463 ps and 223 to 356 ps on the ECO level
+(views of the layouts of commit ba5cd69). Every port has an arc, except those that a mode holds by case
 analysis and the 118 that the netlist leaves without logic: 114 bits of
 ``tl_tx_hdr``, ``tl_tx_prefix`` and ``tl_tx_data`` driven by tie cells, and
 the unused inputs ``reg_wdata[31:28]``. Each SDC must create ``clk`` with its

@@ -45,3 +45,7 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 038-functional-mends,signoff,0.0281,0,0.0051,49,0,36506,"ECO level on that layout: first stage 19 SE pins over the slew limit at sign-off, 25 with the slew margin, none with a buffer per loaded scan enable net; 1.57% touched; whole run eco_full5 (--record) SIGNOFF PASS, 29 passed; own clock check skew 43.8 ps (pending); overflow 49 after the first incremental route, none reported after repair"
 038-functional-mends,signoff,0.0517,0,0.0110,0,0,36506,"1.0 GHz grade of the mended RTL: whole run grade_full4 (--record) SIGNOFF PASS, 29 passed; skew 27.3 ps, insertion 273.8 ps; drop 2.63%"
 038-functional-mends,signoff,0.0843,0,0.0115,0,0,31291,"compact derivative of the mended RTL: whole run compact_full2 (--record) SIGNOFF PASS, 29 passed; skew 29.9 ps, insertion 277.3 ps; drop 2.27%"
+039-frozen-clock-tree,signoff,0.0236,0,0.0120,3,0,36506,"frozen layout of commit ba5cd69: SRAM clock chains at most two to a tap and a second round of group sizing; own skew 31.3 ps with the SRAM pins (29.2 among registers; was 40.4/34.9), insertion 338.7 ps; whole run full7 (--record) SIGNOFF PASS, 28 passed; overflow 0 at the first route, 3 tracks on 3 edges after the repairs"
+039-frozen-clock-tree,signoff,0.0219,0,0.0083,12,0,36506,"ECO level on that layout: unchanged stage touched 2.25%; buffers for nets with over eight new loads and a repair sized before buffered: 1.60%; skew 34.6 ps; whole run eco_full7 (--record) SIGNOFF PASS, 29 passed; overflow 12 after the first incremental route, 3 after the repair"
+039-frozen-clock-tree,signoff,0.0517,0,0.0110,0,0,36506,"1.0 GHz grade, layout equal to d0712ed's, bench with the two new poison cases: whole run grade_full5 (--record) SIGNOFF PASS, 29 passed; mutants 29/30, 18/20"
+039-frozen-clock-tree,signoff,0.0843,0,0.0115,0,0,31291,"compact derivative, layout equal to d0712ed's: whole run compact_full3 (--record) SIGNOFF PASS, 29 passed; mutants 29/30, 19/20"

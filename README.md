@@ -8,7 +8,7 @@ Request, and turns the IOMMU's invalidation descriptors into Invalidate
 Requests whose completions it tracks, so that no write proceeds on a
 permission that an invalidation in flight has withdrawn. The block
 `ats_checker` is one flat ASAP7 design on one 0.9 GHz clock, with about
-38,000 synthesized cells (49,100 placed) and 17 SRAM macros. It comes at
+38,000 synthesized cells (48,600 placed) and 17 SRAM macros. It comes at
 four levels: the frozen design; the ECO level, which takes the late change
 (a poisoned fill response is no longer installed, its waiting requests are
 denied, and its key is logged) as a script on the frozen routed layout; and
@@ -28,75 +28,82 @@ blocks.
 Status
 ------
 
-Every level was laid out again from the RTL of commit d0712ed, which mends
-three functional defects, and its abstract now leaves the monitor keep-out
-open (run record Functional mends: sweep wait, AtomicOps and DMWrs, poison
-flag and abstract). A sweep step that has waited 31 cycles for the lookup
-slot now takes it, so invalidations retire while `tl_rx` offers a TLP in
-every cycle; translated AtomicOps and DMWrs are checked as the writes they
-are; at the ECO level and in the grade a write held for order while its
-key's poisoned response is handled stays denied. Each mend has a bench case
-that fails on the RTL before it and passes after it.
+Every level runs from the RTL of commit d0712ed, which mends three
+functional defects, and its abstract leaves the monitor keep-out open (run
+record Functional mends: sweep wait, AtomicOps and DMWrs, poison flag and
+abstract). A sweep step that has waited 31 cycles for the lookup slot takes
+it, so invalidations retire while `tl_rx` offers a TLP in every cycle;
+translated AtomicOps and DMWrs are checked as the writes they are; at the
+ECO level and in the grade a write held for order while its key's poisoned
+response is handled stays denied. Each mend has a bench case that fails on
+the RTL before it and passes after it.
+
+The frozen layout has a new clock tree and the ECO stage ran again on it
+(run record Frozen clock tree: SRAM chains spread over their taps, and a
+second sizing round). The SRAM clock chains take at most two to a tap, since
+the eight register file chains had loaded one leaf net and made the five
+clock gates on it late, and the clock groups are sized a second time on the
+routed wires. The frozen skew fell from 40.4 ps to 31.3 ps with the SRAM
+clock pins, and the ECO level's from 43.8 ps to 34.6 ps. On that layout the
+ECO stage gives each net with more than eight new loads buffers of its own,
+and its setup repair sizes the new logic before it buffers, which took the
+ECO from 2.25% of the frozen instances to 1.60%. The 1.0 GHz grade and the
+compact derivative keep their released trees; their layouts rebuilt from
+the new commit equal those of d0712ed.
 
 The whole sign-off of each level gives SIGNOFF PASS with `--record`: runs
-`full6` (frozen, 28 checks passed), `eco_full5` (ECO level, 29 passed),
-`grade_full4` (1.0 GHz grade, 29 passed) and `compact_full2` (compact
-derivative, 29 passed). Our own checks pass on all four levels except
-the clock check of two: it reads a skew of 40.4 ps on the frozen layout and
-43.8 ps on the ECO level, with the SRAM clock pins, against the plan's 40 ps
-aim (34.9 and 41.4 ps among registers). Both stand in `signoff/pending`, so
-the frozen and ECO levels are not signed off in full until they are mended.
-The other own checks pass on all four levels: the routed floorplan and ECO
-room check, SLVT share, scan shift through every chain, the four-state reset
-run, the route overflow check of the grade and the derivative, the
-equivalence of the placed netlists, the mutant proofs, the poisoned-fill
-test on both routed netlists, the ECO count (1.57% of the frozen instances)
-and the hand-off views with the keep-out open on M1 to M5.
+`full7` (frozen, 28 checks passed), `eco_full7` (ECO level, 29 passed),
+`grade_full5` (1.0 GHz grade, 29 passed) and `compact_full3` (compact
+derivative, 29 passed). Our own checks pass on all four levels: the routed
+floorplan and ECO room check, the clock check, SLVT share, scan shift
+through every chain, the four-state reset run, the route overflow check of
+the grade and the derivative, the equivalence of the placed netlists, the
+mutant proofs, the poisoned-fill test on both routed netlists, the hand
+mutations of the ECO logic, the ECO count (1.60% of the frozen instances)
+and the hand-off views with the keep-out open on M1 to M5. Nothing stands
+in `signoff/pending`.
 
-The ECO level is still a script on the frozen routed database. On the new
-frozen layout its stage gives each scan enable net that takes more than four
-new SE pins a buffer of its own, since the log register's flops had loaded
-single nets over the slew limit, and its repair takes the flow's slew margin.
-The 1.0 GHz grade keeps its own RTL patch, placement, east-strip register
-files and LVT clock tree, and the compact derivative its outline A, band
-routing and wider mesh; both were laid out with the mended RTL by their
-unchanged scripts. No ECO or metal change of an earlier layout was carried
-over: every level was laid out from its scripts. The released-content check
-now holds the four levels' inputs to commit d0712ed.
+The ECO level is still a script on the frozen routed database. The 1.0 GHz
+grade keeps its own RTL patch, placement, east-strip register files and LVT
+clock tree, and the compact derivative its outline A, band routing and
+wider mesh. No ECO or metal change of an earlier layout was carried over:
+every level was laid out from its scripts. The released-content check holds
+the four levels' inputs to commit ba5cd69.
 
 Targets and results
 -------------------
 
 Figures through a macro, power and drop rest on the SRAMs' typical-only views
-and are estimates. Every figure comes from the layouts of the mended RTL of
-commit d0712ed, built at 6 threads: the sign-off figures from the whole runs
-`full6`, `eco_full5`, `grade_full4` and `compact_full2` (each with
-`--record`), the skew, SLVT share, ECO room and ECO size from our own checks
-on the same layouts, and the overflow from the router's log. The grade's
-limits differ where its column says so. `runs/` keeps the record of each run.
+and are estimates. Every figure comes from the layouts of commit ba5cd69,
+built at 6 threads: the sign-off figures from the whole runs `full7`,
+`eco_full7`, `grade_full5` and `compact_full3` (each with `--record`), the
+skew, SLVT share, ECO room and ECO size from our own checks on the same
+layouts, and the overflow from the router's log. The grade's and the
+derivative's layouts equal those of commit d0712ed. The grade's limits
+differ where its column says so. `runs/` keeps the record of each run.
 
-| Target | Limit | Frozen (`full6`) | ECO (`eco_full5`) | 1.0 GHz grade (`grade_full4`) | Compact (`compact_full2`) |
+| Target | Limit | Frozen (`full7`) | ECO (`eco_full7`) | 1.0 GHz grade (`grade_full5`) | Compact (`compact_full3`) |
 |---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns (grade 1.000 ns) | setup WNS +35.6 ps, TNS 0 (TT +161.1, FF +225.0) | setup WNS +28.1 ps, TNS 0 (TT +156.4, FF +221.9) | setup WNS +51.7 ps, TNS 0 (TT +144.9, FF +186.3) | setup WNS +84.3 ps, TNS 0 (TT +207.2, FF +271.3) |
-| Hold, every corner, both modes | 0 ps | +12.1 ps at FF (TT +23.3, SS +36.0) | +5.1 ps at FF (TT +13.9, SS +27.5) | +11.0 ps at FF (TT +18.0, SS +24.0) | +11.5 ps at FF (TT +23.6, SS +37.7) |
-| Scan shift, with `scan_en` free | 10 ns | setup WNS +8.45 ns at SS | setup WNS +8.44 ns at SS | setup WNS +8.40 ns at SS | setup WNS +8.57 ns at SS |
+| Core clock, SS 0.63 V 100 C | 1.111 ns (grade 1.000 ns) | setup WNS +23.6 ps, TNS 0 (TT +155.0, FF +226.1) | setup WNS +21.9 ps, TNS 0 (TT +152.0, FF +218.3) | setup WNS +51.7 ps, TNS 0 (TT +144.9, FF +186.3) | setup WNS +84.3 ps, TNS 0 (TT +207.2, FF +271.3) |
+| Hold, every corner, both modes | 0 ps | +12.0 ps at FF (TT +24.4, SS +37.7) | +8.3 ps at FF (TT +16.1, SS +25.6) | +11.0 ps at FF (TT +18.0, SS +24.0) | +11.5 ps at FF (TT +23.6, SS +37.7) |
+| Scan shift, with `scan_en` free | 10 ns | setup WNS +8.37 ns at SS | setup WNS +8.35 ns at SS | setup WNS +8.40 ns at SS | setup WNS +8.57 ns at SS |
 | Checked hits | at least 900 M/s (grade 1,000 M/s) | 900 M/s | 900 M/s | 1,000 M/s | 900 M/s |
 | Hit latency, no overlap | at most 7 cycles | 7 | 7 | 7 | 7 |
-| Outline | 2:1 at 52% starting utilization, die 36,506 um2 | core 263.952 x 131.76 um, die 36,506 um2, 55.6% routed | same outline, 55.9% routed | same outline and pins as frozen, 55.4% routed | die 268.272 x 116.64 um, 31,291 um2 (14.3% under the frozen die, limit 31,300), 65.4% routed |
+| Outline | 2:1 at 52% starting utilization, die 36,506 um2 | core 263.952 x 131.76 um, die 36,506 um2, 55.4% routed | same outline, 55.7% routed | same outline and pins as frozen, 55.4% routed | die 268.272 x 116.64 um, 31,291 um2 (14.3% under the frozen die, limit 31,300), 65.4% routed |
 | Keep-out | 24 x 20 um, no cells, macros or M1 to M5 signal | none inside; the abstract leaves it open on M1 to M5 | none inside; abstract open | none inside; abstract open | none inside; abstract open |
 | Layers | signal M1 to M7, power M8 and M9 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 |
-| SLVT share | at most 25% of cells | 0% (37,929 RVT, 11,327 LVT) | 0% (38,300 RVT, 11,720 LVT) | 0% (43,188 RVT, 4,725 LVT) | 0% (47,098 RVT, 2,339 LVT) |
+| SLVT share | at most 25% of cells | 0% (43,876 RVT, 4,684 LVT) | 0% (44,263 RVT, 5,068 LVT) | 0% (43,188 RVT, 4,725 LVT) | 0% (47,098 RVT, 2,339 LVT) |
 | Static IR drop | at most 3% per rail | 2.79% (19.6 mV), estimate | 2.80% (19.6 mV), estimate | 2.63% (18.4 mV) at the grade's macro powers, estimate | 2.27% (15.9 mV), estimate |
-| Size | about 50,000 cells, ceiling 100,000 | 37,618 synthesized, 49,256 placed | 37,964 synthesized, 50,020 placed | 37,522 synthesized, 47,913 placed | 37,447 synthesized, 49,437 placed |
-| Clock skew and insertion (plan's aims) | 40 ps and 320 ps | 40.4 ps with the SRAM pins, over the aim (34.9 ps among registers; 35.8 ps at sign-off), 340.7 ps (insertion aim not met) | 43.8 ps, over the aim (41.4 ps among registers), 344.3 ps | 27.3 ps (24.9 ps among registers), 273.8 ps | 29.9 ps (25.6 ps among registers), 277.3 ps |
-| Global route overflow | 0 before detailed routing | 6 tracks over the adjusted capacity on 6 M6 gcell edges, all with free tracks (not zero) | 49 tracks on 49 gcell edges after the first incremental route, all with free tracks, none reported after the repair (not zero) | 0 at the first route and after the repairs | 0 at the first route and after the repairs |
+| Size | about 50,000 cells, ceiling 100,000 | 37,618 synthesized, 48,560 placed | 37,964 synthesized, 49,331 placed | 37,522 synthesized, 47,913 placed | 37,447 synthesized, 49,437 placed |
+| Clock skew and insertion (plan's aims) | 40 ps and 320 ps | 31.3 ps with the SRAM pins (29.2 ps among registers; 28.9 ps at sign-off), 338.7 ps (insertion aim not met) | 34.6 ps (31.7 ps among registers), 340.9 ps | 27.3 ps (24.9 ps among registers), 273.8 ps | 29.9 ps (25.6 ps among registers), 277.3 ps |
+| Global route overflow | 0 before detailed routing | 0 at the first route; 3 tracks over the adjusted capacity on 3 gcell edges after the repairs, all with free tracks (not zero) | 12 tracks on 12 gcell edges after the first incremental route and 3 on 3 after the repair, all with free tracks (not zero) | 0 at the first route and after the repairs | 0 at the first route and after the repairs |
 | Router DRC | 0 | 0 violations | 0 violations | 0 violations | 0 violations |
-| ECO room density | below 50% | 22.7% | 24.0% after the ECO | 21.2% | 21.4%, 1,443.1 um2 of free rows in its own room |
-| ECO size | at most 2% of instances | | 1.57% (769 added, 5 removed, 0 resized, 0 moved of 49,256) | | |
+| ECO room density | below 50% | 22.0% | 23.3% after the ECO | 21.2% | 21.4%, 1,443.1 um2 of free rows in its own room |
+| ECO size | at most 2% of instances | | 1.60% (775 added, 4 removed, 0 resized, 0 moved of 48,577) | | |
 | Poisoned-fill test | passes on the ECO netlist | fails on the frozen netlist, as it should | passes | passes in the bench on its RTL and routed netlist | passes in the bench on its RTL and routed netlist |
-| Power | recorded | 94.6 mW, 83.4 mW of it in the macros (estimate) | 94.8 mW (estimate) | 105.5 mW, 92.5 mW of it in the macros (estimate) | 95.9 mW, 83.4 mW of it in the macros (estimate) |
-| Coverage | 90% of lines and branches | 100% and 99.7% | 99.8% and 99.5% | 99.8% and 99.5% | 99.8% and 99.5% |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 (one set aside by the sign-off's rule) | 28 of 30, 18 of 20 (one set aside) |
+| Power | recorded | 94.6 mW, 83.4 mW of it in the macros (estimate) | 94.7 mW (estimate) | 105.5 mW, 92.5 mW of it in the macros (estimate) | 95.9 mW, 83.4 mW of it in the macros (estimate) |
+| Coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.8% | 100% and 99.8% | 100% and 99.8% |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 | 29 of 30, 18 of 20 (one replaced by the sign-off's own proof) | 29 of 30, 19 of 20 (one set aside by the sign-off's rule, one replaced by its proof) |
 
 Releases
 --------
@@ -104,9 +111,9 @@ Releases
 No release has been made since 1.3. Main adds the compact derivative and
 the functional mends, and every level has been laid out again from the mended
 RTL, so none of the four levels now equals a released netlist or layout.
-Release 1.4 needs the two clock misses in `signoff/pending` mended and then
-`make signoff RELEASE=1` on a clean checkout, with the release bars on the
-grade and the derivative; that run has not been made.
+Nothing stands in `signoff/pending`. Release 1.4 needs `make signoff
+RELEASE=1` on a clean checkout, with the release bars on the grade and the
+derivative; that run has not been made.
 
 Between release 1.3 and the mends, the grade on main had a new layout with its
 register files in the east strip and an LVT clock tree (run record Register
@@ -208,56 +215,53 @@ Known weaknesses
   descriptors keep arriving, because a held write asks again when any
   descriptor has been taken since its fill's response was checked (20 writes
   of one key took about 800 cycles to drain).
-* Four mutants of the frozen and ECO draws are not answered: the reset
+* Two mutants of the frozen and ECO draws are not answered: the reset
   term of the fill response buffer's clock gate (21) and the S1 tag read
   held at 1 (91), which change only macro pins that the macros' models do
   not read and whose proofs ended undecided or were not run (run record
-  Mutant survivors: directed cases and decided proofs); in the frozen draw
-  of run `full6`, the sweep term of the install read's grant held at 1
-  (30), which is likely unobservable, because the sweep's read request is
-  down while an install is under way, but has no proof; and in the ECO
-  draw of run `eco_full5`, the poison flag's wake term of hold entry 30
-  (3), which needs a poisoned fill with 31 entries held and has no case.
-  The hold queue's requeue term (98) and the overlap entry's requester-ID
-  reset (22 and 23) are proved equal to the RTL by `make mutant-proofs`,
-  which the sign-off command does not count, so they still show as
-  survivors there. Mutant 91 would cost power, as the tag macros then read
-  in every idle cycle.
+  Mutant survivors: directed cases and decided proofs). The install read's
+  sweep term held at 1 (30, frozen draw of run `full7`), the hold queue's
+  requeue term (98) and the overlap entry's requester-ID reset (22 and 23)
+  are proved equal to the RTL by `make mutant-proofs`, which the sign-off
+  command does not count, so they still show as survivors there. The proof
+  of 30 covers the frozen RTL, and its bad case is the same change at the
+  lookup alone, since a bad case in the block ended undecided. Mutant 91
+  would cost power, as the tag macros then read in every idle cycle.
 * The placer does not follow the planned strips. Fences of the way pairs,
   the ingress skid, the hold queue and the fill logic each lost timing or
   routing (run record Placement guides and the ECO room), so placement is guided only by density caps on
   the ECO room, the passages beside the register files and their channel.
   The ingress logic lies in the south band, and parts of way pairs 0 and 3
   sit in their neighbours' channels.
-* The frozen layout of the mended RTL misses the plan's skew aim of 40 ps
-  by 0.4 ps with the SRAM clock pins (34.9 ps among registers), and the
-  ECO level on it by 3.8 ps (41.4 ps among registers), where release 1.2's
-  layouts had 32.8 and 36.3 ps. Both stand in `signoff/pending`, and no
-  attempt to mend them has been made. The insertion aim of 320 ps is not
-  met either (340.7 and 344.3 ps), as before.
-* The frozen layout's global route ends 6 tracks over the adjusted capacity
-  on 6 gcell edges of M6, south of the hold queue's register files, all
-  with free tracks; the detailed router routed it with 0 violations.
-  Release 1.2's layout had none.
+* The frozen layout's global route ends 3 tracks over the adjusted capacity
+  on 3 horizontal gcell edges after the repairs, all with free tracks; its
+  first route had none, and the detailed router routed it with 0
+  violations. Release 1.2's layout had none. The clock insertion aim of
+  320 ps is not met on the frozen and ECO levels (338.7 and 340.9 ps).
+* The SRAM clock chains' limit of two to a tap and the second round of
+  group sizing were tried on the frozen layout only; the grade and the
+  derivative keep their released trees.
 * The static drop is 2.79%, 0.2 points under the limit, since the register
   files' straps were moved onto the core's rows to clear the global route.
-* The post-route clock tuning adds 607 hold buffers, and its hold and setup
+* The post-route clock tuning adds 608 hold buffers, and its hold and setup
   margins are written into its script.
-* The ECO's first incremental global route ends 49 tracks over the adjusted
-  capacity on 49 gcell edges, all with free tracks; the route after its
-  repair reports none, and its detailed routing ends with 0 violations.
-* The ECO's hold slack at FF is +5.1 ps, and its setup slack at SS +28.1 ps.
+* The ECO's first incremental global route ends 12 tracks over the adjusted
+  capacity on 12 gcell edges and the route after its repair 3 on 3, all
+  with free tracks, and its detailed routing ends with 0 violations.
+* The ECO's hold slack at FF is +8.3 ps, and its setup slack at SS +21.9 ps.
   Its stage buffers each scan enable net that takes more than four new SE
-  pins, after a first run left 19 SE pins over the slew limit at sign-off.
-  Its equivalence proof holds from a reset of two clocks, not from any
-  power-up state.
+  pins, and each net that takes more than eight new loads. Its setup repair
+  sizes and rebuilds the new logic before it may buffer; a single repair
+  added 1,090 cells (2.25%) on this frozen layout. The sized-first repair
+  was not tried without the load buffers. Its equivalence proof holds from
+  a reset of two clocks, not from any power-up state.
 * The ECO stage's per-input proofs take the rest of the layout as it was.
   One trial mend changed a net that another part of the patch had been
   paired with, and only the whole-netlist equivalence check found it. The
   cone copy now rules that case out, but the check of the whole netlist is
   what the ECO rests on.
-* Of the 769 cells that the ECO adds, 421 come from the patch and the rest
-  are repair, clock tree and scan enable buffers.
+* Of the 775 cells that the ECO adds, 424 come from the patch and the rest
+  are repair, clock tree, load and scan enable buffers.
 * The poisoned-fill log has no reset; a valid flag that the reset clears
   masks it, so the log registers read zero until the first poisoned fill.
 * The poisoned-fill test was written together with the RTL patch, from the
@@ -267,6 +271,16 @@ Known weaknesses
   the last cycle before a reset, so no case lets one happen there, and the
   interface gives no bound on when the fill port is ready again after a
   dropped response.
+* The poison run's case of writes held again beside a poisoned response
+  rests on the replay timing: answer offsets of 6 to 10 cycles all catch the
+  requeue mutation, but a change of the pipeline could make the case pass
+  without reaching the hold, and no check at the ports shows that the
+  meeting happened. Its full-hold-queue case expects the block to take a
+  32nd TLP while 31 are held, which the interface does not promise.
+* The poison run's case of writes just before a poisoned response warms its
+  line while the random phase's 40% poison share still holds, so its
+  warm-up fill can come back poisoned. It passes with the present random
+  stream; a case placed before it once made it fail.
 * The frozen level's reference model lets a poisoned response that the
   block drops (one with no outstanding fill of its tag and key) go missing
   from `POISON_COUNT`. The ECO level's model requires every one.
@@ -296,11 +310,11 @@ The compact derivative has these of its own:
 
 The 1.0 GHz grade has these of its own:
 
-* Three mutants of the grade's draw in run `grade_full4` are not answered:
-  the fill buffer gate's reset term (17), as in every release, the S1 tag
-  read held at 1 (91), and the poison flag's wake term of hold entry 30
-  (3), as in the ECO draw. The sign-off command set aside an overlap reset
-  term (92) by its rule, without proof. A split proof of 17 gave no verdict in any of five set-ups (run
+* Two mutants of the grade's draw in run `grade_full5` are not answered:
+  the fill buffer gate's reset term (17), as in every release, and the S1
+  tag read held at 1 (91). The sign-off command's own proof replaced an
+  overlap reset term (92), which it had set aside by its rule in the run
+  before. A split proof of 17 gave no verdict in any of five set-ups (run
   record Mutant proofs of the grade). The requeue term (102) and entry 28's
   completion wait flag reset to 1 (21) are proved equal to the RTL by `make
   grade-mutant-proofs`, which the sign-off command does not count. Those proofs hold from a reset
@@ -354,14 +368,15 @@ of the placed design, the floorplan check (and its run on a bad layout),
 the scan shift through every chain and the four-state reset check.
 
 CI also runs the ECO level's design and bench on the patched copy, the
-poisoned-fill test on the frozen RTL (which must fail), the ECO count
-check's bad case and the mutant proofs. For the 1.0 GHz grade it runs the
+poisoned-fill test on the frozen RTL (which must fail), the hand mutations
+of the ECO logic and their bad case, the ECO count check's bad case and the
+mutant proofs. For the 1.0 GHz grade it runs the
 lock, design, bench, coverage and mutant checks on the grade's RTL, its flow
 through placement, the equivalence of its placed netlist, its early
 sign-off, its floorplan check, its four-state reset check on the RTL, its
 mutant proofs and the bad case of the route overflow check.
 First of all, CI checks that the four levels' RTL, patches, constraints and
-layout scripts keep the content of commit d0712ed, from which they were laid
+layout scripts keep the content of commit ba5cd69, from which they were laid
 out and signed off (`make released-check`, which fails on a changed copy in
 `released-check-bad`).
 
